@@ -1,0 +1,342 @@
+===============================
+Cobia-XBAR specification
+===============================
+
+1 Design
+========
+
+Cobia-XBAR is the request crossbar of one GPU quadrant. It takes 168-bit
+flits from eight shader clusters on the south edge and delivers them to eight
+L2 slices on the north edge, at 1.0 GHz in ASAP7. The GPU can be split into
+up to four isolated instances, and the crossbar keeps their traffic apart: each
+instance has its own buffer pools, credits and slice mask.
+
+The block is built at three levels, and these names are used in the modules,
+the sign-off configurations and the run records.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Contents
+   * - top
+     - ``cobia_xbar``
+     - once
+     - slice stations, cluster credit return, ring I/O and the top ring node,
+       reset synchronizers, both clock trees
+   * - partition
+     - ``xbar_ingress``
+     - 4 times, ``u_ingress_0`` to ``u_ingress_3``
+     - two cluster ports, six SRAM macros, ring node
+   * - partition
+     - ``xbar_switch``
+     - once, ``u_switch``
+     - request queues, separable allocator, slice credit counters, 8x8
+       crossbar, ring node
+
+Cluster ports ``2k`` and ``2k+1`` belong to ``u_ingress_k``. Every ingress is
+the same hardened block with one abstract, placed in R0 or MY, with no
+parameter override. Its ring node address comes from tie-off inputs.
+
+The ports, registers and the outcome of every conflict are given in the
+interface document (Cobia-XBAR interface). This document gives the structure
+that produces them.
+
+2 Sizing
+========
+
+``VCS_PER_PORT`` is the sizing parameter, set in ``rtl/xbar_config.vh``. It
+takes 8 (four instances of two classes) or 12 (four instances of three
+classes). Four would leave one class per instance, which the function does not
+allow. The value that brings ``xbar_ingress`` nearest 20,000 cells at trial
+synthesis is used, and both counts are recorded in the run records.
+
+The main sizes follow.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - pool entries per port
+     - 128
+     - three 128x64 macros side by side, 192 bits of which 168 are used
+   * - default pool
+     - floor(128 / ``VCS_PER_PORT``), 16 at 8 VCs
+     - every VC gets an equal share
+   * - request window ``W``
+     - 8 entries per VC
+     - the reference model gives 0.60 flits per cycle for one VC with random
+       slices at this size (section 10)
+   * - requests in flight per port and slice
+     - 4
+     - the request loop is 3 cycles, so 4 keeps one slice at full rate
+   * - request queue per switch input and slice
+     - 4
+     - holds every request in flight
+   * - slice credit counter
+     - 6 bits, cap 16 by default
+     - a credit loop of about 13 cycles
+   * - error counters
+     - 16 bits, saturating
+     - 
+
+3 Pipeline
+==========
+
+A flit that enters an empty VC with no contention reaches its slice port in 12
+cycles, against a limit of 14. Each row below is one register stage.
+
+.. list-table:: Pipeline of one flit
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register
+   * - 1
+     - ingress
+     - cluster port register (flit, valid)
+   * - 2
+     - ingress
+     - hash, VC decode, SRAM write, window entry and VC state
+   * - 3
+     - ingress
+     - request to the switch
+   * - 4
+     - switch
+     - request queued at the switch input
+   * - 5
+     - switch
+     - allocation registered (credit mask, grant, accept)
+   * - 6
+     - ingress
+     - grant registered
+   * - 7
+     - ingress
+     - SRAM read address sampled by the macro
+   * - 8
+     - ingress
+     - SRAM data registered as the outgoing flit
+   * - 9
+     - switch
+     - flit registered at the switch input
+   * - 10
+     - switch
+     - crossbar output register
+   * - 11
+     - top
+     - slice station
+   * - 12
+     - top
+     - slice port register
+
+Every crossing between levels is a register at each end with no logic between
+them, except the cluster inputs, which go straight to the ingress port
+register, and the ring, whose node logic sits ahead of its register.
+
+4 Ingress
+=========
+
+4.1 Port register and decode
+----------------------------
+
+The port register samples ``clu_in_valid`` and ``clu_in_flit`` in every cycle
+in which the cluster sees ``clu_ready`` high. The ingress keeps its own copy
+of the top's ``clu_ready`` pin register for this, so that a flit is accepted
+exactly when the cluster was allowed to send it. The flit is then decoded in
+one cycle: its VC, its parity, its hash and the slice fold by the instance's
+mask (interface, section 2.1). A flit without a VC or without a slice is
+dropped there and counted. Every other flit is written to the SRAM at the
+tail of its VC's pool.
+
+The parity check only counts. The flit is carried as received, and the slice
+decides what to do with it.
+
+4.2 Pools and the destination table
+-----------------------------------
+
+Each VC owns a circular pool of entries between its base and base + size. Its
+state is a head, a tail and a count. The slice of each entry is kept in a
+destination table of 128 three-bit entries per port, written with the flit.
+
+4.3 Request window
+------------------
+
+Each VC keeps its ``W`` oldest entries in a window of flops. Each window slot
+holds the entry's SRAM address, its slice, a requested flag and a sent flag.
+A new flit goes straight into the window when the window has room and no
+older entry of the VC is waiting outside it. Otherwise the window is refilled
+from the destination table, one entry per port and cycle. The head of the pool
+moves over sent entries at the front of the window, one per port and cycle,
+and returns one cluster credit for each.
+
+For each slice, the port requests one VC per cycle, round-robin among the VCs
+that have an unrequested, unsent window entry for that slice and a credit
+shown for that slice in the credit-available vector. A request marks the
+oldest unrequested entry of that VC and slice as requested. A port has at
+most four requests in flight for one slice, counted from the request to its
+grant or return.
+
+A grant names a slice and a VC. It reads the oldest unsent entry of that VC
+for that slice, which is always a requested one, so no grant is tied to one
+entry and order for each VC and slice holds. A returned request clears the
+requested flag of the youngest requested, unsent entry of that VC and slice,
+which is then requested again.
+
+4.4 Slice masks under traffic
+-----------------------------
+
+A commit can take a slice out of an instance's mask while entries of that
+instance are queued for it. A window entry whose slice is out of its mask is
+never requested again. Once no request of its VC for that slice is in flight,
+the port drops such entries, the oldest first, one per port and cycle, marks
+them sent and counts them. A request already in flight settles first: a grant
+that reads such an entry sends an empty slot, with ``sw_flit_valid`` low, and
+the switch restores the slice credit that the grant took (section 5.4). A
+grant that finds no unsent entry for its VC and slice is answered the same
+way. So every grant is answered by exactly one slot, and no slice credit
+is lost.
+
+4.5 Read path
+-------------
+
+The grant register (edge 6) selects the window slot, whose SRAM address goes
+to the three macros and is sampled at edge 7. The data are registered at edge
+8 as the outgoing flit, behind a clock gate enabled by the slot's valid.
+
+4.6 Cluster credits
+-------------------
+
+After ``clu_ready`` rises, the port returns the whole pool of each VC as
+credits, one per cycle, in ascending VC order. It also returns one credit for
+each entry that the head moves over. A head move takes the credit output
+first, and the initial return uses the other cycles.
+
+5 Switch
+========
+
+5.1 Request queues
+------------------
+
+Each switch input keeps one request queue for each slice, four entries deep,
+each holding a VC. A request is queued at edge 4 and stays until it is granted
+and accepted, or returned. A request is returned only when its VC has no
+credit at its slice while it is at the head of its queue. Requests are never
+withdrawn for losing an arbitration, so round-robin arbitration is fair and no
+input is starved.
+
+5.2 Allocation
+--------------
+
+The allocator runs one iSLIP iteration per cycle. A queue head requests its
+slice if the slice counter of its VC is not zero. Each slice grants one
+requesting input, round-robin from its grant pointer. Each input accepts one
+granting slice, round-robin from its accept pointer. Both pointers move only
+on an accepted grant, to one beyond the input or slice chosen. An accepted
+grant pops the queue, takes one slice credit and is registered at edge 5,
+together with every returned request.
+
+5.3 Slice credit counters
+-------------------------
+
+The switch holds one counter for each slice and VC. Each cycle a counter adds
+returned slice credits and restored credits and subtracts an accepted grant.
+The result is capped at the VC's ``CREDIT_LIMIT``, and the excess is counted
+in ``CREDIT_DROP``. The credit-available vector is the set of counters that
+are not zero, registered and sent to every ingress.
+
+5.4 Crossbar
+------------
+
+The switch delays the accepted input of each slice, with its VC, by four
+cycles, so that at edge 10 the crossbar output register of slice ``s`` takes
+the flit that the granted input sent at edge 9. If that slot is empty, the
+output stays invalid and one credit of ``(s, v)`` is restored.
+
+6 Top
+=====
+
+The top holds two register stages for each slice (station and port register),
+a register for each cluster credit and ready output, the slice credit input
+registers, the ring input and output registers, the top ring node, and the
+reset synchronizers. Slice credit inputs are qualified with the ``slc_ready``
+pin register, so a credit that arrives while ``slc_ready`` is low is ignored.
+
+7 Ring and configuration
+========================
+
+7.1 Transport
+-------------
+
+The ring carries one 48-bit beat per ``ring_clk`` cycle through one register
+in each node, in the order top, switch, ``u_ingress_3`` to ``u_ingress_0``,
+and back to ``ring_out``. The top registers ``ring_in`` and ``ring_out``
+beside their pins.
+
+7.2 Commit handshake
+--------------------
+
+Each switch and ingress node passes its registers to the core through a
+four-phase handshake, both sides idle at reset.
+
+1. The node copies every register and a flag for each register written since
+   the last commit into a staging register, with a bit that marks the commit
+   full, and raises ``req``.
+2. The core synchronizes ``req``. While the synchronized ``req`` is high and
+   ``ack`` is low, the core loads the registers that the commit allows,
+   captures its counters into a snapshot and raises ``ack``.
+3. The node synchronizes ``ack``, copies the snapshot and drops ``req``.
+4. The core sees ``req`` low and drops ``ack``. The node returns to idle once
+   it sees ``ack`` low.
+
+A commit is full when it starts while the core's synchronized ``full_req`` is
+high. ``full_req`` is set by a core reset and cleared by loading a full
+commit, and the core raises its ready output only then. A commit that is not
+full loads only live registers that were written, and none at all while
+``full_req`` is high.
+
+The staging register has no reset, so its value stays stable if a ring reset
+drops ``req`` during a load. After a ring reset the node waits for the
+synchronized ``ack`` to be seen low before it starts a commit, so a stale
+``ack`` is never taken for a new one.
+
+8 Clocks, resets and modes
+==========================
+
+The clocks, resets and modes below are the names used by the constraints, the
+limits and the run records.
+
+.. list-table:: Clocks, resets and modes
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - core clock, east edge
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+   * - ``ring_clk``
+     - ring clock, east edge, asynchronous to ``clk``
+     - 5.0 ns in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - core reset
+     - synchronized once at the top, then pipelined so that every partition
+       leaves reset in the same cycle
+   * - ``ring_rst_n``
+     - ring reset
+     - the same scheme on ``ring_clk``
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0
+   * - ``shift``
+     - mode
+     - ``scan_en`` = 1, both clocks at 100 MHz
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. Scan chains never mix clocks. Clock gates (ASAP7 ICG, test
+pin on ``scan_en``) are instantiated behind ``xbar_clock_gate`` on the wide
+flit registers, synchronizers behind ``xbar_sync`` and SRAMs behind
+``xbar_sram_128x64``.

@@ -1,0 +1,32 @@
+# Cobia-XBAR xbar_ingress partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.2
