@@ -291,7 +291,7 @@ and returns no credit.
 A flit that enters an empty VC with no other traffic leaves on its slice port
 12 cycles after the cycle in which it was presented, against a limit of 14. A
 port sustains one flit per cycle when every port sends to its own slice, and
-each VC keeps its eight oldest entries visible for requests, so a port with one
+each VC keeps its ten oldest entries visible for requests, so a port with one
 VC sustains at least 0.60 flits per cycle with random slices.
 
 7 Conflicts and order
@@ -637,7 +637,7 @@ first use, except the cluster inputs, which go to the port register.
    * - ``sw_credit_avail``
      - in
      - 64
-     - bit ``8s+v``: the switch holds a credit of slice ``s`` for VC ``v``
+     - bit ``s*VCS+v``: the switch holds a credit of slice ``s`` for VC ``v``
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 48
@@ -687,7 +687,7 @@ every input is registered at its first use.
    * - ``out_credit_avail``
      - out
      - 64
-     - bit ``8s+v``: a credit of slice ``s`` for VC ``v`` is held
+     - bit ``s*VCS+v``: a credit of slice ``s`` for VC ``v`` is held
    * - ``slc_flit_valid``, ``slc_flit_data``
      - out
      - 8, 1344

@@ -68,9 +68,9 @@ The main sizes follow.
      - floor(128 / ``VCS_PER_PORT``), 16 at 8 VCs
      - every VC gets an equal share
    * - request window ``W``
-     - 8 entries per VC
-     - the reference model gives 0.60 flits per cycle for one VC with random
-       slices at this size (section 10)
+     - 10 entries per VC
+     - the reference model gives 0.617 flits per cycle for one VC with random
+       slices at this size, and 0.595 at 8 (section 13)
    * - requests in flight per port and slice
      - 4
      - the request loop is 3 cycles, so 4 keeps one slice at full rate
@@ -340,3 +340,86 @@ asynchronous one. Scan chains never mix clocks. Clock gates (ASAP7 ICG, test
 pin on ``scan_en``) are instantiated behind ``xbar_clock_gate`` on the wide
 flit registers, synchronizers behind ``xbar_sync`` and SRAMs behind
 ``xbar_sram_128x64``.
+
+9 Floorplan
+===========
+
+The floorplan follows the flow from south to north. The four ingresses stand
+in a row along the south edge (R0, R0, MY, MY), so that their cluster pins face
+the cluster ports and their switch pins face the middle. The switch sits above
+the middle two ingresses and receives their flits straight across a channel.
+The flits of ``u_ingress_0`` and ``u_ingress_3`` reach it through the top
+regions west and east of the switch. A north strip holds the slice stations
+and port registers, spread under the eight slice ports. The keep-out for the
+quadrant's process monitor (a tenth of the die width by a quarter of its
+height, nothing below M8) lies at the north-west corner above
+``u_ingress_0``, which therefore gets its own clock branch and routing path.
+The east edge carries ``clk``, ``ring_clk``, the ring and the test pins.
+
+Partitions route M1 to M6 and have their power pins on M6. The top routes M1
+to M7 and crosses a partition only on M7, which is vertical, so every
+horizontal bus is routed in a top region. The switch puts the outputs for
+slices 0, 1, 6 and 7 on its west and east edges and only those for slices 2 to
+5 on its north edge, because the strip above it is too shallow for all eight
+buses. Ingress pins on the north and south edges are on M5 alone, because a
+mirrored copy cannot keep both M3 and M5 pins on the top's tracks. Channels
+between partitions are at most 12 um. The macros of an ingress stand in two
+columns of three, one column for each port, with their pin edges facing that
+port's logic.
+
+10 Clock distribution
+=====================
+
+The top owns both trees. Each partition's insertion delay is set as a budget
+before its tree is built, and is measured at the slow corner.
+
+.. list-table:: Insertion budgets of clk at the slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - ingress clock pin to flops and SRAM clock pins
+     - 250 ps, spread within 15 ps, met within 25 ps in all four placements
+   * - switch clock pin to flops
+     - 180 ps, spread within 15 ps, met within 25 ps
+   * - ``clk`` pin to each ingress clock pin
+     - 250 ps, balanced to that copy's routed latency within 10 ps
+   * - ``clk`` pin to the switch clock pin
+     - 320 ps, balanced the same way
+   * - ``clk`` pin to the top's own flops
+     - 500 ps within 20 ps
+
+Every sink then sees about 500 ps, and at most 525 ps, against the limit of
+600 ps. The skew across a partition boundary is the sum of the two spreads and
+the balancing error, at most 15 + 20 + 10 = 45 ps against the limit of 100 ps.
+The branch to ``u_ingress_0`` detours round the keep-out and is balanced by
+the top like the others. ``ring_clk`` follows the same scheme with its own
+budgets, which are set from the trial placement.
+
+Port delays count from the mean clock arrival at the block's port registers,
+which is 500 ps at the slow corner by these budgets. The clusters and slices
+must therefore clock their own port registers at that arrival, measured from
+the ``clk`` pin, at every corner. The integration notes give the figure of the
+routed block at each corner.
+
+11 Timing budgets
+=================
+
+Every crossing between levels is register to register in one cycle. A
+partition pin has 150 ps of its own between pin and register, and the top
+route between two partitions has the rest after clock-to-output, setup, 30 ps
+of uncertainty and the boundary skew. Cluster inputs have 400 ps outside the
+block, 200 ps in the top and the rest in the ingress. The cluster credit
+outputs, the slice ports and the ring are registered in the top beside their
+pins. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The
+constraints of each level derive their port delays from these figures.
+
+12 Power
+========
+
+The power grid uses M1 and M2 rails with M5 and M6 straps at every level, and
+M8 and M9 over the die at the top. The static IR-drop limit of 3% per rail is
+shared as 0.4% inside a partition and 2.6% at the top, because the drops add.
+The top is fed at bump sites 50 um apart on each rail, each modelled as the
+points of the M9 straps under a 16 um pad. Each SRAM macro is taken at
+1.2 mW.

@@ -15,7 +15,7 @@
 `define XBAR_INSTANCES    4
 `define XBAR_FLIT_BITS    168
 `define XBAR_POOL_ENTRIES 128
-`define XBAR_WINDOW       8
+`define XBAR_WINDOW       10
 `define XBAR_REQ_DEPTH    4
 `define XBAR_CREDIT_BITS  6
 `define XBAR_RING_BITS    48

@@ -1,0 +1,245 @@
+===============================
+Cobia-XBAR design review
+===============================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases by hand. A second
+review of the same kind followed, and the design team's own reading of the
+plan while writing the specification added further cases. Every fault found
+is listed below with its failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. A row whose
+cover has not run yet says so.
+
+2 First review
+==============
+
+The first review found the faults below.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A VC could request another slice only after its earlier request came
+       back, so with random slices one VC moved at most 8/29 = 0.28 flits
+       per cycle, and one instance could not reach 0.55.
+     - serious
+     - Order is kept per port, VC and slice. Each VC exposes its eight
+       oldest entries, requests every slice found there, and a grant reads
+       the oldest unsent entry of its VC and slice.
+     - bench run ``uniform`` (one instance and class); reference model
+       scenario ``sizing``
+   * - DR-2
+     - Shrinking a pool under traffic left the cluster with credits for
+       entries that no longer existed. Reloading a counter to its limit with
+       credits outstanding oversubscribed the slice. A mask cleared under
+       queued flits left them stuck.
+     - serious
+     - Pool bounds and credit limits load only as the core leaves reset.
+       Commits carry only written live registers. An entry whose slice left
+       its mask is dropped, counted and credited.
+     - bench runs ``commit_traffic`` and ``pool_reset``
+   * - DR-3
+     - After a core reset alone the block returned a full pool to a cluster
+       that still held credits, so credits exceeded entries on both sides.
+     - serious
+     - ``clu_ready`` and ``slc_ready`` are low during the reset and until the
+       configuration is loaded. Neighbours discard credit state while they
+       are low. The block returns cluster credits and the slices advertise
+       theirs afterwards.
+     - bench run ``core_reset``, whose cluster and slice models check every
+       credit total; Murphi model ``credit_protocol``
+   * - DR-4
+     - With a toggle handshake, a ring reset after one commit loaded default
+       values in mid-traffic, and a core reset after two commits never got
+       its reload.
+     - serious
+     - Four-phase request and acknowledge, idle at reset, with a level
+       load. A ring reset abandons a commit without a load. The core
+       requests a full commit after its reset.
+     - bench runs ``ring_reset`` and ``core_reset`` (after an even number of
+       commits); Murphi model ``credit_protocol``
+   * - DR-5
+     - The clock budgets put partition sinks near 480 ps and top flops at
+       550 ps within 50 ps, so a switch register at 455 ps feeding a top
+       station at 600 ps had 145 ps of skew.
+     - serious
+     - Every sink aims at 500 ps. Partitions spread within 15 ps, the top
+       balances each partition pin to its routed latency within 10 ps and
+       its own flops within 20 ps (specification section 10).
+     - insertion and boundary skew script on the routed levels and flat
+       timing (not run yet)
+   * - DR-6
+     - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
+       2.7% of drop, above the top's 2.2% share.
+     - serious
+     - The 3% limit is shared as 0.4% in a partition and 2.6% at the top,
+       and each bump is modelled as the strap points under a 16 um pad.
+     - ``ir`` check at each level and the record of the feed model (not
+       run yet)
+   * - DR-7
+     - At 8 VCs and 24,000 cells, four VCs came nearer 20,000 and would
+       have been chosen, dropping every class 1 flit. At 12 VCs the 16-entry
+       default pools needed 192 entries of 128.
+     - serious
+     - ``VCS_PER_PORT`` takes only 8 or 12, the default pool is
+       floor(128 / VCs), and the size estimate is corrected if neither comes
+       near.
+     - trial synthesis record; bench run ``workload`` at the chosen value
+       with default pools
+   * - DR-8
+     - A hundred back-to-back dropped flits counted about ten on the
+       200 MHz ring clock.
+     - minor
+     - Counters run on ``clk``, saturate, and are read through a snapshot.
+     - bench run ``drops``
+   * - DR-9
+     - With every switch output on its north edge, the buses of slices 5 to
+       7 needed 519 horizontal wires in a 20 um strip.
+     - minor
+     - Outputs for slices 0, 1, 6 and 7 leave on the switch's west and east
+       edges.
+     - global route of the top with no overflow, with its congestion map
+       (not run yet)
+   * - DR-10
+     - A mirrored ingress cannot keep both M3 and M5 pins on the top's
+       tracks.
+     - minor
+     - Ingress pins on the north and south edges are on M5 alone.
+     - floorplan check of pin layers and tracks in all four placements
+
+3 Second review
+===============
+
+The second review found the cases below. Each is settled in the
+specification, and its test is named.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Requests that lost arbitration were withdrawn and retried four cycles
+       later. With inputs 1 to 4 flooding one slice, input 0's retry met the
+       grant pointer at the same input every time and its flit never left.
+     - serious
+     - The switch holds every request in a four-deep queue for each input
+       and slice until it is granted, and returns it only when its VC has no
+       credit at the slice.
+     - bench run ``starvation``; reference model scenario ``starvation``
+       with both rules; Murphi model ``request_pipeline``
+   * - SR-2
+     - A flit dropped after a mask change left a grant with no flit, so the
+       slice credit that the grant took was never returned, and 16 such
+       losses blocked the VC at that slice.
+     - serious
+     - A grant is always answered by one slot. A grant that finds a
+       masked-out entry, or none, sends an empty slot, and the switch
+       restores the credit. Unrequested entries are dropped only once no
+       request of their VC and slice is in flight.
+     - bench run ``commit_traffic``; Murphi model ``request_pipeline``
+   * - SR-3
+     - Lowering a credit limit under traffic dropped the returned credits
+       above it, and raising it again did not bring them back.
+     - serious
+     - Credit limits load only as the core leaves reset, as pool bounds do,
+       so the slices advertise their space again under the new cap.
+     - bench runs ``commit_traffic`` and ``pool_reset``
+   * - SR-4
+     - A ring reset during the full commit after a core reset lost it, and
+       a core reset during a partial commit could take the partial commit for
+       the full one.
+     - serious
+     - Full commits are marked. The core keeps its full-commit request until
+       a marked commit is loaded, acknowledges other commits without a load
+       meanwhile, and only then raises ready. The node serves a pending
+       request after its own reset.
+     - bench run ``reset_cross``; Murphi model ``credit_protocol``
+   * - SR-5
+     - The ring had no ready output, so a write sent just after
+       ``ring_rst_n`` rose was lost while the nodes were still in reset.
+     - serious
+     - ``ring_out_ready`` is registered on the east edge, low until every
+       node has left reset, and the master sends only while it is high.
+     - bench run ``ring_reset``, with a ring access in the first cycle of
+       ``ring_out_ready``
+   * - SR-6
+     - The port delays named no clock reference. Against the ``clk`` pin,
+       slice outputs had 420 ps for a 500 ps clock arrival, and cluster
+       inputs needed hold padding on 1,350 bits.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers,
+       so the neighbours' registers are taken to be clocked at that arrival
+       at each corner. The specification and the integration notes state the
+       arrival, and the constraints use it.
+     - ``sdc`` and ``clocks`` checks at the top; flat timing (not run yet)
+
+4 Design team's own cases
+=========================
+
+Writing the specification from the plan raised the cases below.
+
+.. list-table:: Own cases
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OC-1
+     - The plan had the initial cluster credits and the credits of freed
+       entries on one output without saying which goes first. A flit sent on
+       the first credit is freed within twelve cycles, long before 128
+       initial credits have left.
+     - minor
+     - A freed entry takes the credit output first, and the initial return
+       uses the other cycles.
+     - bench runs ``workload`` and ``core_reset`` (credit totals)
+   * - OC-2
+     - The top registers ``clu_ready`` beside its pin, one cycle after the
+       ingress. An ingress that accepted flits on its own ready would take a
+       flit that the cluster sent before seeing ready, or drop one sent in
+       the last ready cycle.
+     - minor
+     - The ingress accepts a flit only while its copy of the top's pin
+       register is high. The top qualifies slice credits with its
+       ``slc_ready`` pin register in the same way.
+     - bench runs ``core_reset`` (access in the first cycle) and
+       ``pool_reset``
+   * - OC-3
+     - A ring reset that lands while the core loads a commit changes the
+       data that the core samples.
+     - serious
+     - The staging register has no reset, so its value holds until the next
+       commit starts.
+     - bench run ``ring_reset`` (ring reset in mid-commit)
+   * - OC-4
+     - After a ring reset, the node's acknowledge synchronizer reads low
+       before it has refilled, so a commit started at once could take the
+       core's previous acknowledge as its own.
+     - serious
+     - After a ring reset the node starts no commit until the synchronized
+       acknowledge has been seen low after the synchronizer refilled.
+     - bench run ``reset_cross``; Murphi model ``credit_protocol``
+   * - OC-5
+     - The plan did not say what happens to a flit sent without a credit
+       into a full pool, which would overwrite another entry.
+     - minor
+     - It is dropped and counted in ``DROP_PROTOCOL``, as a class without a
+       VC is.
+     - bench run ``drops``
