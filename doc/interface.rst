@@ -264,7 +264,8 @@ VCs, may leave in any order.
 A slice accepts a flit in every cycle in which ``slc_out_valid[s]`` is high.
 The block sends a flit to slice ``s`` on VC ``v`` only while it holds a credit
 for ``(s, v)``, so the slice applies no back-pressure. ``slc_out_flit[s]``
-holds its last flit while ``slc_out_valid[s]`` is low.
+holds its last flit while ``slc_out_valid[s]`` is low, and
+``slc_out_valid[s]`` is low while ``slc_ready[s]`` is low.
 
 5.2 Credits
 -----------

@@ -88,7 +88,7 @@ module cobia_xbar (
 
   // Ring link k+1 feeds u_ingress_k, link 4 leaves the switch
   wire [4:0]      ring_link_valid;
-  wire [5*48-1:0] ring_link_data;
+  wire [240-1:0] ring_link_data;
 
   always @(posedge ring_clk) begin
     ring_out_ready_q <= ring_pin_rst_n;
@@ -151,7 +151,7 @@ module cobia_xbar (
   reg  [8*VCW-1:0]   slc_credit_vc_q;
 
   // Scan link k+1 feeds u_ingress_k, link 4 leaves the switch
-  wire [5*5-1:0]     scan_link;
+  wire [25-1:0]     scan_link;
 
   xbar_switch u_switch (
     .clk              (clk),
@@ -160,7 +160,7 @@ module cobia_xbar (
     .ring_rst_n       (ring_rst_sync_n),
     .scan_en          (scan_en),
     .scan_in          (scan_in),
-    .scan_out         (scan_link[4*5 +: 5]),
+    .scan_out         (scan_link[20 +: 5]),
     .in_req_valid     (request_valid),
     .in_req_vc        (request_vc),
     .in_flit_valid    (flit_valid),
@@ -179,7 +179,7 @@ module cobia_xbar (
     .ring_in_valid    (top_ring_valid),
     .ring_in_data     (top_ring_data),
     .ring_out_valid   (ring_link_valid[4]),
-    .ring_out_data    (ring_link_data[4*48 +: 48])
+    .ring_out_data    (ring_link_data[192 +: 48])
   );
 
   // --------------------------------------------------------------------------
@@ -190,43 +190,125 @@ module cobia_xbar (
   wire [8*VCW-1:0] ingress_credit_vc;
   wire [7:0]       ingress_ready;
 
-  genvar ingress;
+  xbar_ingress u_ingress_0 (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_sync_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_link[5 +: 5]),
+    .scan_out         (scan_link[0 +: 5]),
+    .ring_node_id     (4'd2),
+    .clu_in_valid     (clu_in_valid[0 +: 2]),
+    .clu_in_flit      (clu_in_flit[0 +: 2*FLIT]),
+    .clu_credit_valid (ingress_credit_valid[0 +: 2]),
+    .clu_credit_vc    (ingress_credit_vc[0 +: 2*VCW]),
+    .clu_ready        (ingress_ready[0 +: 2]),
+    .sw_req_valid     (request_valid[0 +: 16]),
+    .sw_req_vc        (request_vc[0 +: 16*VCW]),
+    .sw_flit_valid    (flit_valid[0 +: 2]),
+    .sw_flit_data     (flit_data[0 +: 2*FLIT]),
+    .sw_grant_valid   (grant_valid[0 +: 2]),
+    .sw_grant_slice   (grant_slice[0 +: 6]),
+    .sw_grant_vc      (grant_vc[0 +: 2*VCW]),
+    .sw_nack_valid    (nack_valid[0 +: 16]),
+    .sw_nack_vc       (nack_vc[0 +: 16*VCW]),
+    .sw_credit_avail  (credit_avail),
+    .ring_in_valid    (ring_link_valid[1]),
+    .ring_in_data     (ring_link_data[48 +: 48]),
+    .ring_out_valid   (ring_link_valid[0]),
+    .ring_out_data    (ring_link_data[0 +: 48])
+  );
 
-  generate
-    for (ingress = 0; ingress < 4; ingress = ingress + 1) begin : g_ingress
-      localparam [3:0] NODE_ID = 2 + ingress;
+  xbar_ingress u_ingress_1 (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_sync_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_link[10 +: 5]),
+    .scan_out         (scan_link[5 +: 5]),
+    .ring_node_id     (4'd3),
+    .clu_in_valid     (clu_in_valid[2 +: 2]),
+    .clu_in_flit      (clu_in_flit[2*FLIT +: 2*FLIT]),
+    .clu_credit_valid (ingress_credit_valid[2 +: 2]),
+    .clu_credit_vc    (ingress_credit_vc[2*VCW +: 2*VCW]),
+    .clu_ready        (ingress_ready[2 +: 2]),
+    .sw_req_valid     (request_valid[16 +: 16]),
+    .sw_req_vc        (request_vc[16*VCW +: 16*VCW]),
+    .sw_flit_valid    (flit_valid[2 +: 2]),
+    .sw_flit_data     (flit_data[2*FLIT +: 2*FLIT]),
+    .sw_grant_valid   (grant_valid[2 +: 2]),
+    .sw_grant_slice   (grant_slice[6 +: 6]),
+    .sw_grant_vc      (grant_vc[2*VCW +: 2*VCW]),
+    .sw_nack_valid    (nack_valid[16 +: 16]),
+    .sw_nack_vc       (nack_vc[16*VCW +: 16*VCW]),
+    .sw_credit_avail  (credit_avail),
+    .ring_in_valid    (ring_link_valid[2]),
+    .ring_in_data     (ring_link_data[96 +: 48]),
+    .ring_out_valid   (ring_link_valid[1]),
+    .ring_out_data    (ring_link_data[48 +: 48])
+  );
 
-      xbar_ingress u_ingress (
-        .clk              (clk),
-        .rst_n            (rst_sync_n),
-        .ring_clk         (ring_clk),
-        .ring_rst_n       (ring_rst_sync_n),
-        .scan_en          (scan_en),
-        .scan_in          (scan_link[5*(ingress+1) +: 5]),
-        .scan_out         (scan_link[5*ingress +: 5]),
-        .ring_node_id     (NODE_ID),
-        .clu_in_valid     (clu_in_valid[2*ingress +: 2]),
-        .clu_in_flit      (clu_in_flit[2*FLIT*ingress +: 2*FLIT]),
-        .clu_credit_valid (ingress_credit_valid[2*ingress +: 2]),
-        .clu_credit_vc    (ingress_credit_vc[2*VCW*ingress +: 2*VCW]),
-        .clu_ready        (ingress_ready[2*ingress +: 2]),
-        .sw_req_valid     (request_valid[16*ingress +: 16]),
-        .sw_req_vc        (request_vc[16*VCW*ingress +: 16*VCW]),
-        .sw_flit_valid    (flit_valid[2*ingress +: 2]),
-        .sw_flit_data     (flit_data[2*FLIT*ingress +: 2*FLIT]),
-        .sw_grant_valid   (grant_valid[2*ingress +: 2]),
-        .sw_grant_slice   (grant_slice[6*ingress +: 6]),
-        .sw_grant_vc      (grant_vc[2*VCW*ingress +: 2*VCW]),
-        .sw_nack_valid    (nack_valid[16*ingress +: 16]),
-        .sw_nack_vc       (nack_vc[16*VCW*ingress +: 16*VCW]),
-        .sw_credit_avail  (credit_avail),
-        .ring_in_valid    (ring_link_valid[ingress+1]),
-        .ring_in_data     (ring_link_data[48*(ingress+1) +: 48]),
-        .ring_out_valid   (ring_link_valid[ingress]),
-        .ring_out_data    (ring_link_data[48*ingress +: 48])
-      );
-    end
-  endgenerate
+  xbar_ingress u_ingress_2 (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_sync_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_link[15 +: 5]),
+    .scan_out         (scan_link[10 +: 5]),
+    .ring_node_id     (4'd4),
+    .clu_in_valid     (clu_in_valid[4 +: 2]),
+    .clu_in_flit      (clu_in_flit[4*FLIT +: 2*FLIT]),
+    .clu_credit_valid (ingress_credit_valid[4 +: 2]),
+    .clu_credit_vc    (ingress_credit_vc[4*VCW +: 2*VCW]),
+    .clu_ready        (ingress_ready[4 +: 2]),
+    .sw_req_valid     (request_valid[32 +: 16]),
+    .sw_req_vc        (request_vc[32*VCW +: 16*VCW]),
+    .sw_flit_valid    (flit_valid[4 +: 2]),
+    .sw_flit_data     (flit_data[4*FLIT +: 2*FLIT]),
+    .sw_grant_valid   (grant_valid[4 +: 2]),
+    .sw_grant_slice   (grant_slice[12 +: 6]),
+    .sw_grant_vc      (grant_vc[4*VCW +: 2*VCW]),
+    .sw_nack_valid    (nack_valid[32 +: 16]),
+    .sw_nack_vc       (nack_vc[32*VCW +: 16*VCW]),
+    .sw_credit_avail  (credit_avail),
+    .ring_in_valid    (ring_link_valid[3]),
+    .ring_in_data     (ring_link_data[144 +: 48]),
+    .ring_out_valid   (ring_link_valid[2]),
+    .ring_out_data    (ring_link_data[96 +: 48])
+  );
+
+  xbar_ingress u_ingress_3 (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_sync_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_link[20 +: 5]),
+    .scan_out         (scan_link[15 +: 5]),
+    .ring_node_id     (4'd5),
+    .clu_in_valid     (clu_in_valid[6 +: 2]),
+    .clu_in_flit      (clu_in_flit[6*FLIT +: 2*FLIT]),
+    .clu_credit_valid (ingress_credit_valid[6 +: 2]),
+    .clu_credit_vc    (ingress_credit_vc[6*VCW +: 2*VCW]),
+    .clu_ready        (ingress_ready[6 +: 2]),
+    .sw_req_valid     (request_valid[48 +: 16]),
+    .sw_req_vc        (request_vc[48*VCW +: 16*VCW]),
+    .sw_flit_valid    (flit_valid[6 +: 2]),
+    .sw_flit_data     (flit_data[6*FLIT +: 2*FLIT]),
+    .sw_grant_valid   (grant_valid[6 +: 2]),
+    .sw_grant_slice   (grant_slice[18 +: 6]),
+    .sw_grant_vc      (grant_vc[6*VCW +: 2*VCW]),
+    .sw_nack_valid    (nack_valid[48 +: 16]),
+    .sw_nack_vc       (nack_vc[48*VCW +: 16*VCW]),
+    .sw_credit_avail  (credit_avail),
+    .ring_in_valid    (ring_link_valid[4]),
+    .ring_in_data     (ring_link_data[192 +: 48]),
+    .ring_out_valid   (ring_link_valid[3]),
+    .ring_out_data    (ring_link_data[144 +: 48])
+  );
 
   assign scan_out = scan_link[0 +: 5];
 
@@ -313,13 +395,19 @@ module cobia_xbar (
       );
 
       always @(posedge clk) begin
-        if (!rst_n_q) begin
+        if (!rst_n_q)
           station_valid_q <= 1'b0;
-          port_valid_q    <= 1'b0;
-        end else begin
+        else
           station_valid_q <= switch_slice_valid[slice];
-          port_valid_q    <= station_valid_q;
-        end
+      end
+
+      // The port register leaves with slc_ready, so no flit reaches a slice
+      // while it is told to discard its credit state.
+      always @(posedge clk) begin
+        if (!pin_rst_n)
+          port_valid_q <= 1'b0;
+        else
+          port_valid_q <= station_valid_q;
       end
 
       always @(posedge station_clk) begin

@@ -1,0 +1,94 @@
+# ============================================================================
+# xbar_ingress.toml : sign-off of the ingress partition
+# ============================================================================
+
+include = "signoff/xbar_ingress.limits.toml"
+design  = "designs/xbar_ingress.json"
+
+[files]
+synth = "build/xbar_ingress/1_synth.v"
+odb   = "build/xbar_ingress/6_final.odb"
+gds   = "build/xbar_ingress/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xbar_ingress.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xbar_ingress.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Cluster flits arrive 600 ps after the clock, 400 ps of it outside the block.
+[[timing.port]]
+name      = ["clu_*"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.720]
+
+# Register to register across the top, 150 ps inside the partition.
+[[timing.port]]
+name      = ["sw_*", "rst_n", "scan_*"]
+input_ns  = [0.0, 0.770]
+output_ns = [0.0, 0.720]
+
+# Ring inputs keep 1 ns for the node logic ahead of their register.
+[[timing.port]]
+name      = ["ring_*"]
+input_ns  = [0.0, 3.920]
+output_ns = [0.0, 4.720]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["sim/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings of the ring node
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_link*request_q*"]
+reason = "the commit request enters the core through xbar_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_link*acknowledge_q*", "*u_link*config_loaded_q*"]
+reason = "the acknowledge and the loaded flag, whose low level is full_req, return to the ring through xbar_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_link*stage_q*", "*u_link*stage_full_q*"]
+reason = "staged registers are held from the request onwards and loaded only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_counters*core_snapshot_q*", "*u_counters*core_loaded_q*"]
+reason = "the snapshot is held from the acknowledge onwards and copied only once the synchronized acknowledge is high"

@@ -1,0 +1,2231 @@
+// ============================================================================
+// cobia_xbar_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+`include "xbar_config.vh"
+
+module cobia_xbar_tb;
+
+  // ==========================================================================
+  // Sizes and register map
+  // ==========================================================================
+
+  localparam int PORTS        = `XBAR_PORTS;
+  localparam int SLICES       = `XBAR_SLICES;
+  localparam int INSTANCES    = `XBAR_INSTANCES;
+  localparam int VCS          = `XBAR_VCS_PER_PORT;
+  localparam int VCW          = `XBAR_VCW;
+  localparam int CLASSES      = `XBAR_CLASSES;
+  localparam int FLIT         = `XBAR_FLIT_BITS;
+  localparam int ENTRIES      = `XBAR_POOL_ENTRIES;
+  localparam int CHAINS       = `XBAR_SCAN_CHAINS;
+  localparam int INGRESSES    = PORTS / 2;
+  localparam int DEFAULT_POOL = ENTRIES / VCS;
+  localparam int VC_SLOTS     = 16;
+  localparam int QUEUES       = PORTS * VC_SLOTS * SLICES;
+  localparam int SATURATION   = 65535;
+
+  localparam real RING_PERIOD_NS = 5.0;
+
+  localparam logic [3:0] OP_READ      = 4'd1;
+  localparam logic [3:0] OP_WRITE     = 4'd2;
+  localparam logic [3:0] OP_READ_RSP  = 4'd9;
+  localparam logic [3:0] OP_WRITE_RSP = 4'd10;
+  localparam logic [3:0] OP_BUSY      = 4'd14;
+  localparam logic [3:0] OP_ERROR     = 4'd15;
+
+  localparam int NODE_TOP     = 0;
+  localparam int NODE_SWITCH  = 1;
+  localparam int NODE_INGRESS = 2;
+  localparam int NODES        = 6;
+
+  localparam int REG_NODE_ID     = 'h00;
+  localparam int REG_STATUS      = 'h01;
+  localparam int REG_COMMIT      = 'h02;
+  localparam int REG_SCRATCH     = 'h03;
+  localparam int REG_SLICE_MASK  = 'h08;
+  localparam int REG_POOL        = 'h10;
+  localparam int REG_LIMIT       = 'h10;
+  localparam int REG_COUNTER     = 'h40;
+
+  localparam int DEFAULT_LIMIT   = 16;
+  localparam int DEFAULT_BUFFER  = 16;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                    clk;
+  logic                    rst_n;
+  logic                    ring_clk;
+  logic                    ring_rst_n;
+  logic                    scan_en;
+  logic [CHAINS-1:0]       scan_in;
+  wire  [CHAINS-1:0]       scan_out;
+
+  logic [PORTS-1:0]        clu_in_valid;
+  logic [PORTS*FLIT-1:0]   clu_in_flit;
+  wire  [PORTS-1:0]        clu_credit_valid;
+  wire  [PORTS*VCW-1:0]    clu_credit_vc;
+  wire  [PORTS-1:0]        clu_ready;
+
+  wire  [SLICES-1:0]       slc_out_valid;
+  wire  [SLICES*FLIT-1:0]  slc_out_flit;
+  logic [SLICES-1:0]       slc_credit_valid;
+  logic [SLICES*VCW-1:0]   slc_credit_vc;
+  wire  [SLICES-1:0]       slc_ready;
+
+  logic                    ring_in_valid;
+  logic [47:0]             ring_in_data;
+  wire                     ring_out_valid;
+  wire  [47:0]             ring_out_data;
+  wire                     ring_out_ready;
+
+  cobia_xbar dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .clu_in_valid     (clu_in_valid),
+    .clu_in_flit      (clu_in_flit),
+    .clu_credit_valid (clu_credit_valid),
+    .clu_credit_vc    (clu_credit_vc),
+    .clu_ready        (clu_ready),
+    .slc_out_valid    (slc_out_valid),
+    .slc_out_flit     (slc_out_flit),
+    .slc_credit_valid (slc_credit_valid),
+    .slc_credit_vc    (slc_credit_vc),
+    .slc_ready        (slc_ready),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_out_ready   (ring_out_ready)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns;
+  real ring_phase_ns;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts off the core grid so that no two edges meet.
+  initial begin
+    ring_phase_ns = 1.3;
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    ring_clk = 1'b0;
+    #(ring_phase_ns);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [FLIT-1:0] flit;
+    logic [3:0]      port;
+    logic [3:0]      vc;
+    logic [3:0]      slice;
+    logic            may_drop;
+    logic            lossable;
+    logic            timed;
+    logic [31:0]     cycle;
+  } expect_t;
+
+  typedef struct packed {
+    logic [1:0] inst;
+    logic [1:0] cls;
+    logic [3:0] target;
+    logic       routed;
+    logic       bad_parity;
+    logic       no_credit;
+    logic       timed;
+  } send_t;
+
+  typedef struct packed {
+    logic [47:0] beat;
+    logic [31:0] id;
+  } ring_request_t;
+
+  // run control
+  bit          failed;
+  bit          checks_on;
+  bit          ring_checks_on;
+  int          cycle;
+  int          ring_cycle;
+  logic [31:0] rng_state;
+  string       test_name;
+
+  // scoreboard
+  // The queue array is sized to a power of two, because Verilator pushes onto
+  // a copy of an element of any other size and the push is lost.
+  expect_t     expected [int unsigned];
+  int unsigned order_q [QUEUES][$];
+  int unsigned next_tag;
+  int          accepted_count  [PORTS];
+  int          delivered_inst  [INSTANCES];
+  int          slice_rx        [SLICES][VCS];
+  int          latency_max;
+  int          latency_last;
+
+  // drop counts kept by the bench
+  int          count_no_slice  [PORTS];
+  int          count_protocol  [PORTS];
+  int          count_mask      [PORTS];
+  int          count_parity    [PORTS];
+  int          count_credit    [SLICES];
+
+  // ring and core copies of the configuration
+  logic [7:0]  ring_mask  [INGRESSES][INSTANCES];
+  logic [7:0]  core_mask  [INGRESSES][INSTANCES];
+  bit          mask_dirty [INGRESSES][INSTANCES];
+  logic [6:0]  ring_base  [PORTS][VCS];
+  logic [7:0]  ring_size  [PORTS][VCS];
+  int          core_size  [PORTS][VCS];
+  logic [5:0]  ring_limit [VCS];
+  int          core_limit [VCS];
+  logic [31:0] ring_scratch;
+
+  // resets
+  bit          in_core_reset;
+  int          reset_age;
+  int          ring_reset_age;
+  int          await_ingress [INGRESSES];
+  int          await_switch;
+  bit          ready_must_hold;
+  bit          ready_must_stay_low;
+  bit          ring_ready_must_hold;
+
+  // cluster models
+  int          held            [PORTS][VCS];
+  int          since_ready     [PORTS][VCS];
+  bit          port_up         [PORTS];
+  int          ready_rise      [PORTS];
+  int          first_credit    [PORTS];
+  int          first_send      [PORTS];
+  send_t       force_q         [PORTS][$];
+
+  // traffic streams, two for each port
+  bit          stream_on       [PORTS][2];
+  int          stream_period   [PORTS][2];
+  int          stream_phase    [PORTS][2];
+  logic [15:0] stream_vcs      [PORTS][2];
+  logic [7:0]  stream_slices   [PORTS][2];
+  int          stream_left     [PORTS][2];
+  int          stream_owed     [PORTS][2];
+  bit          stream_no_slice [PORTS][2];
+  int          bad_parity_pm   [PORTS];
+  logic [INSTANCES-1:0] hold_inst [INGRESSES];
+
+  // slice models
+  int          slice_buffer    [SLICES][VCS];
+  int          slice_occupied  [SLICES][VCS];
+  int          slice_advanced  [SLICES][VCS];
+  int          slice_to_adv    [SLICES][VCS];
+  int          slice_owed      [SLICES][VCS];
+  int          slice_stalled   [SLICES][VCS];
+  bit          slice_stall     [SLICES][VCS];
+  int          free_due        [SLICES][$];
+  int          free_vc         [SLICES][$];
+  bit          slice_up        [SLICES];
+  int          slice_rise      [SLICES];
+  int          slice_first     [SLICES];
+  int          slice_rr        [SLICES];
+  int          slice_delay_min;
+  int          slice_delay_max;
+  logic [FLIT-1:0] last_flit   [SLICES];
+  bit          last_ready      [SLICES];
+
+  // ring master
+  ring_request_t ring_send_q [$];
+  ring_request_t ring_wait_q [$];
+  logic [47:0] ring_response [int unsigned];
+  bit          ring_lost     [int unsigned];
+  int unsigned ring_next_id;
+  int          ring_orphans;
+  bit          ring_was_ready;
+  int          ring_ready_rise;
+  int          ring_first_beat;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, cycle %0d, ring cycle %0d)",
+               reason, test_name, cycle, ring_cycle);
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_below(input int limit);
+    return int'(rand32() % limit);
+  endfunction
+
+  function automatic logic [2:0] hash3(input logic [31:0] address);
+    logic [2:0] h;
+    h = 3'b000;
+    for (int i = 0; i < 32; i++)
+      h[i % 3] = h[i % 3] ^ address[i];
+    return h;
+  endfunction
+
+  function automatic int fold(input int h, input logic [7:0] mask);
+    for (int step = 0; step < SLICES; step++)
+      if (mask[(h + step) % SLICES])
+        return (h + step) % SLICES;
+    return -1;
+  endfunction
+
+  function automatic logic [3:0] parity4(input logic [127:0] data);
+    logic [3:0] p;
+    for (int k = 0; k < 4; k++)
+      p[k] = ^data[32*k +: 32];
+    return p;
+  endfunction
+
+  function automatic int vc_of(input int inst, input int cls);
+    return inst * CLASSES + cls;
+  endfunction
+
+  function automatic logic [15:0] instance_vcs(input int inst);
+    logic [15:0] set;
+    set = '0;
+    for (int c = 0; c < CLASSES; c++)
+      set[vc_of(inst, c)] = 1'b1;
+    return set;
+  endfunction
+
+  function automatic logic [15:0] all_vcs();
+    return 16'((32'd1 << VCS) - 1);
+  endfunction
+
+  function automatic int queue_index(input int port, input int vc, input int slice);
+    return (port * VC_SLOTS + vc) * SLICES + slice;
+  endfunction
+
+  function automatic int saturate(input int value);
+    return (value > SATURATION) ? SATURATION : value;
+  endfunction
+
+  // ==========================================================================
+  // Configuration model
+  // ==========================================================================
+
+  function automatic void ring_defaults();
+    for (int k = 0; k < INGRESSES; k++)
+      for (int i = 0; i < INSTANCES; i++) begin
+        ring_mask[k][i]  = 8'hFF;
+        mask_dirty[k][i] = 1'b0;
+      end
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < VCS; v++) begin
+        ring_base[p][v] = 7'(DEFAULT_POOL * v);
+        ring_size[p][v] = 8'(DEFAULT_POOL);
+      end
+    for (int v = 0; v < VCS; v++)
+      ring_limit[v] = 6'(DEFAULT_LIMIT);
+    ring_scratch = '0;
+  endfunction
+
+  function automatic void load_ingress(input int k);
+    for (int i = 0; i < INSTANCES; i++) begin
+      core_mask[k][i]  = ring_mask[k][i];
+      mask_dirty[k][i] = 1'b0;
+    end
+    for (int lp = 0; lp < 2; lp++)
+      for (int v = 0; v < VCS; v++)
+        core_size[2*k+lp][v] = int'(ring_size[2*k+lp][v]);
+    await_ingress[k] = 0;
+  endfunction
+
+  function automatic void load_switch();
+    for (int v = 0; v < VCS; v++)
+      core_limit[v] = int'(ring_limit[v]);
+    await_switch = 0;
+  endfunction
+
+  function automatic void model_write(input int node, input int address, input logic [31:0] data);
+    int k;
+    int lp;
+    int v;
+    if (node == NODE_TOP && address == REG_SCRATCH)
+      ring_scratch = data;
+    else if (node == NODE_SWITCH && address >= REG_LIMIT && address < REG_LIMIT + VCS)
+      ring_limit[address - REG_LIMIT] = data[5:0];
+    else if (node >= NODE_INGRESS && node < NODES) begin
+      k = node - NODE_INGRESS;
+      if (address >= REG_SLICE_MASK && address < REG_SLICE_MASK + INSTANCES) begin
+        ring_mask[k][address - REG_SLICE_MASK]  = data[7:0];
+        mask_dirty[k][address - REG_SLICE_MASK] = 1'b1;
+      end else if (address >= REG_POOL && address < REG_POOL + 32) begin
+        lp = (address - REG_POOL) / 16;
+        v  = (address - REG_POOL) % 16;
+        if (v < VCS) begin
+          ring_base[2*k+lp][v] = data[6:0];
+          ring_size[2*k+lp][v] = data[15:8];
+        end
+      end
+    end
+  endfunction
+
+  // Readable value of a configuration register, or 0 for anything else
+  function automatic bit model_value(input int node, input int address, output logic [31:0] value);
+    int k;
+    int lp;
+    int v;
+    int kind;
+    value = '0;
+    kind  = (node == NODE_TOP) ? 0 : (node == NODE_SWITCH) ? 1 : 2;
+    if (address == REG_NODE_ID) begin
+      value = {16'd0, 8'(VCS), 4'(kind), 4'(node)};
+      return 1'b1;
+    end
+    if (node == NODE_TOP && address == REG_SCRATCH) begin
+      value = ring_scratch;
+      return 1'b1;
+    end
+    if (node == NODE_SWITCH && address >= REG_LIMIT && address < REG_LIMIT + VCS) begin
+      value = {26'd0, ring_limit[address - REG_LIMIT]};
+      return 1'b1;
+    end
+    if (node >= NODE_INGRESS && node < NODES) begin
+      k = node - NODE_INGRESS;
+      if (address >= REG_SLICE_MASK && address < REG_SLICE_MASK + INSTANCES) begin
+        value = {24'd0, ring_mask[k][address - REG_SLICE_MASK]};
+        return 1'b1;
+      end
+      if (address >= REG_POOL && address < REG_POOL + 32) begin
+        lp = (address - REG_POOL) / 16;
+        v  = (address - REG_POOL) % 16;
+        if (v < VCS) begin
+          value = {16'd0, ring_size[2*k+lp][v], 1'b0, ring_base[2*k+lp][v]};
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] readback_mask(input int node, input int address);
+    if (node == NODE_TOP)
+      return 32'hFFFF_FFFF;
+    if (node == NODE_SWITCH)
+      return 32'h0000_003F;
+    if (address < REG_POOL)
+      return 32'h0000_00FF;
+    return 32'h0000_FF7F;
+  endfunction
+
+  // Flits queued for slices that leave a mask may be dropped instead of sent
+  function automatic void mark_may_drop(input int k, input int inst, input logic [7:0] removed);
+    expect_t entry;
+    int      index;
+    for (int lp = 0; lp < 2; lp++)
+      for (int c = 0; c < CLASSES; c++)
+        for (int s = 0; s < SLICES; s++)
+          if (removed[s]) begin
+            index = queue_index(2*k + lp, vc_of(inst, c), s);
+            foreach (order_q[index][n]) begin
+              entry          = expected[order_q[index][n]];
+              entry.may_drop = 1'b1;
+              expected[order_q[index][n]] = entry;
+            end
+          end
+  endfunction
+
+  // ==========================================================================
+  // Flits
+  // ==========================================================================
+
+  function automatic logic [FLIT-1:0] make_flit(input int port, input send_t d,
+                                                input logic [31:0] tag);
+    logic [127:0] data;
+    logic [31:0]  address;
+    logic [3:0]   parity;
+    logic [7:0]   mask;
+    int           choices [$];
+    int           h;
+    int           k;
+
+    data    = {rand32(), rand32(), rand32(), tag};
+    address = rand32();
+    mask    = core_mask[port / 2][d.inst];
+
+    if (d.routed) begin
+      for (int candidate = 0; candidate < SLICES; candidate++)
+        if (fold(candidate, mask) == int'(d.target))
+          choices.push_back(candidate);
+      if (choices.size() == 0) begin
+        fail($sformatf("bench error: slice %0d not in mask %02h of port %0d",
+                       d.target, mask, port));
+        return '0;
+      end
+      h = choices[rand_below(choices.size())];
+      address[2:0] = address[2:0] ^ hash3(address) ^ 3'(h);
+    end
+
+    parity = parity4(data);
+    if (d.bad_parity) begin
+      k = rand_below(4);
+      parity[k] = ~parity[k];
+    end
+
+    return {parity, d.inst, d.cls, address, data};
+  endfunction
+
+  function automatic void accept(input int port, input send_t d, input logic [FLIT-1:0] flit);
+    expect_t entry;
+    int      vc;
+    bit      lossable;
+
+    accepted_count[port]++;
+    lossable = in_core_reset;
+
+    if (int'(d.cls) >= CLASSES || d.no_credit) begin
+      if (!lossable)
+        count_protocol[port]++;
+      return;
+    end
+
+    vc = vc_of(d.inst, d.cls);
+    if (!d.routed) begin
+      if (!lossable)
+        count_no_slice[port]++;
+      return;
+    end
+    if (d.bad_parity && !lossable)
+      count_parity[port]++;
+
+    entry.flit     = flit;
+    entry.port     = 4'(port);
+    entry.vc       = 4'(vc);
+    entry.slice    = d.target;
+    entry.may_drop = 1'b0;
+    entry.lossable = lossable;
+    entry.timed    = d.timed;
+    entry.cycle    = 32'(cycle);
+    expected[flit[31:0]] = entry;
+    order_q[queue_index(port, vc, d.target)].push_back(flit[31:0]);
+  endfunction
+
+  function automatic void deliver(input int s, input logic [FLIT-1:0] flit);
+    expect_t     entry;
+    expect_t     skipped;
+    int unsigned tag;
+    int          index;
+    int          inst;
+    int          cls;
+
+    tag = flit[31:0];
+    if (!expected.exists(tag)) begin
+      fail($sformatf("slice %0d received an unknown or repeated flit (tag %0d)", s, tag));
+      return;
+    end
+    entry = expected[tag];
+    if (entry.flit !== flit) begin
+      fail($sformatf("slice %0d flit tag %0d differs: got %h expected %h",
+                     s, tag, flit, entry.flit));
+      return;
+    end
+    if (int'(entry.slice) != s) begin
+      fail($sformatf("flit tag %0d from port %0d reached slice %0d, expected slice %0d",
+                     tag, entry.port, s, entry.slice));
+      return;
+    end
+    if (entry.lossable && (rst_n || reset_age >= 5)) begin
+      fail($sformatf("flit tag %0d accepted before a core reset reached slice %0d after it took effect",
+                     tag, s));
+      return;
+    end
+
+    index = queue_index(entry.port, entry.vc, s);
+    while (order_q[index].size() != 0 && order_q[index][0] != tag) begin
+      skipped = expected[order_q[index][0]];
+      if (!skipped.may_drop || skipped.lossable) begin
+        fail($sformatf("order lost on port %0d VC %0d slice %0d: tag %0d arrived ahead of tag %0d",
+                       entry.port, entry.vc, s, tag, order_q[index][0]));
+        return;
+      end
+      count_mask[entry.port]++;
+      expected.delete(order_q[index][0]);
+      void'(order_q[index].pop_front());
+    end
+    void'(order_q[index].pop_front());
+    expected.delete(tag);
+
+    inst = int'(flit[163:162]);
+    cls  = int'(flit[161:160]);
+    delivered_inst[inst]++;
+    slice_rx[s][vc_of(inst, cls)]++;
+    if (entry.timed) begin
+      latency_last = cycle - int'(entry.cycle);
+      if (latency_last > latency_max)
+        latency_max = latency_last;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Cluster models
+  // ==========================================================================
+
+  function automatic bit pick_stream(input int p, input int st, output send_t d);
+    int   candidates [$];
+    int   vc;
+    int   inst;
+    int   slices [$];
+    logic [7:0] mask;
+    logic [7:0] usable;
+
+    d = '0;
+    for (int v = 0; v < VCS; v++) begin
+      inst = v / CLASSES;
+      mask = core_mask[p / 2][inst];
+      if (!stream_vcs[p][st][v] || hold_inst[p / 2][inst] || held[p][v] == 0)
+        continue;
+      if (mask == 8'h00 ? stream_no_slice[p][st] : (stream_slices[p][st] & mask) != 8'h00)
+        candidates.push_back(v);
+    end
+    if (candidates.size() == 0)
+      return 1'b0;
+
+    vc     = candidates[rand_below(candidates.size())];
+    d.inst = 2'(vc / CLASSES);
+    d.cls  = 2'(vc % CLASSES);
+    mask   = core_mask[p / 2][d.inst];
+    usable = stream_slices[p][st] & mask;
+    if (mask != 8'h00) begin
+      for (int s = 0; s < SLICES; s++)
+        if (usable[s])
+          slices.push_back(s);
+      d.target     = 4'(slices[rand_below(slices.size())]);
+      d.routed     = 1'b1;
+      d.bad_parity = (rand_below(1000) < bad_parity_pm[p]);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit pick_send(input int p, output send_t d);
+    d = '0;
+
+    if (force_q[p].size() != 0) begin
+      d = force_q[p][0];
+      if (hold_inst[p / 2][d.inst])
+        return 1'b0;
+      if (int'(d.cls) < CLASSES && !d.no_credit && held[p][vc_of(d.inst, d.cls)] == 0)
+        return 1'b0;
+      void'(force_q[p].pop_front());
+      return 1'b1;
+    end
+
+    for (int st = 0; st < 2; st++)
+      if (stream_owed[p][st] > 0 && stream_left[p][st] != 0 && pick_stream(p, st, d)) begin
+        stream_owed[p][st]--;
+        if (stream_left[p][st] > 0)
+          stream_left[p][st]--;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void cluster_cycle(input int p);
+    bit              ready;
+    bit              credit;
+    int              credit_vc;
+    send_t           d;
+    logic [FLIT-1:0] flit;
+    logic [31:0]     junk;
+
+    ready     = clu_ready[p];
+    credit    = clu_credit_valid[p];
+    credit_vc = int'(clu_credit_vc[p*VCW +: VCW]);
+
+    // streams owe a flit on each of their cycles
+    for (int st = 0; st < 2; st++)
+      if (stream_on[p][st] && stream_left[p][st] != 0 &&
+          (cycle - stream_phase[p][st]) % stream_period[p][st] == 0)
+        if (stream_owed[p][st] < ((stream_period[p][st] == 1) ? 1 : 8))
+          stream_owed[p][st]++;
+
+    if (!ready) begin
+      if (credit)
+        fail($sformatf("credit on port %0d while clu_ready is low", p));
+      for (int v = 0; v < VCS; v++)
+        held[p][v] = 0;
+      port_up[p] = 1'b0;
+      junk = rand32();
+      clu_in_valid[p] = junk[0];
+      clu_in_flit[p*FLIT +: FLIT] = {8'(rand32()), rand32(), rand32(), rand32(), rand32(),
+                                     1'b1, 31'(rand32())};
+      return;
+    end
+
+    if (!port_up[p]) begin
+      port_up[p]      = 1'b1;
+      ready_rise[p]   = cycle;
+      first_credit[p] = -1;
+      first_send[p]   = -1;
+      for (int v = 0; v < VCS; v++)
+        since_ready[p][v] = 0;
+    end
+
+    // send, spending a credit received in an earlier cycle
+    clu_in_valid[p] = 1'b0;
+    if (pick_send(p, d)) begin
+      flit = make_flit(p, d, next_tag);
+      next_tag++;
+      if (int'(d.cls) < CLASSES && !d.no_credit)
+        held[p][vc_of(d.inst, d.cls)]--;
+      if (first_send[p] < 0)
+        first_send[p] = cycle;
+      clu_in_valid[p] = 1'b1;
+      clu_in_flit[p*FLIT +: FLIT] = flit;
+      accept(p, d, flit);
+    end
+
+    // credit returned in this cycle
+    if (credit) begin
+      if (credit_vc >= VCS) begin
+        fail($sformatf("credit for VC %0d on port %0d", credit_vc, p));
+        return;
+      end
+      for (int u = 0; u < credit_vc; u++)
+        if (since_ready[p][u] < core_size[p][u])
+          fail($sformatf("port %0d returned a credit of VC %0d before the pool of VC %0d",
+                         p, credit_vc, u));
+      since_ready[p][credit_vc]++;
+      held[p][credit_vc]++;
+      if (held[p][credit_vc] > core_size[p][credit_vc])
+        fail($sformatf("port %0d holds %0d credits of VC %0d, pool is %0d",
+                       p, held[p][credit_vc], credit_vc, core_size[p][credit_vc]));
+      if (first_credit[p] < 0)
+        first_credit[p] = cycle;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Slice models
+  // ==========================================================================
+
+  function automatic void slice_discard(input int s);
+    for (int v = 0; v < VCS; v++) begin
+      slice_occupied[s][v] = 0;
+      slice_advanced[s][v] = 0;
+      slice_to_adv[s][v]   = 0;
+      slice_owed[s][v]     = 0;
+      slice_stalled[s][v]  = 0;
+    end
+    free_due[s].delete();
+    free_vc[s].delete();
+  endfunction
+
+  function automatic void slice_receive(input int s, input logic [FLIT-1:0] flit);
+    int inst;
+    int cls;
+    int vc;
+    int due;
+
+    inst = int'(flit[163:162]);
+    cls  = int'(flit[161:160]);
+    if (cls >= CLASSES) begin
+      fail($sformatf("slice %0d received a flit of class %0d", s, cls));
+      return;
+    end
+    vc = vc_of(inst, cls);
+
+    if (slice_advanced[s][vc] <= 0) begin
+      fail($sformatf("slice %0d received a flit of VC %0d without a credit", s, vc));
+      return;
+    end
+    slice_advanced[s][vc]--;
+    slice_occupied[s][vc]++;
+    if (slice_occupied[s][vc] > slice_buffer[s][vc])
+      fail($sformatf("slice %0d buffer of VC %0d overflows", s, vc));
+
+    if (slice_stall[s][vc])
+      slice_stalled[s][vc]++;
+    else begin
+      due = cycle + slice_delay_min + rand_below(slice_delay_max - slice_delay_min + 1);
+      if (free_due[s].size() != 0 && due < free_due[s][$])
+        due = free_due[s][$];
+      free_due[s].push_back(due);
+      free_vc[s].push_back(vc);
+    end
+  endfunction
+
+  function automatic void slice_cycle(input int s);
+    bit              ready;
+    bit              valid;
+    logic [FLIT-1:0] flit;
+    int              vc;
+    logic [31:0]     junk;
+
+    ready = slc_ready[s];
+    valid = slc_out_valid[s];
+    flit  = slc_out_flit[s*FLIT +: FLIT];
+
+    // the port holds its flit between transfers
+    if (ready && last_ready[s] && !valid && flit !== last_flit[s])
+      fail($sformatf("slc_out_flit of slice %0d changed while slc_out_valid was low", s));
+    last_flit[s]  = flit;
+    last_ready[s] = ready;
+
+    // flits may still leave while a core reset takes effect
+    if (!ready) begin
+      if (valid && (rst_n || reset_age >= 5))
+        fail($sformatf("flit on slice %0d while slc_ready is low", s));
+      if (valid)
+        deliver(s, flit);
+      slice_up[s]       = 1'b0;
+      slice_discard(s);
+      junk = rand32();
+      slc_credit_valid[s] = junk[0];
+      slc_credit_vc[s*VCW +: VCW] = VCW'(rand_below(VCS));
+      return;
+    end
+
+    // Credits above the cap are dropped. The count is exact only while no
+    // flit of an over-advertised VC is in flight, which the runs keep to.
+    if (!slice_up[s]) begin
+      slice_up[s]    = 1'b1;
+      slice_rise[s]  = cycle;
+      slice_first[s] = -1;
+      for (int v = 0; v < VCS; v++) begin
+        slice_to_adv[s][v] = slice_buffer[s][v];
+        if (slice_buffer[s][v] > core_limit[v])
+          count_credit[s] += slice_buffer[s][v] - core_limit[v];
+      end
+    end
+
+    if (valid) begin
+      deliver(s, flit);
+      slice_receive(s, flit);
+    end
+
+    while (free_due[s].size() != 0 && free_due[s][0] <= cycle) begin
+      slice_owed[s][free_vc[s][0]]++;
+      void'(free_due[s].pop_front());
+      void'(free_vc[s].pop_front());
+    end
+
+    // one credit a cycle, freed entries first
+    vc = -1;
+    for (int n = 0; n < VCS && vc < 0; n++)
+      if (slice_owed[s][(slice_rr[s] + n) % VCS] > 0)
+        vc = (slice_rr[s] + n) % VCS;
+    if (vc >= 0) begin
+      slice_owed[s][vc]--;
+      slice_occupied[s][vc]--;
+      slice_rr[s] = (vc + 1) % VCS;
+    end else
+      for (int v = 0; v < VCS && vc < 0; v++)
+        if (slice_to_adv[s][v] > 0) begin
+          vc = v;
+          slice_to_adv[s][v]--;
+        end
+
+    slc_credit_valid[s] = (vc >= 0);
+    if (vc >= 0) begin
+      slc_credit_vc[s*VCW +: VCW] = VCW'(vc);
+      slice_advanced[s][vc]++;
+      if (slice_first[s] < 0)
+        slice_first[s] = cycle;
+    end
+  endfunction
+
+  function automatic void release_stall(input int s, input int vc);
+    slice_stall[s][vc] = 1'b0;
+    for (int n = 0; n < slice_stalled[s][vc]; n++) begin
+      if (free_due[s].size() != 0 && free_due[s][$] > cycle + 1)
+        free_due[s].push_back(free_due[s][$]);
+      else
+        free_due[s].push_back(cycle + 1);
+      free_vc[s].push_back(vc);
+    end
+    slice_stalled[s][vc] = 0;
+  endfunction
+
+  // ==========================================================================
+  // Core clock process
+  // ==========================================================================
+
+  function automatic void reset_monitor();
+    if (!rst_n)
+      reset_age++;
+    else
+      reset_age = 0;
+
+    if (checks_on && reset_age >= 5 && (clu_ready != '0 || slc_ready != '0))
+      fail("ready still high four cycles after rst_n was asserted");
+    if (ready_must_hold && (clu_ready != '1 || slc_ready != '1))
+      fail("ready fell during a ring reset");
+    if (ready_must_stay_low && (clu_ready != '0 || slc_ready != '0))
+      fail("ready rose before the ring node could serve a full commit");
+
+    // the full commit has been loaded when ready rises again
+    for (int k = 0; k < INGRESSES; k++)
+      if (await_ingress[k] == 1 && clu_ready[2*k+1 -: 2] == 2'b00)
+        await_ingress[k] = 2;
+      else if (await_ingress[k] == 2 && clu_ready[2*k+1 -: 2] != 2'b00)
+        load_ingress(k);
+    if (await_switch == 1 && slc_ready == '0)
+      await_switch = 2;
+    else if (await_switch == 2 && slc_ready != '0)
+      load_switch();
+  endfunction
+
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+    if (cycle == 5)
+      checks_on = 1'b1;
+    if (!failed) begin
+      reset_monitor();
+      if (checks_on) begin
+        for (int p = 0; p < PORTS; p++)
+          cluster_cycle(p);
+        for (int s = 0; s < SLICES; s++)
+          slice_cycle(s);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ring master
+  // ==========================================================================
+
+  function automatic void ring_receive();
+    ring_request_t request;
+    logic [47:0]   beat;
+
+    beat = ring_out_data;
+    if (ring_wait_q.size() == 0 && ring_orphans > 0) begin
+      ring_orphans--;
+      return;
+    end
+    if (ring_wait_q.size() == 0) begin
+      fail($sformatf("unexpected ring beat %h", beat));
+      return;
+    end
+    request = ring_wait_q.pop_front();
+    if (int'(request.beat[43:40]) >= NODES) begin
+      if (beat !== request.beat)
+        fail($sformatf("beat for an absent node came back as %h, sent %h", beat, request.beat));
+    end else if (request.beat[47:44] != OP_READ && request.beat[47:44] != OP_WRITE) begin
+      if (beat !== request.beat)
+        fail($sformatf("beat with operation %0d came back as %h, sent %h",
+                       request.beat[47:44], beat, request.beat));
+    end else if (beat[43:32] !== request.beat[43:32])
+      fail($sformatf("ring response %h does not match request %h", beat, request.beat));
+    ring_response[request.id] = beat;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    logic [31:0] junk;
+    ring_cycle = ring_cycle + 1;
+    if (ring_cycle == 5)
+      ring_checks_on = 1'b1;
+
+    if (!ring_rst_n)
+      ring_reset_age++;
+    else
+      ring_reset_age = 0;
+
+    if (!failed && ring_checks_on) begin
+      if (ring_reset_age >= 5 && ring_out_ready)
+        fail("ring_out_ready still high four ring cycles after ring_rst_n was asserted");
+      if (ring_ready_must_hold && !ring_out_ready)
+        fail("ring_out_ready fell during a core reset");
+      if (ring_out_valid) begin
+        if (ring_reset_age >= 5)
+          fail("ring beat leaves while the ring is in reset");
+        else
+          ring_receive();
+      end
+    end
+
+    // first beat in the first cycle of ring_out_ready
+    if (ring_out_ready && !ring_was_ready)
+      ring_ready_rise = ring_cycle;
+    ring_was_ready = ring_out_ready;
+
+    ring_in_valid = 1'b0;
+    if (!ring_out_ready) begin
+      junk = rand32();
+      if (ring_checks_on && junk[0]) begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = {OP_WRITE, 4'(NODE_TOP), 8'(REG_SCRATCH), 16'hBAD0, 16'(rand32())};
+      end
+    end else if (ring_send_q.size() != 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data  = ring_send_q[0].beat;
+      if (ring_first_beat < 0)
+        ring_first_beat = ring_cycle;
+      ring_wait_q.push_back(ring_send_q.pop_front());
+    end
+  end
+
+  // ==========================================================================
+  // Sequencing tasks
+  // ==========================================================================
+
+  // The tasks are static methods of a class so that Verilator compiles each
+  // of them once. As module tasks they are inlined at every call, and the
+  // generated C++ then takes far too long to build.
+  class Bench;
+
+    // ========================================================================
+    // Ring tasks
+    // ========================================================================
+
+    static task cycles(input int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task ring_post(input logic [3:0] op, input int node, input int address,
+                          input logic [31:0] data, output int unsigned id);
+      ring_request_t request;
+      id = ring_next_id;
+      ring_next_id++;
+      request.beat = {op, 4'(node), 8'(address), data};
+      request.id   = id;
+      ring_send_q.push_back(request);
+    endtask
+
+    static task ring_collect(input int unsigned id, output logic [47:0] beat);
+      int waited;
+      waited = 0;
+      while (!ring_response.exists(id)) begin
+        @(posedge ring_clk);
+        waited++;
+        if (ring_lost.exists(id) || waited > 400) begin
+          fail($sformatf("no ring response to request %0d", id));
+          beat = '0;
+          return;
+        end
+      end
+      beat = ring_response[id];
+      ring_response.delete(id);
+    endtask
+
+    static task ring_access(input logic [3:0] op, input int node, input int address,
+                            input logic [31:0] data, output logic [47:0] beat);
+      int unsigned id;
+      ring_post(op, node, address, data, id);
+      ring_collect(id, beat);
+    endtask
+
+    static task ring_read(input int node, input int address, output logic [31:0] data);
+      logic [47:0] beat;
+      ring_access(OP_READ, node, address, 32'd0, beat);
+      if (beat[47:44] != OP_READ_RSP)
+        fail($sformatf("read of node %0d register %02h answered with operation %0d",
+                       node, address, beat[47:44]));
+      data = beat[31:0];
+    endtask
+
+    static task ring_write(input int node, input int address, input logic [31:0] data);
+      logic [47:0] beat;
+      ring_access(OP_WRITE, node, address, data, beat);
+      if (beat[47:44] != OP_WRITE_RSP)
+        fail($sformatf("write of node %0d register %02h answered with operation %0d",
+                       node, address, beat[47:44]));
+      else if (beat[31:0] !== (data & readback_mask(node, address)))
+        fail($sformatf("write of %h to node %0d register %02h read back %h",
+                       data, node, address, beat[31:0]));
+      model_write(node, address, data);
+    endtask
+
+    static task ring_expect(input logic [3:0] op, input int node, input int address,
+                            input logic [31:0] data, input logic [3:0] answer);
+      logic [47:0] beat;
+      ring_access(op, node, address, data, beat);
+      if (beat[47:44] != answer || (answer == OP_ERROR && beat[31:0] != 0))
+        fail($sformatf("node %0d register %02h operation %0d answered %h, expected operation %0d",
+                       node, address, op, beat, answer));
+    endtask
+
+    static task write_pool(input int port, input int vc, input int base, input int size);
+      ring_write(NODE_INGRESS + port / 2, REG_POOL + 16 * (port % 2) + vc,
+                 {16'd0, 8'(size), 1'b0, 7'(base)});
+    endtask
+
+    static task write_mask(input int k, input int inst, input logic [7:0] mask);
+      ring_write(NODE_INGRESS + k, REG_SLICE_MASK + inst, {24'd0, mask});
+    endtask
+
+    static task wait_commit_done(input int node);
+      logic [31:0] status;
+      for (int poll = 0; poll < 40; poll++) begin
+        ring_read(node, REG_STATUS, status);
+        if (!status[0])
+          return;
+      end
+      fail($sformatf("commit of node %0d never finished", node));
+    endtask
+
+    // Commit every node in the set and apply the live registers it carries
+    static task commit(input logic [NODES-1:0] nodes);
+      logic [47:0] beat;
+      int unsigned ids [NODES];
+      bit          pending [NODES];
+
+      pending[0] = 1'b0;
+
+      for (int k = 0; k < INGRESSES; k++)
+        if (nodes[NODE_INGRESS + k])
+          for (int i = 0; i < INSTANCES; i++)
+            if (mask_dirty[k][i] && ring_mask[k][i] != core_mask[k][i]) begin
+              hold_inst[k][i] = 1'b1;
+              mark_may_drop(k, i, core_mask[k][i] & ~ring_mask[k][i]);
+            end
+      cycles(4);
+
+      for (int n = 1; n < NODES; n++)
+        pending[n] = nodes[n];
+
+      // a node still closing an earlier handshake answers busy
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        if (pending.sum() with (int'(item)) == 0)
+          break;
+        for (int n = 1; n < NODES; n++)
+          if (pending[n])
+            ring_post(OP_WRITE, n, REG_COMMIT, 32'd1, ids[n]);
+        for (int n = 1; n < NODES; n++)
+          if (pending[n]) begin
+            ring_collect(ids[n], beat);
+            if (beat[47:44] == OP_WRITE_RSP)
+              pending[n] = 1'b0;
+            else if (beat[47:44] != OP_BUSY)
+              fail($sformatf("commit of node %0d answered with operation %0d", n, beat[47:44]));
+          end
+        for (int n = 1; n < NODES; n++)
+          if (nodes[n] && (attempt == 0 || pending[n]))
+            wait_commit_done(n);
+      end
+      for (int n = 1; n < NODES; n++)
+        if (pending[n])
+          fail($sformatf("commit of node %0d stays busy", n));
+
+      for (int k = 0; k < INGRESSES; k++)
+        if (nodes[NODE_INGRESS + k])
+          for (int i = 0; i < INSTANCES; i++)
+            if (mask_dirty[k][i]) begin
+              core_mask[k][i]  = ring_mask[k][i];
+              mask_dirty[k][i] = 1'b0;
+              hold_inst[k][i]  = 1'b0;
+            end
+    endtask
+
+    static task commit_all();
+      commit(6'b111110);
+    endtask
+
+    // Config registers of every node against the ring copy
+    // After a ring reset, STATUS and the counter snapshots read their reset value too
+    static task check_registers(input bit after_ring_reset);
+      int unsigned ids [$];
+      int          nodes [$];
+      int          addresses [$];
+      int unsigned id;
+      logic [47:0] beat;
+      logic [31:0] value;
+
+      for (int n = 0; n < NODES; n++)
+        for (int address = 0; address < 'h50; address++)
+          if (model_value(n, address, value) ||
+              (after_ring_reset && n != NODE_TOP && address == REG_STATUS) ||
+              (after_ring_reset && n != NODE_TOP && address >= REG_COUNTER &&
+               address < REG_COUNTER + 8)) begin
+            ring_post(OP_READ, n, address, 32'd0, id);
+            ids.push_back(id);
+            nodes.push_back(n);
+            addresses.push_back(address);
+          end
+
+      foreach (ids[i]) begin
+        ring_collect(ids[i], beat);
+        if (!model_value(nodes[i], addresses[i], value))
+          value = '0;
+        if (beat[47:44] != OP_READ_RSP || beat[31:0] !== value)
+          fail($sformatf("node %0d register %02h reads %h, expected %h",
+                         nodes[i], addresses[i], beat, value));
+      end
+    endtask
+
+    // Drop counters through a fresh snapshot
+    static task check_counters();
+      int unsigned ids [$];
+      int          expect_values [$];
+      string       names [$];
+      int unsigned id;
+      logic [47:0] beat;
+      logic [31:0] status;
+
+      commit_all();
+      for (int n = 1; n < NODES; n++) begin
+        ring_read(n, REG_STATUS, status);
+        if (status[1:0] != 2'b10)
+          fail($sformatf("node %0d STATUS is %h after a commit", n, status));
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        ring_post(OP_READ, NODE_INGRESS + p / 2, REG_COUNTER + 4 * (p % 2) + 0, 32'd0, id);
+        ids.push_back(id);
+        expect_values.push_back(saturate(count_no_slice[p]));
+        names.push_back($sformatf("DROP_NO_SLICE[%0d]", p));
+        ring_post(OP_READ, NODE_INGRESS + p / 2, REG_COUNTER + 4 * (p % 2) + 1, 32'd0, id);
+        ids.push_back(id);
+        expect_values.push_back(saturate(count_protocol[p]));
+        names.push_back($sformatf("DROP_PROTOCOL[%0d]", p));
+        ring_post(OP_READ, NODE_INGRESS + p / 2, REG_COUNTER + 4 * (p % 2) + 2, 32'd0, id);
+        ids.push_back(id);
+        expect_values.push_back(saturate(count_mask[p]));
+        names.push_back($sformatf("DROP_MASK[%0d]", p));
+        ring_post(OP_READ, NODE_INGRESS + p / 2, REG_COUNTER + 4 * (p % 2) + 3, 32'd0, id);
+        ids.push_back(id);
+        expect_values.push_back(saturate(count_parity[p]));
+        names.push_back($sformatf("PARITY[%0d]", p));
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        ring_post(OP_READ, NODE_SWITCH, REG_COUNTER + s, 32'd0, id);
+        ids.push_back(id);
+        expect_values.push_back(saturate(count_credit[s]));
+        names.push_back($sformatf("CREDIT_DROP[%0d]", s));
+      end
+
+      foreach (ids[i]) begin
+        ring_collect(ids[i], beat);
+        if (beat[47:44] != OP_READ_RSP || beat[31:0] != 32'(expect_values[i]))
+          fail($sformatf("%s reads %0d, the bench counted %0d",
+                         names[i], beat[31:0], expect_values[i]));
+      end
+    endtask
+
+    // ========================================================================
+    // Reset tasks
+    // ========================================================================
+
+    static task assert_core_reset();
+      expect_t entry;
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n         = 1'b0;
+      in_core_reset = 1'b1;
+      foreach (expected[tag]) begin
+        entry          = expected[tag];
+        entry.lossable = 1'b1;
+        expected[tag]  = entry;
+      end
+      for (int s = 0; s < SLICES; s++)
+        count_credit[s] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        count_no_slice[p] = 0;
+        count_protocol[p] = 0;
+        count_mask[p]     = 0;
+        count_parity[p]   = 0;
+      end
+      for (int k = 0; k < INGRESSES; k++)
+        await_ingress[k] = 1;
+      await_switch = 1;
+    endtask
+
+    // Nothing accepted before the reset may still arrive once it is released
+    static task release_core_reset();
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      expected.delete();
+      for (int q = 0; q < QUEUES; q++)
+        order_q[q].delete();
+      in_core_reset = 1'b0;
+    endtask
+
+    static task wait_ready(input int limit);
+      int waited;
+      waited = 0;
+      while (clu_ready != '1 || slc_ready != '1) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("ready did not rise after reset (clu_ready %b, slc_ready %b)",
+                         clu_ready, slc_ready));
+          return;
+        end
+      end
+    endtask
+
+    static task core_reset(input int hold);
+      ring_ready_must_hold = 1'b1;
+      assert_core_reset();
+      cycles(hold);
+      release_core_reset();
+      wait_ready(3000);
+      ring_ready_must_hold = 1'b0;
+    endtask
+
+    // Beats in flight may leave before the reset acts, or be lost
+    static task assert_ring_reset(input bit in_flight_allowed);
+      @(posedge ring_clk);
+      #1.0;
+      if (!in_flight_allowed && (ring_wait_q.size() != 0 || ring_send_q.size() != 0))
+        fail("bench error: ring reset with beats in flight");
+      foreach (ring_wait_q[i])
+        ring_lost[ring_wait_q[i].id] = 1'b1;
+      ring_orphans = ring_wait_q.size();
+      ring_wait_q.delete();
+      ring_rst_n = 1'b0;
+      ring_defaults();
+    endtask
+
+    static task release_ring_reset();
+      @(posedge ring_clk);
+      #1.0;
+      ring_rst_n      = 1'b1;
+      ring_first_beat = -1;
+    endtask
+
+    static task wait_ring_ready();
+      int waited;
+      waited = 0;
+      while (!ring_out_ready) begin
+        @(posedge ring_clk);
+        waited++;
+        if (waited > 100) begin
+          fail("ring_out_ready did not rise after ring reset");
+          return;
+        end
+      end
+      ring_orphans = 0;
+    endtask
+
+    static task ring_reset(input int hold);
+      ready_must_hold = 1'b1;
+      assert_ring_reset(1'b0);
+      repeat (hold) @(posedge ring_clk);
+      release_ring_reset();
+      wait_ring_ready();
+      cycles(20);
+      ready_must_hold = 1'b0;
+    endtask
+
+    // ========================================================================
+    // Traffic tasks
+    // ========================================================================
+
+    static task stream(input int p, input int st, input int period, input int phase,
+                       input logic [15:0] vcs, input logic [7:0] slices, input int count);
+      stream_period[p][st]   = period;
+      stream_phase[p][st]    = phase;
+      stream_vcs[p][st]      = vcs;
+      stream_slices[p][st]   = slices;
+      stream_left[p][st]     = count;
+      stream_owed[p][st]     = 0;
+      stream_no_slice[p][st] = 1'b0;
+      stream_on[p][st]       = 1'b1;
+    endtask
+
+    static task stop_streams();
+      for (int p = 0; p < PORTS; p++)
+        for (int st = 0; st < 2; st++) begin
+          stream_on[p][st]   = 1'b0;
+          stream_owed[p][st] = 0;
+        end
+    endtask
+
+    static task mixed_traffic(input int period);
+      for (int p = 0; p < PORTS; p++)
+        stream(p, 0, period, p % period, all_vcs(), 8'hFF, -1);
+    endtask
+
+    static task push_flit(input int p, input int inst, input int cls, input int target,
+                          input bit bad_parity, input bit no_credit, input bit timed);
+      send_t d;
+      d            = '0;
+      d.inst       = 2'(inst);
+      d.cls        = 2'(cls);
+      d.target     = 4'((target < 0) ? 0 : target);
+      d.routed     = (target >= 0);
+      d.bad_parity = bad_parity;
+      d.no_credit  = no_credit;
+      d.timed      = timed;
+      force_q[p].push_back(d);
+    endtask
+
+    static task wait_forced(input int limit);
+      int waited;
+      waited = 0;
+      for (int p = 0; p < PORTS; p++)
+        while (force_q[p].size() != 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > limit) begin
+            fail($sformatf("port %0d could not send its queued flits", p));
+            return;
+          end
+        end
+    endtask
+
+    static function bit settled(output string reason);
+      foreach (expected[tag])
+        if (!expected[tag].may_drop) begin
+          reason = $sformatf("flit tag %0d from port %0d VC %0d for slice %0d not delivered",
+                             tag, expected[tag].port, expected[tag].vc, expected[tag].slice);
+          return 1'b0;
+        end
+      for (int p = 0; p < PORTS; p++) begin
+        if (force_q[p].size() != 0) begin
+          reason = $sformatf("port %0d has queued flits", p);
+          return 1'b0;
+        end
+        for (int v = 0; v < VCS; v++)
+          if (held[p][v] != core_size[p][v]) begin
+            reason = $sformatf("port %0d holds %0d credits of VC %0d, pool is %0d",
+                               p, held[p][v], v, core_size[p][v]);
+            return 1'b0;
+          end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (free_due[s].size() != 0) begin
+          reason = $sformatf("slice %0d is still freeing entries", s);
+          return 1'b0;
+        end
+        for (int v = 0; v < VCS; v++)
+          if (slice_owed[s][v] != 0 || slice_to_adv[s][v] != 0 || slice_stalled[s][v] != 0) begin
+            reason = $sformatf("slice %0d still returns credits of VC %0d", s, v);
+            return 1'b0;
+          end
+      end
+      reason = "";
+      return 1'b1;
+    endfunction
+
+    // Stop traffic and wait for every flit to arrive or be dropped
+    static task quiesce(input int limit);
+      int    stable;
+      int    waited;
+      string reason;
+      int    pending [$];
+
+      stop_streams();
+      stable = 0;
+      waited = 0;
+      while (stable < 24) begin
+        @(posedge clk);
+        waited++;
+        if (settled(reason))
+          stable++;
+        else
+          stable = 0;
+        if (waited > limit) begin
+          fail($sformatf("traffic did not drain: %s", reason));
+          return;
+        end
+      end
+
+      foreach (expected[tag])
+        pending.push_back(int'(tag));
+      foreach (pending[i]) begin
+        count_mask[expected[pending[i]].port]++;
+        expected.delete(pending[i]);
+      end
+      for (int q = 0; q < QUEUES; q++)
+        order_q[q].delete();
+    endtask
+
+    static task wait_drained(input int k, input int inst);
+      int waited;
+      int queued;
+      waited = 0;
+      do begin
+        queued = 0;
+        for (int lp = 0; lp < 2; lp++)
+          for (int c = 0; c < CLASSES; c++)
+            for (int s = 0; s < SLICES; s++)
+              queued += order_q[queue_index(2*k + lp, vc_of(inst, c), s)].size();
+        if (queued != 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 1000) begin
+            fail($sformatf("instance %0d of ingress %0d did not drain", inst, k));
+            return;
+          end
+        end
+      end while (queued != 0);
+    endtask
+
+    static task wait_credits_back(input int limit);
+      string reason;
+      int    waited;
+      waited = 0;
+      while (!settled(reason)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("credits did not come back: %s", reason));
+          return;
+        end
+      end
+    endtask
+
+    // Exactly the switch's credits of (slice, VC) reach a stalled slice
+    static task probe_credits(input int s, input int vc, input int p);
+      int baseline;
+      int expect_count;
+      quiesce(1500);
+      expect_count = (slice_buffer[s][vc] < core_limit[vc]) ? slice_buffer[s][vc] : core_limit[vc];
+      slice_stall[s][vc] = 1'b1;
+      baseline = slice_rx[s][vc];
+      for (int n = 0; n < expect_count + 6; n++)
+        push_flit(p, vc / CLASSES, vc % CLASSES, s, 1'b0, 1'b0, 1'b0);
+      wait_forced(600);
+      cycles(60);
+      if (slice_rx[s][vc] - baseline != expect_count)
+        fail($sformatf("slice %0d received %0d flits of VC %0d on its credits, expected %0d",
+                       s, slice_rx[s][vc] - baseline, vc, expect_count));
+      release_stall(s, vc);
+      quiesce(1500);
+    endtask
+
+    // One VC of one port to one slice at one flit a cycle
+    static task full_rate(input int p, input int vc, input int s);
+      int baseline;
+      stop_streams();
+      stream(p, 0, 1, 0, 16'(1 << vc), 8'(1 << s), -1);
+      cycles(150);
+      baseline = slice_rx[s][vc];
+      cycles(200);
+      if (slice_rx[s][vc] - baseline != 200)
+        fail($sformatf("VC %0d of port %0d moved %0d flits in 200 cycles to slice %0d",
+                       vc, p, slice_rx[s][vc] - baseline, s));
+      quiesce(1500);
+    endtask
+
+    static task send_timed(input int p, input int inst, input int cls, input int target,
+                           input int bound, input string what);
+      int waited;
+      latency_last = -1;
+      push_flit(p, inst, cls, target, 1'b0, 1'b0, 1'b1);
+      waited = 0;
+      while (latency_last < 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > bound + 40)
+          break;
+      end
+      if (latency_last < 0 || latency_last > bound)
+        fail($sformatf("%s: flit from port %0d to slice %0d took %0d cycles, bound %0d",
+                       what, p, target, (latency_last < 0) ? waited : latency_last, bound));
+    endtask
+
+    // ========================================================================
+    // Start and finish
+    // ========================================================================
+
+    static task init_state();
+      failed               = 1'b0;
+      checks_on            = 1'b0;
+      ring_checks_on       = 1'b0;
+      cycle                = 0;
+      ring_cycle           = 0;
+      next_tag             = 1;
+      latency_max          = 0;
+      latency_last         = -1;
+      in_core_reset        = 1'b1;
+      reset_age            = 0;
+      ring_reset_age       = 0;
+      ready_must_hold      = 1'b0;
+      ready_must_stay_low  = 1'b0;
+      ring_ready_must_hold = 1'b0;
+      slice_delay_min      = 1;
+      slice_delay_max      = 2;
+      ring_next_id         = 1;
+      ring_was_ready       = 1'b0;
+      ring_ready_rise      = -1;
+      ring_first_beat      = -1;
+      await_switch         = 1;
+
+      ring_defaults();
+      for (int k = 0; k < INGRESSES; k++) begin
+        await_ingress[k] = 1;
+        hold_inst[k]     = '0;
+        for (int i = 0; i < INSTANCES; i++)
+          core_mask[k][i] = 8'hFF;
+      end
+      for (int v = 0; v < VCS; v++)
+        core_limit[v] = DEFAULT_LIMIT;
+      for (int i = 0; i < INSTANCES; i++)
+        delivered_inst[i] = 0;
+
+      for (int p = 0; p < PORTS; p++) begin
+        accepted_count[p] = 0;
+        count_no_slice[p] = 0;
+        count_protocol[p] = 0;
+        count_mask[p]     = 0;
+        count_parity[p]   = 0;
+        port_up[p]        = 1'b0;
+        ready_rise[p]     = -1;
+        first_credit[p]   = -1;
+        first_send[p]     = -1;
+        bad_parity_pm[p]  = 0;
+        for (int v = 0; v < VCS; v++) begin
+          held[p][v]        = 0;
+          since_ready[p][v] = 0;
+          core_size[p][v]   = DEFAULT_POOL;
+        end
+        for (int st = 0; st < 2; st++) begin
+          stream_on[p][st]       = 1'b0;
+          stream_period[p][st]   = 1;
+          stream_phase[p][st]    = 0;
+          stream_vcs[p][st]      = '0;
+          stream_slices[p][st]   = '0;
+          stream_left[p][st]     = 0;
+          stream_owed[p][st]     = 0;
+          stream_no_slice[p][st] = 1'b0;
+        end
+      end
+
+      for (int s = 0; s < SLICES; s++) begin
+        count_credit[s]       = 0;
+        slice_up[s]           = 1'b0;
+        slice_rise[s]         = -1;
+        slice_first[s] = -1;
+        slice_rr[s]           = 0;
+        last_flit[s]          = '0;
+        last_ready[s]         = 1'b0;
+        for (int v = 0; v < VCS; v++) begin
+          slice_buffer[s][v] = DEFAULT_BUFFER;
+          slice_stall[s][v]  = 1'b0;
+          slice_rx[s][v]     = 0;
+        end
+        slice_discard(s);
+      end
+
+      rst_n            = 1'b0;
+      ring_rst_n       = 1'b0;
+      scan_en          = 1'b0;
+      scan_in          = '0;
+      clu_in_valid     = '0;
+      clu_in_flit      = '0;
+      slc_credit_valid = '0;
+      slc_credit_vc    = '0;
+      ring_in_valid    = 1'b0;
+      ring_in_data     = '0;
+    endtask
+
+    static task start_up();
+      cycles(60);
+      release_core_reset();
+      release_ring_reset();
+      wait_ring_ready();
+      wait_ready(3000);
+      wait_credits_back(600);
+    endtask
+
+    static task finish_run();
+      quiesce(3000);
+      check_counters();
+      if (!failed) begin
+        $display("BENCH PASS");
+        $finish;
+      end
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    // ---- workload ---------------------------------------------------------
+
+    static task run_workload();
+      int          baseline [PORTS];
+      int          start;
+      real         rate;
+      logic [31:0] value;
+
+      for (int p = 0; p < PORTS; p++)
+        bad_parity_pm[p] = 4;
+      mixed_traffic(1);
+      cycles(500);
+      start = cycle;
+      foreach (baseline[p])
+        baseline[p] = accepted_count[p];
+
+      check_registers(1'b0);
+      for (int n = 0; n < 6; n++) begin
+        ring_write(NODE_TOP, REG_SCRATCH, rand32());
+        ring_read(NODE_TOP, REG_SCRATCH, value);
+        if (value !== ring_scratch)
+          fail($sformatf("SCRATCH reads %h, written %h", value, ring_scratch));
+      end
+
+      while (cycle < 3100)
+        @(posedge clk);
+      rate = 0.0;
+      foreach (baseline[p])
+        rate += real'(accepted_count[p] - baseline[p]);
+      rate = rate / real'(PORTS) / real'(cycle - start);
+      $display("FIGURE workload_flits_per_port %0.4f", rate);
+    endtask
+
+    // ---- permutation ------------------------------------------------------
+
+    static task run_permutation();
+      int  baseline [PORTS];
+      real rate;
+      real worst;
+
+      for (int p = 0; p < PORTS; p++)
+        stream(p, 0, 1, 0, instance_vcs(p % INSTANCES), 8'(1 << p), -1);
+      cycles(500);
+      foreach (baseline[p])
+        baseline[p] = accepted_count[p];
+      cycles(2000);
+      worst = 2.0;
+      foreach (baseline[p]) begin
+        rate = real'(accepted_count[p] - baseline[p]) / 2000.0;
+        if (rate < worst)
+          worst = rate;
+      end
+      $display("FIGURE permutation_flits_per_port %0.4f", worst);
+      if (worst < 1.0)
+        fail($sformatf("permutation moved %0.4f flits per cycle on its slowest port, at least 1.0 needed",
+                       worst));
+    endtask
+
+    // ---- uniform ----------------------------------------------------------
+
+    static task run_uniform();
+      int  baseline [PORTS];
+      real rate;
+
+      for (int p = 0; p < PORTS; p++)
+        stream(p, 0, 1, 0, 16'(1 << vc_of(0, 0)), 8'hFF, -1);
+      cycles(500);
+      foreach (baseline[p])
+        baseline[p] = accepted_count[p];
+      cycles(2000);
+      rate = 0.0;
+      foreach (baseline[p])
+        rate += real'(accepted_count[p] - baseline[p]);
+      rate = rate / real'(PORTS) / 2000.0;
+      $display("FIGURE uniform_flits_per_port %0.4f", rate);
+      if (rate < 0.55)
+        fail($sformatf("uniform traffic moved %0.4f flits per cycle per port, at least 0.55 needed",
+                       rate));
+    endtask
+
+    // ---- isolation --------------------------------------------------------
+
+    static task run_isolation();
+      int  start;
+      real before_rate;
+      real after_rate;
+      real change;
+
+      for (int k = 0; k < INGRESSES; k++) begin
+        write_mask(k, 0, 8'h0F);
+        write_mask(k, 1, 8'hF0);
+      end
+      commit_all();
+
+      // instance 1 offers a quarter flit per cycle on every port
+      for (int p = 0; p < PORTS; p++)
+        stream(p, 0, 4, p % 4, instance_vcs(1), 8'hF0, -1);
+      cycles(300);
+      start = delivered_inst[1];
+      cycles(1000);
+      before_rate = real'(delivered_inst[1] - start) / 1000.0;
+
+      // instance 0 floods slice 0 from every port
+      for (int p = 0; p < PORTS; p++)
+        stream(p, 1, 1, 0, instance_vcs(0), 8'h01, -1);
+      cycles(300);
+      start = delivered_inst[1];
+      cycles(1000);
+      after_rate = real'(delivered_inst[1] - start) / 1000.0;
+
+      change = (after_rate - before_rate) / before_rate * 100.0;
+      if (change < 0.0)
+        change = -change;
+      $display("FIGURE isolation_change_pct %0.3f", change);
+      if (before_rate < 0.25 * PORTS * 0.98)
+        fail($sformatf("instance 1 moved only %0.3f flits per cycle before the flood",
+                       before_rate));
+      if (change >= 5.0)
+        fail($sformatf("instance 1 moved %0.3f flits per cycle before the flood and %0.3f during it",
+                       before_rate, after_rate));
+    endtask
+
+    // ---- latency ----------------------------------------------------------
+
+    static task run_latency();
+      latency_max = 0;
+      send_timed(0, 0, 0, 0, 14, "empty VC");
+      cycles(30);
+      send_timed(3, 2, CLASSES - 1, 6, 14, "empty VC");
+      cycles(30);
+      send_timed(6, 3, 0, 1, 14, "empty VC");
+      cycles(30);
+      send_timed(7, 1, CLASSES - 1, 7, 14, "empty VC");
+      cycles(30);
+      $display("FIGURE empty_vc_latency_cycles %0d", latency_max);
+      if (latency_max > 14)
+        fail($sformatf("empty VC latency %0d cycles, at most 14 allowed", latency_max));
+    endtask
+
+    // ---- core reset -------------------------------------------------------
+
+    static task check_first_access();
+      for (int p = 0; p < PORTS; p++)
+        if (first_credit[p] < 0 || first_send[p] != first_credit[p] + 1)
+          fail($sformatf("port %0d: ready rose in cycle %0d, first credit %0d, first flit %0d",
+                         p, ready_rise[p], first_credit[p], first_send[p]));
+      for (int s = 0; s < SLICES; s++)
+        if (slice_first[s] != slice_rise[s])
+          fail($sformatf("slice %0d: slc_ready rose in cycle %0d, first credit %0d",
+                         s, slice_rise[s], slice_first[s]));
+    endtask
+
+    static task run_core_reset();
+      logic [31:0] value;
+
+      mixed_traffic(1);
+      cycles(300);
+
+      // first reset after two handshakes of every node
+      write_mask(1, 2, 8'h3C);
+      commit_all();
+      cycles(200);
+      ring_write(NODE_TOP, REG_SCRATCH, 32'hC0DE_0001);
+      core_reset(10);
+      cycles(20);
+      check_first_access();
+      ring_read(NODE_TOP, REG_SCRATCH, value);
+      if (value != 32'hC0DE_0001)
+        fail("SCRATCH lost in a core reset");
+      cycles(400);
+
+      // second reset after three handshakes, with a read in flight
+      write_mask(2, 0, 8'hF0);
+      commit_all();
+      cycles(100);
+      commit_all();
+      cycles(150);
+      fork
+        ring_read(NODE_SWITCH, REG_NODE_ID, value);
+        core_reset(12);
+      join
+      cycles(20);
+      check_first_access();
+      cycles(400);
+    endtask
+
+    // ---- ring reset -------------------------------------------------------
+
+    static task run_ring_reset();
+      logic [47:0] beat;
+      logic [31:0] value;
+      int unsigned id;
+
+      mixed_traffic(1);
+      cycles(200);
+
+      // written and committed, then written only
+      ring_write(NODE_TOP, REG_SCRATCH, 32'h1234_5678);
+      write_mask(1, 1, 8'h0F);
+      commit(6'b001000);
+      write_mask(1, 3, 8'h3C);
+      write_pool(0, 1, DEFAULT_POOL, DEFAULT_POOL / 2);
+      ring_write(NODE_SWITCH, REG_LIMIT + 0, 32'd5);
+      cycles(50);
+
+      // ring reset under traffic, read sent in the first ready cycle
+      ready_must_hold = 1'b1;
+      assert_ring_reset(1'b0);
+      repeat (10) @(posedge ring_clk);
+      ring_post(OP_READ, NODE_TOP, REG_NODE_ID, 32'd0, id);
+      release_ring_reset();
+      ring_collect(id, beat);
+      if (beat[47:44] != OP_READ_RSP || beat[15:0] != {8'(VCS), 8'h00})
+        fail($sformatf("first read after ring reset answered %h", beat));
+      if (ring_first_beat != ring_ready_rise)
+        fail($sformatf("ring_out_ready rose in ring cycle %0d, first beat sent in %0d",
+                       ring_ready_rise, ring_first_beat));
+      cycles(100);
+      ready_must_hold = 1'b0;
+      check_registers(1'b1);
+
+      // only the write after the reset is carried, bits above the mask read as zero
+      ring_write(NODE_INGRESS + 1, REG_SLICE_MASK + 2, 32'hABCD_12F0);
+      commit(6'b001000);
+      cycles(300);
+
+      // ring reset in the middle of a commit, whose load may or may not happen
+      for (int delay = 3; delay <= 6; delay += 3) begin
+        hold_inst[2][0] = 1'b1;
+        wait_drained(2, 0);
+        write_mask(2, 0, 8'h55 << delay);
+        ready_must_hold = 1'b1;
+        ring_post(OP_WRITE, NODE_INGRESS + 2, REG_COMMIT, 32'd1, id);
+        repeat (delay) @(posedge ring_clk);
+        assert_ring_reset(1'b1);
+        repeat (10) @(posedge ring_clk);
+        release_ring_reset();
+        wait_ring_ready();
+        cycles(40);
+        ready_must_hold = 1'b0;
+        ring_read(NODE_INGRESS + 2, REG_STATUS, value);
+        if (value != 0)
+          fail($sformatf("STATUS of node 4 reads %h after a ring reset", value));
+
+        // a fresh commit settles the mask
+        write_mask(2, 0, 8'h55 << delay);
+        commit(6'b010000);
+        hold_inst[2][0] = 1'b0;
+        cycles(200);
+      end
+
+      // answers of the ring
+      ring_expect(OP_READ,  NODE_TOP, REG_STATUS, 32'd0, OP_ERROR);
+      ring_expect(OP_WRITE, NODE_TOP, REG_NODE_ID, 32'd5, OP_ERROR);
+      ring_expect(OP_WRITE, NODE_SWITCH, REG_SCRATCH, 32'd5, OP_ERROR);
+      ring_expect(OP_WRITE, NODE_INGRESS, REG_STATUS, 32'd1, OP_ERROR);
+      ring_expect(OP_WRITE, NODE_INGRESS + 3, REG_COUNTER, 32'd1, OP_ERROR);
+      ring_expect(OP_READ,  NODE_INGRESS + 1, 'h30 + VCS, 32'd0, OP_ERROR);
+      ring_expect(OP_READ,  NODE_SWITCH, REG_LIMIT + VCS, 32'd0, OP_ERROR);
+      ring_expect(OP_READ,  9, REG_NODE_ID, 32'd0, OP_READ);
+      ring_expect(4'd5, NODE_SWITCH, REG_STATUS, 32'h1234, 4'd5);
+
+      // a second commit while the first runs is busy
+      begin
+        int unsigned first_id;
+        int unsigned second_id;
+        ring_post(OP_WRITE, NODE_SWITCH, REG_COMMIT, 32'd1, first_id);
+        ring_post(OP_WRITE, NODE_SWITCH, REG_COMMIT, 32'd1, second_id);
+        ring_collect(first_id, beat);
+        if (beat[47:44] != OP_WRITE_RSP)
+          fail($sformatf("commit answered %h", beat));
+        ring_collect(second_id, beat);
+        if (beat[47:44] != OP_BUSY || beat[31:0] != 0)
+          fail($sformatf("commit during a commit answered %h", beat));
+        wait_commit_done(NODE_SWITCH);
+      end
+      cycles(300);
+    endtask
+
+    // ---- commits under traffic --------------------------------------------
+
+    static task run_commit_traffic();
+      int slice;
+      int vc;
+      slice = 5;
+      vc    = vc_of(1, 0);
+
+      mixed_traffic(1);
+      cycles(200);
+
+      // queue flits of instance 1 for slice 5 behind a stalled slice
+      slice_stall[slice][vc] = 1'b1;
+      stream(2, 0, 1, 0, 16'(1 << vc), 8'(1 << slice), -1);
+      stream(3, 0, 1, 0, 16'(1 << vc), 8'(1 << slice), -1);
+      stream(2, 1, 1, 0, all_vcs(), 8'hFF, -1);
+      stream(3, 1, 1, 0, all_vcs(), 8'hFF, -1);
+      cycles(150);
+
+      // take slice 5 from instance 1 on ingress 1
+      write_mask(1, 1, 8'hFF & ~8'(1 << slice));
+      commit(6'b001000);
+      cycles(200);
+
+      // the stall ends after the queued flits are gone
+      cycles(100);
+      release_stall(slice, vc);
+      quiesce(2000);
+      mixed_traffic(1);
+      cycles(100);
+
+      write_mask(1, 1, 8'hFF);
+      commit(6'b001000);
+      cycles(200);
+
+      // no slice credit lost
+      probe_credits(slice, vc, 2);
+      full_rate(2, vc, slice);
+      check_counters();
+
+      // a smaller limit waits for the core reset
+      mixed_traffic(1);
+      ring_write(NODE_SWITCH, REG_LIMIT + vc, 32'd8);
+      commit(6'b000010);
+      cycles(200);
+      probe_credits(slice, vc, 3);
+      core_reset(10);
+      wait_credits_back(600);
+      if (core_limit[vc] != 8)
+        fail("bench error: the smaller limit was not loaded by the model");
+      probe_credits(slice, vc, 2);
+      mixed_traffic(1);
+      cycles(300);
+    endtask
+
+    // ---- pool bounds through a core reset ---------------------------------
+
+    static task run_pool_reset();
+      int base;
+      int size;
+
+      mixed_traffic(1);
+      cycles(200);
+
+      // port 0: a large, a small and an empty pool
+      base = 0;
+      for (int v = 0; v < VCS; v++) begin
+        size = (v == 0) ? 2 * DEFAULT_POOL + DEFAULT_POOL / 2 :
+               (v == 1) ? DEFAULT_POOL / 2 :
+               (v == 2) ? 0 : DEFAULT_POOL;
+        write_pool(0, v, base, size);
+        base += size;
+      end
+
+      // port 7: the last VC doubled, the one before it empty
+      base = 0;
+      for (int v = 0; v < VCS; v++) begin
+        size = (v == VCS - 1) ? 2 * DEFAULT_POOL : (v == VCS - 2) ? 0 : DEFAULT_POOL;
+        write_pool(7, v, base, size);
+        base += size;
+      end
+
+      ring_write(NODE_SWITCH, REG_LIMIT + 1, 32'd10);
+      ring_write(NODE_SWITCH, REG_LIMIT + 4, 32'd20);
+      slice_buffer[2][4] = 24;
+      commit_all();
+      cycles(200);
+
+      // nothing changes before the reset
+      quiesce(2000);
+      probe_credits(3, 1, 1);
+
+      core_reset(10);
+      wait_credits_back(800);
+
+      // a pool of size 0 is always full
+      for (int n = 0; n < 3; n++)
+        push_flit(0, 2 / CLASSES, 2 % CLASSES, 4, 1'b0, 1'b1, 1'b0);
+      wait_forced(100);
+
+      probe_credits(3, 1, 1);
+      probe_credits(2, 4, 2);
+
+      // traffic on the new pools
+      mixed_traffic(1);
+      stream(0, 1, 1, 0, 16'h0001, 8'hFF, -1);
+      cycles(800);
+    endtask
+
+    // ---- drops ------------------------------------------------------------
+
+    static task run_drops();
+      logic [31:0] value;
+      int          vc;
+
+      mixed_traffic(2);
+      commit_all();
+
+      // back-to-back classes without a VC
+      for (int n = 0; n < 100; n++)
+        push_flit(1, n % INSTANCES, CLASSES + n % (4 - CLASSES), -1, 1'b0, 1'b1, 1'b0);
+      wait_forced(400);
+
+      // the snapshot does not move until the next commit
+      cycles(20);
+      ring_read(NODE_INGRESS, REG_COUNTER + 4 + 1, value);
+      if (value != 0)
+        fail($sformatf("DROP_PROTOCOL[1] reads %0d before a commit", value));
+
+      // back-to-back flits of an instance with an empty mask
+      write_mask(2, 3, 8'h00);
+      commit(6'b010000);
+      for (int n = 0; n < 100; n++)
+        push_flit(4, 3, n % CLASSES, -1, 1'b0, 1'b0, 1'b0);
+      stream(5, 1, 1, 0, instance_vcs(3), 8'hFF, 60);
+      stream_no_slice[5][1] = 1'b1;
+      wait_forced(600);
+      cycles(100);
+      write_mask(2, 3, 8'hFF);
+      commit(6'b010000);
+
+      // parity errors are delivered and counted
+      for (int n = 0; n < 50; n++)
+        push_flit(6, n % INSTANCES, n % CLASSES, n % SLICES, 1'b1, 1'b0, 1'b0);
+      bad_parity_pm[7] = 100;
+      wait_forced(600);
+      cycles(100);
+      bad_parity_pm[7] = 0;
+
+      // a flit sent without a credit into a full pool
+      quiesce(2000);
+      vc = vc_of(0, 1);
+      slice_stall[3][vc] = 1'b1;
+      for (int n = 0; n < DEFAULT_LIMIT + DEFAULT_POOL; n++)
+        push_flit(0, 0, 1, 3, 1'b0, 1'b0, 1'b0);
+      wait_forced(600);
+      cycles(60);
+      if (held[0][vc] != 0)
+        fail($sformatf("port 0 still holds %0d credits of VC %0d", held[0][vc], vc));
+      for (int n = 0; n < 5; n++)
+        push_flit(0, 0, 1, 3, 1'b0, 1'b1, 1'b0);
+      wait_forced(100);
+      cycles(20);
+      release_stall(3, vc);
+      quiesce(2000);
+      check_counters();
+
+      mixed_traffic(1);
+      cycles(200);
+    endtask
+
+    // ---- starvation -------------------------------------------------------
+
+    static task run_starvation();
+      int slice;
+      slice = 3;
+
+      // another VC: at most four grants of the slice go first
+      for (int p = 1; p <= 4; p++)
+        stream(p, 0, 1, 0, 16'(1 << vc_of(0, 0)), 8'(1 << slice), -1);
+      cycles(200);
+      for (int n = 0; n < 5; n++) begin
+        send_timed(0, 1, 0, slice, 16, "starvation on its own VC");
+        cycles(7 + n);
+      end
+
+      // the same VC: four rounds of the credit loop
+      for (int n = 0; n < 5; n++) begin
+        send_timed(0, 0, 0, slice, 64, "starvation on a shared VC");
+        cycles(11 + n);
+      end
+      $display("starvation: worst latency %0d cycles", latency_max);
+    endtask
+
+    // ---- crossed resets ---------------------------------------------------
+
+    static task run_reset_cross();
+      int unsigned commit_id;
+      int unsigned pool_id;
+      logic [47:0] beat;
+
+      mixed_traffic(1);
+      cycles(200);
+
+      // ring reset while the full commit is pending: defaults are loaded
+      // The ring reset leads, because a node that already sees the core's
+      // full request starts the commit at once and loads the old values.
+      write_mask(0, 1, 8'h0F);
+      write_pool(1, 0, 0, 4);
+      ring_write(NODE_SWITCH, REG_LIMIT + 0, 32'd4);
+      assert_ring_reset(1'b0);
+      repeat (3) @(posedge ring_clk);
+      assert_core_reset();
+      cycles(12);
+      release_core_reset();
+      ready_must_stay_low = 1'b1;
+      repeat (12) @(posedge ring_clk);
+      release_ring_reset();
+      @(posedge ring_clk);
+      ready_must_stay_low = 1'b0;
+      wait_ring_ready();
+      wait_ready(3000);
+      cycles(400);
+
+      // core reset in the middle of a partial commit
+      hold_inst[1][2] = 1'b1;
+      wait_drained(1, 2);
+      write_mask(1, 2, 8'hF0);
+      ring_post(OP_WRITE, NODE_INGRESS + 1, REG_COMMIT, 32'd1, commit_id);
+      ring_post(OP_WRITE, NODE_INGRESS + 1, REG_POOL + 16 + 0, {16'd0, 8'd4, 1'b0, 7'd0}, pool_id);
+      repeat (5) @(posedge ring_clk);
+      ring_ready_must_hold = 1'b1;
+      assert_core_reset();
+      ring_collect(commit_id, beat);
+      if (beat[47:44] != OP_WRITE_RSP)
+        fail($sformatf("commit answered %h", beat));
+      ring_collect(pool_id, beat);
+      if (beat[47:44] != OP_WRITE_RSP)
+        fail($sformatf("pool write answered %h", beat));
+      model_write(NODE_INGRESS + 1, REG_POOL + 16, {16'd0, 8'd4, 1'b0, 7'd0});
+      cycles(40);
+      release_core_reset();
+      wait_ready(3000);
+      ring_ready_must_hold = 1'b0;
+      hold_inst[1][2] = 1'b0;
+      cycles(400);
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Sequence and watchdog
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    Bench::init_state();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("slice_delay=%d", slice_delay_max));
+    rng_state = 32'h9E37_79B9 ^ 32'(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    Bench::start_up();
+    case (test_name)
+      "workload":       Bench::run_workload();
+      "permutation":    Bench::run_permutation();
+      "uniform":        Bench::run_uniform();
+      "isolation":      Bench::run_isolation();
+      "latency":        Bench::run_latency();
+      "core_reset":     Bench::run_core_reset();
+      "ring_reset":     Bench::run_ring_reset();
+      "commit_traffic": Bench::run_commit_traffic();
+      "pool_reset":     Bench::run_pool_reset();
+      "drops":          Bench::run_drops();
+      "starvation":     Bench::run_starvation();
+      "reset_cross":    Bench::run_reset_cross();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    Bench::finish_run();
+  end
+
+  initial begin
+    int limit;
+    limit = 40000;
+    void'($value$plusargs("watchdog=%d", limit));
+    #1;
+    repeat (limit) @(posedge clk);
+    fail("watchdog expired");
+  end
+
+endmodule
