@@ -1143,8 +1143,8 @@ module cobia_xbar_tb;
       commit(6'b111110);
     endtask
 
-    // Config registers of every node against the ring copy
-    // After a ring reset, STATUS and the counter snapshots read their reset value too
+    // Configuration registers against the ring copy. After a ring reset,
+    // STATUS and the counter snapshots must read their reset value too.
     static task check_registers(input bit after_ring_reset);
       int unsigned ids [$];
       int          nodes [$];
@@ -1319,16 +1319,6 @@ module cobia_xbar_tb;
         end
       end
       ring_orphans = 0;
-    endtask
-
-    static task ring_reset(input int hold);
-      ready_must_hold = 1'b1;
-      assert_ring_reset(1'b0);
-      repeat (hold) @(posedge ring_clk);
-      release_ring_reset();
-      wait_ring_ready();
-      cycles(20);
-      ready_must_hold = 1'b0;
     endtask
 
     // ========================================================================
@@ -1811,6 +1801,8 @@ module cobia_xbar_tb;
 
     static task run_core_reset();
       logic [31:0] value;
+      logic [47:0] beat;
+      int unsigned ids [NODES];
 
       mixed_traffic(1);
       cycles(300);
@@ -1828,16 +1820,28 @@ module cobia_xbar_tb;
         fail("SCRATCH lost in a core reset");
       cycles(400);
 
-      // second reset after three handshakes, with a read in flight
+      // second reset after three handshakes, held long enough to read STATUS
+      // of every node, whose bit 1 still comes from the last snapshot
       write_mask(2, 0, 8'hF0);
       commit_all();
       cycles(100);
       commit_all();
       cycles(150);
-      fork
-        ring_read(NODE_SWITCH, REG_NODE_ID, value);
-        core_reset(12);
-      join
+      ring_ready_must_hold = 1'b1;
+      assert_core_reset();
+      cycles(8);
+      for (int n = NODE_SWITCH; n < NODES; n++)
+        ring_post(OP_READ, n, REG_STATUS, 32'd0, ids[n]);
+      for (int n = NODE_SWITCH; n < NODES; n++) begin
+        ring_collect(ids[n], beat);
+        if (beat[47:44] != OP_READ_RSP || !beat[1])
+          fail($sformatf("STATUS of node %0d reads %h during a core reset", n, beat));
+      end
+      if (rst_n !== 1'b0 || reset_age < 20)
+        fail("bench error: core reset ended before STATUS was read");
+      release_core_reset();
+      wait_ready(3000);
+      ring_ready_must_hold = 1'b0;
       cycles(20);
       check_first_access();
       cycles(400);
@@ -1884,11 +1888,12 @@ module cobia_xbar_tb;
       cycles(300);
 
       // ring reset in the middle of a commit, whose load may or may not happen
-      for (int delay = 3; delay <= 6; delay += 3) begin
+      for (int delay = 1; delay <= 6; delay++) begin
         hold_inst[2][0] = 1'b1;
         wait_drained(2, 0);
         write_mask(2, 0, 8'h55 << delay);
         ready_must_hold = 1'b1;
+        ring_post(OP_WRITE, NODE_SWITCH, REG_COMMIT, 32'd1, id);
         ring_post(OP_WRITE, NODE_INGRESS + 2, REG_COMMIT, 32'd1, id);
         repeat (delay) @(posedge ring_clk);
         assert_ring_reset(1'b1);
@@ -1897,15 +1902,18 @@ module cobia_xbar_tb;
         wait_ring_ready();
         cycles(40);
         ready_must_hold = 1'b0;
+        ring_read(NODE_SWITCH, REG_STATUS, value);
+        if (value != 0)
+          fail($sformatf("STATUS of the switch reads %h after a ring reset", value));
         ring_read(NODE_INGRESS + 2, REG_STATUS, value);
         if (value != 0)
           fail($sformatf("STATUS of node 4 reads %h after a ring reset", value));
 
         // a fresh commit settles the mask
         write_mask(2, 0, 8'h55 << delay);
-        commit(6'b010000);
+        commit(6'b010010);
         hold_inst[2][0] = 1'b0;
-        cycles(200);
+        cycles(50);
       end
 
       // answers of the ring
@@ -1945,6 +1953,15 @@ module cobia_xbar_tb;
       vc    = vc_of(1, 0);
 
       mixed_traffic(1);
+      cycles(200);
+
+      // written masks wait for their commit, which drops queued flits of
+      // every port and VC
+      for (int k = 0; k < INGRESSES; k++)
+        for (int i = 0; i < INSTANCES; i++)
+          write_mask(k, i, 8'(16'hE7E7 >> (k + 2 * i)));
+      cycles(200);
+      commit_all();
       cycles(200);
 
       // queue flits of instance 1 for slice 5 behind a stalled slice
@@ -1993,56 +2010,80 @@ module cobia_xbar_tb;
 
     // ---- pool bounds through a core reset ---------------------------------
 
-    static task run_pool_reset();
-      int base;
-      int size;
+    // Sizes around the default pool, two of them empty, adding up to at most 128
+    static function int pool_pattern(input int index);
+      case (index)
+        0, 2, 6, 7: return DEFAULT_POOL + DEFAULT_POOL / 2;
+        4, 5:       return 0;
+        default:    return DEFAULT_POOL;
+      endcase
+    endfunction
 
+    // Pools of every port rotated by the round, loaded through a core reset
+    static task load_pools(input int round);
+      int          base;
+      int          size;
+      int unsigned id;
+      int unsigned ids [$];
+      logic [47:0] beat;
+
+      for (int p = 0; p < PORTS; p++) begin
+        base = 0;
+        for (int v = 0; v < VCS; v++) begin
+          size = pool_pattern((v + p + 2 * round) % VCS);
+          ring_post(OP_WRITE, NODE_INGRESS + p / 2, REG_POOL + 16 * (p % 2) + v,
+                    {16'd0, 8'(size), 1'b0, 7'(base)}, id);
+          ids.push_back(id);
+          base += size;
+        end
+      end
+      foreach (ids[i]) begin
+        ring_collect(ids[i], beat);
+        if (beat[47:44] != OP_WRITE_RSP)
+          fail($sformatf("pool write answered %h", beat));
+        model_write(int'(beat[43:40]), int'(beat[39:32]), beat[31:0]);
+      end
+    endtask
+
+    static task run_pool_reset();
       mixed_traffic(1);
       cycles(200);
-
-      // port 0: a large, a small and an empty pool
-      base = 0;
-      for (int v = 0; v < VCS; v++) begin
-        size = (v == 0) ? 2 * DEFAULT_POOL + DEFAULT_POOL / 2 :
-               (v == 1) ? DEFAULT_POOL / 2 :
-               (v == 2) ? 0 : DEFAULT_POOL;
-        write_pool(0, v, base, size);
-        base += size;
-      end
-
-      // port 7: the last VC doubled, the one before it empty
-      base = 0;
-      for (int v = 0; v < VCS; v++) begin
-        size = (v == VCS - 1) ? 2 * DEFAULT_POOL : (v == VCS - 2) ? 0 : DEFAULT_POOL;
-        write_pool(7, v, base, size);
-        base += size;
-      end
 
       ring_write(NODE_SWITCH, REG_LIMIT + 1, 32'd10);
       ring_write(NODE_SWITCH, REG_LIMIT + 4, 32'd20);
       slice_buffer[2][4] = 24;
-      commit_all();
-      cycles(200);
 
-      // nothing changes before the reset
-      quiesce(2000);
-      probe_credits(3, 1, 1);
+      for (int round = 0; round < 4; round++) begin
+        load_pools(round);
+        commit_all();
+        cycles(200);
 
-      core_reset(10);
-      wait_credits_back(800);
+        // nothing changes before the reset
+        quiesce(2000);
+        if (round == 0)
+          probe_credits(3, 1, 1);
+        else
+          check_counters();
 
-      // a pool of size 0 is always full
-      for (int n = 0; n < 3; n++)
-        push_flit(0, 2 / CLASSES, 2 % CLASSES, 4, 1'b0, 1'b1, 1'b0);
-      wait_forced(100);
+        core_reset(10);
+        wait_credits_back(800);
 
-      probe_credits(3, 1, 1);
-      probe_credits(2, 4, 2);
+        // a pool of size 0 is always full
+        for (int p = 0; p < PORTS; p++)
+          for (int v = 0; v < VCS; v++)
+            if (core_size[p][v] == 0)
+              push_flit(p, v / CLASSES, v % CLASSES, p, 1'b0, 1'b1, 1'b0);
+        wait_forced(100);
 
-      // traffic on the new pools
-      mixed_traffic(1);
-      stream(0, 1, 1, 0, 16'h0001, 8'hFF, -1);
-      cycles(800);
+        if (round == 0) begin
+          probe_credits(3, 1, 1);
+          probe_credits(2, 4, 2);
+        end
+
+        // traffic on the new pools
+        mixed_traffic(1);
+        cycles(400);
+      end
     endtask
 
     // ---- drops ------------------------------------------------------------
