@@ -565,10 +565,13 @@ node passes a full commit to its core, which then raises ``clu_ready`` and
 
 A ring reset alone (``ring_rst_n``) clears the ring transport, returns every
 ring register to its reset value, drops ``ring_out_ready`` and abandons a
-commit in progress. The core copies and all traffic are untouched. A full
-commit that the core is waiting for is served once the node leaves reset, and
-then carries the reset values. The next ordinary commit carries only
-registers written after the ring reset.
+commit in progress. The core copies and all traffic are untouched. Because
+the core answers a commit within four cycles of ``clk``, a commit that was
+started a ring cycle or more before the reset has normally been loaded
+already, with the values from before the reset. A full commit that the core
+is still waiting for is served once the node leaves reset, and then carries
+the reset values. The next ordinary commit carries only registers written
+after the ring reset.
 
 ``rst_n`` and ``ring_rst_n`` must each be held low for at least 8 cycles of
 their own clock. Both are synchronised inside the block.

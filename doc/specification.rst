@@ -70,7 +70,7 @@ The main sizes follow.
    * - request window ``W``
      - 10 entries per VC
      - the reference model gives 0.617 flits per cycle for one VC with random
-       slices at this size, and 0.595 at 8 (section 13)
+       slices at this size, and 0.595 at 8 (section 13.2)
    * - requests in flight per port and slice
      - 4
      - the request loop is 3 cycles, so 4 keeps one slice at full rate
@@ -294,9 +294,15 @@ four-phase handshake, both sides idle at reset.
 
 A commit is full when it starts while the core's synchronized ``full_req`` is
 high. ``full_req`` is set by a core reset and cleared by loading a full
-commit, and the core raises its ready output only then. A commit that is not
-full loads only live registers that were written, and none at all while
-``full_req`` is high.
+commit, and the core raises its ready output only then. A commit marked full
+is loaded as full only while the core's own ``full_req`` is high, and is
+otherwise taken as an ordinary commit, because the node's synchronized copy
+of ``full_req`` lags the core's. A commit that is not full loads only live
+registers that were written, and none at all while ``full_req`` is high.
+
+The handshake relies on ``clk`` running at least four times as fast as
+``ring_clk``, so that the core answers a request within one ring cycle. The
+ratio is 5 in ``func``, and no commit runs in ``shift``.
 
 The staging register has no reset, so its value stays stable if a ring reset
 drops ``req`` during a load. After a ring reset the node waits for the

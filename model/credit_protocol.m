@@ -10,14 +10,14 @@ const
   VCS           : 2;    -- classes of one instance on one port
   POOL_LARGE    : 2;    -- POOL[0] may be 1 or 2, POOL[1] is 1
   CREDIT_LIMIT  : 1;    -- also the slice buffer of each VC
-  CHANNEL_DEPTH : 1;
+  LINK_DEPTH : 1;
 
 type
   vc_t       : 0..VCS-1;
   count_t    : 0..POOL_LARGE;
   credit_t   : 0..CREDIT_LIMIT;
   pool_t     : 1..POOL_LARGE;
-  depth_t    : 0..CHANNEL_DEPTH;
+  depth_t    : 0..LINK_DEPTH;
 
   message_kind_t : enum { ReadyUp, Credit, Flit };
 
@@ -26,9 +26,9 @@ type
     vc   : vc_t;
   end;
 
-  channel_t : record
+  link_t : record
     length : depth_t;
-    slot   : array [0..CHANNEL_DEPTH-1] of message_t;
+    slot   : array [0..LINK_DEPTH-1] of message_t;
   end;
 
   node_state_t : enum { NodeIdle, NodeRequest, NodeRelease, NodeReset, NodeWaitAck };
@@ -59,10 +59,10 @@ var
   slice_owed  : array [vc_t] of credit_t;
 
   -- links, cleared by a core reset because both ends are core registers
-  to_cluster : channel_t;
-  to_core    : channel_t;
-  to_slice   : channel_t;
-  to_switch  : channel_t;
+  to_cluster : link_t;
+  to_core    : link_t;
+  to_slice   : link_t;
+  to_switch  : link_t;
 
   -- core
   core_reset     : boolean;
@@ -88,11 +88,8 @@ var
   ring_written : boolean;
   staging      : staging_t;
 
-  -- checker state
-
-
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 function pool_size(config : registers_t; vc : vc_t) : count_t;
@@ -111,38 +108,38 @@ begin
   return value;
 end;
 
-procedure push(var channel : channel_t; kind : message_kind_t; vc : vc_t);
+procedure push(var link : link_t; kind : message_kind_t; vc : vc_t);
 begin
-  assert channel.length < CHANNEL_DEPTH "link overflow";
-  channel.slot[channel.length].kind := kind;
-  channel.slot[channel.length].vc   := vc;
-  channel.length := channel.length + 1;
+  assert link.length < LINK_DEPTH "link overflow";
+  link.slot[link.length].kind := kind;
+  link.slot[link.length].vc   := vc;
+  link.length := link.length + 1;
 end;
 
-procedure pop(var channel : channel_t);
+procedure pop(var link : link_t);
 begin
-  for i : 0..CHANNEL_DEPTH-1 do
-    if i + 1 < channel.length then
-      channel.slot[i] := channel.slot[i + 1];
+  for i : 0..LINK_DEPTH-1 do
+    if i + 1 < link.length then
+      link.slot[i] := link.slot[i + 1];
     end;
   end;
-  channel.length := channel.length - 1;
-  undefine channel.slot[channel.length];
+  link.length := link.length - 1;
+  undefine link.slot[link.length];
 end;
 
-procedure empty(var channel : channel_t);
+procedure empty(var link : link_t);
 begin
-  channel.length := 0;
-  undefine channel.slot;
+  link.length := 0;
+  undefine link.slot;
 end;
 
-function in_flight(channel : channel_t; kind : message_kind_t; vc : vc_t) : depth_t;
+function in_flight(link : link_t; kind : message_kind_t; vc : vc_t) : depth_t;
 var total : depth_t;
 begin
   total := 0;
-  for i : 0..CHANNEL_DEPTH-1 do
-    if i < channel.length then
-      if channel.slot[i].kind = kind & channel.slot[i].vc = vc then
+  for i : 0..LINK_DEPTH-1 do
+    if i < link.length then
+      if link.slot[i].kind = kind & link.slot[i].vc = vc then
         total := total + 1;
       end;
     end;
@@ -150,9 +147,9 @@ begin
   return total;
 end;
 
-function head_is(channel : channel_t; kind : message_kind_t) : boolean;
+function head_is(link : link_t; kind : message_kind_t) : boolean;
 begin
-  return channel.length > 0 & channel.slot[0].kind = kind;
+  return link.length > 0 & link.slot[0].kind = kind;
 end;
 
 procedure start_commit(full : boolean);
@@ -163,9 +160,9 @@ begin
   staging.value   := ring_value;
   staging.written := ring_written;
   staging.full    := full;
-  ring_written := false;
-  req        := true;
-  node_state := NodeRequest;
+  ring_written    := false;
+  req             := true;
+  node_state      := NodeRequest;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -205,7 +202,6 @@ begin
   ring_value   := default_registers();
   ring_written := false;
   undefine staging;
-
 end;
 
 -- ----------------------------------------------------------------------------
@@ -214,7 +210,7 @@ end;
 
 ruleset v : vc_t do
   rule "cluster sends a flit"
-    cluster_ready & cluster_credits[v] > 0 & to_core.length < CHANNEL_DEPTH
+    cluster_ready & cluster_credits[v] > 0 & to_core.length < LINK_DEPTH
   ==>
   begin
     cluster_credits[v] := cluster_credits[v] - 1;
@@ -264,7 +260,7 @@ begin
 end;
 
 rule "ingress returns a credit"
-  !core_reset & core_ready & to_cluster.length < CHANNEL_DEPTH
+  !core_reset & core_ready & to_cluster.length < LINK_DEPTH
   & exists v : vc_t do credit_due[v] > 0 | initial_return[v] > 0 end
 ==>
 var chosen : vc_t;
@@ -317,7 +313,7 @@ ruleset v : vc_t do
   end;
 
   rule "granted slot reaches the slice"
-    !core_reset & core_ready & granted[v] > 0 & to_slice.length < CHANNEL_DEPTH
+    !core_reset & core_ready & granted[v] > 0 & to_slice.length < LINK_DEPTH
   ==>
   begin
     granted[v]    := granted[v] - 1;
@@ -384,7 +380,7 @@ ruleset v : vc_t do
   end;
 
   rule "slice returns a credit"
-    slice_ready & slice_owed[v] > 0 & to_switch.length < CHANNEL_DEPTH
+    slice_ready & slice_owed[v] > 0 & to_switch.length < LINK_DEPTH
   ==>
   begin
     slice_owed[v] := slice_owed[v] - 1;

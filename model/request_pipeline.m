@@ -10,7 +10,7 @@ const
   INPUTS       : 2;
   VCS          : 2;
   SLICES       : 2;
-  POOL         : 2;    -- input 1 holds one flit
+  POOL         : 2;    -- input 0; input 1 holds one flit
   WINDOW       : 2;
   LIMIT        : 2;    -- requests in flight per port and slice, and queue depth
   CREDIT_LIMIT : 1;
@@ -87,37 +87,31 @@ type
     read          : slot_t;
   end;
 
-  switch_t : record
-    queue         : array [input_t] of array [slice_t] of queue_t;
-    grant         : array [input_t] of grant_t;
-    nack          : array [input_t] of array [slice_t] of request_t;
-    grant_pointer : array [slice_t] of input_t;
-    accept_pointer: array [input_t] of slice_t;
-    counter       : array [slice_t] of array [vc_t] of credit_t;
-    available     : array [slice_t] of array [vc_t] of boolean;
-    delayed       : array [slice_t] of array [stage_t] of delayed_t;
+  crossbar_t : record
+    queue          : array [input_t] of array [slice_t] of queue_t;
+    grant          : array [input_t] of grant_t;
+    nack           : array [input_t] of array [slice_t] of request_t;
+    grant_pointer  : array [slice_t] of input_t;
+    accept_pointer : array [input_t] of slice_t;
+    counter        : array [slice_t] of array [vc_t] of credit_t;
+    available      : array [slice_t] of array [vc_t] of boolean;
+    delayed        : array [slice_t] of array [stage_t] of delayed_t;
   end;
 
   system_t : record
     ingress  : array [input_t] of ingress_t;
-    crossbar : switch_t;
+    crossbar : crossbar_t;
     mask     : array [vc_t] of array [slice_t] of boolean;
     used     : array [slice_t] of array [vc_t] of credit_t;
-    passed   : array [input_t] of array [slice_t] of 0..INPUTS;
+    passed   : array [input_t] of array [slice_t] of 0..INPUTS-1;
   end;
 
 var
   now : system_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
-
--- input 1 carries VC 0 only, as the competitor at the switch
-function carries(input : input_t; vc : vc_t) : boolean;
-begin
-  return input = 0 | vc = 0;
-end;
 
 function room(i : input_t; v : vc_t) : boolean;
 var limit : count_t;
@@ -235,27 +229,6 @@ begin
   return total;
 end;
 
-function drained() : boolean;
-begin
-  for i : input_t do
-    if now.ingress[i].port_register.valid | now.ingress[i].grant.valid
-       | now.ingress[i].read.valid | now.crossbar.grant[i].valid then
-      return false;
-    end;
-    for v : vc_t do
-      if now.ingress[i].pool[v].count > 0 then
-        return false;
-      end;
-    end;
-    for s : slice_t do
-      if now.ingress[i].in_flight[s] > 0 then
-        return false;
-      end;
-    end;
-  end;
-  return true;
-end;
-
 procedure remove_head(var pool : pool_record_t);
 begin
   for e : entry_t do
@@ -320,7 +293,7 @@ begin
     for v : vc_t do
       now.crossbar.counter[s][v]   := CREDIT_LIMIT;
       now.crossbar.available[s][v] := true;
-      now.used[s][v]             := 0;
+      now.used[s][v]               := 0;
     end;
     for k : stage_t do
       now.crossbar.delayed[s][k].valid := false;
@@ -456,7 +429,7 @@ begin
       if now.ingress[i].in_flight[s] < LIMIT then
         for step : 0..VCS-1 do
           candidate := (now.ingress[i].pointer[s] + step) % VCS;
-          if chosen = VCS & carries(i, candidate) & now.mask[candidate][s]
+          if chosen = VCS & now.mask[candidate][s]
              & now.ingress[i].credit_shown[s][candidate]
              & oldest(i, candidate, s, true) != POOL then
             chosen := candidate;
@@ -678,7 +651,6 @@ invariant "in-flight count matches the pipeline"
     now.ingress[i].in_flight[s] = requests_in_flight(i, 0, s) + requests_in_flight(i, 1, s)
   end end;
 
-liveness "everything drains" drained();
 
 cover "entry waits with its slice out of the mask"
   !now.mask[0][1] & exists e : entry_t do

@@ -262,7 +262,7 @@ module cobia_xbar_tb;
   int          ring_first_beat;
 
   // ==========================================================================
-  // Helpers
+  // Utility tasks
   // ==========================================================================
 
   function automatic void fail(input string reason);
