@@ -61,7 +61,7 @@ $(CI_DIR)/steps/ci-floorplan $(CI_DIR)/steps/ci-floorplan-bad: $(CI_DIR)/steps/c
 # ----------------------------------------------------------------------------
 
 $(foreach level,$(CI_LEVELS),ci-bench-$(level)): ci-bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff/$*
 
 ci-model:
 	python3 -m pytest -q tests

@@ -6,7 +6,7 @@ Cobia-XBAR protocol models
 ========
 
 The credit, ready, commit and request protocols of Cobia-XBAR are checked
-with two Murphi models before the ingress request logic is written. The
+with two Murphi models. The
 message model ``model/credit_protocol.m`` follows one cluster port, the
 switch, one slice and one ring node through core resets and ring resets. The
 pipeline model ``model/request_pipeline.m`` follows the request window, the

@@ -84,6 +84,36 @@ The main sizes follow.
      - 16 bits, saturating
      - 
 
+Trial synthesis (run record 001) gave 38,514 cells for ``xbar_ingress`` at
+8 VCs and 50,836 at 12, so 8 is used. Neither comes near the first estimate
+of 20,000, so the planned sizes are corrected to the synthesized figures
+below. The windows (12,000 cells), the destination tables (7,000) and the
+ring node with its counters (5,500) take most of the ingress. The crossbar
+(14,300) and the credit counters (8,900) take most of the switch.
+
+.. list-table:: Synthesized sizes at 8 VCs
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``xbar_ingress``
+     - 38,514
+     - 5,590
+     - 6,494, of which 1,650 in macros
+   * - ``xbar_switch``
+     - 37,134
+     - 5,673
+     - 4,809
+   * - ``cobia_xbar``, own logic
+     - 6,171
+     - 2,963
+     - 1,027
+
+The unique logic is about 82,000 cells, and the placed design about 210,000
+cells with four ingress copies and 24 macros.
+
 3 Pipeline
 ==========
 
@@ -148,9 +178,11 @@ in which the cluster sees ``clu_ready`` high. The ingress keeps its own copy
 of the top's ``clu_ready`` pin register for this, so that a flit is accepted
 exactly when the cluster was allowed to send it. The flit is then decoded in
 one cycle: its VC, its parity, its hash and the slice fold by the instance's
-mask (interface, section 2.1). A flit without a VC or without a slice is
-dropped there and counted. Every other flit is written to the SRAM at the
-tail of its VC's pool.
+mask (interface, section 2.1). A flit without a VC, or one sent into a full
+pool, is dropped there and counted. A flit without a slice is counted and
+takes its pool entry already marked sent, so that its credit returns in pool
+order. Every other flit is written to the SRAM at the tail of its VC's
+pool.
 
 The parity check only counts. The flit is carried as received, and the slice
 decides what to do with it.
@@ -159,8 +191,9 @@ decides what to do with it.
 -----------------------------------
 
 Each VC owns a circular pool of entries between its base and base + size. Its
-state is a head, a tail and a count. The slice of each entry is kept in a
-destination table of 128 three-bit entries per port, written with the flit.
+state is a head, a tail and a refill pointer, each with a lap bit. The slice
+of each entry and a mark for an entry that is already settled are kept in a
+destination table of 128 four-bit entries per port, written with the flit.
 
 4.3 Request window
 ------------------
@@ -373,6 +406,49 @@ between partitions are at most 12 um. The macros of an ingress stand in two
 columns of three, one column for each port, with their pin edges facing that
 port's logic.
 
+The outlines are derived from the synthesized area at 50% utilization. A
+partition's core is its cell area, plus 0.0729 um2 for each flop (the scan
+flop's extra area) and 280.9 um2 for each macro, divided by 0.50. The
+ingress width ``W`` is then chosen so that the die, 4W + 3 x 12 + 2 x 5.4 um
+wide, is 1.5 times its height, which is the ingress and switch heights plus a
+12 um channel, a 5.4 um south strip and a 20 um north strip. Widths are
+rounded to 0.432 um, the site width and the M5 pitch, and heights to whole
+rows. The outlines of run 002 follow.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Place (um)
+   * - die
+     - 394.128 x 262.980 (1.499:1)
+     - 
+   * - ``u_ingress_0`` to ``u_ingress_3``
+     - 86.832 x 166.050 each
+     - x = 5.376, 104.208, 203.016 (MY), 301.800 (MY), y = 5.4
+   * - ``u_switch``
+     - 185.328 x 59.400
+     - (104.112, 183.360)
+   * - channels between ingresses
+     - 12.000, 11.976, 11.952
+     - 
+   * - channel below the switch
+     - 11.9
+     - 
+   * - north strip
+     - 20.1 high
+     - 
+   * - keep-out, north-west corner
+     - 39.4 x 65.7
+     - 
+
+The ingress puts every pin on M5, in bit order, and the top script checks
+that each pin of every copy lies on a top M5 track. The switch takes its
+inputs on the south edge in the order of the ingresses below it, with the bit
+order of the mirrored copies reversed to match them. Cluster pins of the top
+lie directly below the ingress pins that they feed.
+
 10 Clock distribution
 =====================
 
@@ -417,8 +493,46 @@ route between two partitions has the rest after clock-to-output, setup, 30 ps
 of uncertainty and the boundary skew. Cluster inputs have 400 ps outside the
 block, 200 ps in the top and the rest in the ingress. The cluster credit
 outputs, the slice ports and the ring are registered in the top beside their
-pins. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The
-constraints of each level derive their port delays from these figures.
+pins. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+The partition constraints take 100 ps of clock-to-output and 50 ps of setup
+(an RVT scan flop at the slow corner gives 97 ps and 44 ps), 30 ps of
+uncertainty and 100 ps of boundary skew. The port delays that follow are
+given below.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - Crossing
+     - Period (ps)
+     - Inside the partition (ps)
+     - Top route (ps)
+     - Input delay (ps)
+     - Output delay (ps)
+   * - partition to partition
+     - 1000
+     - 150 at each end
+     - 420
+     - 770
+     - 720
+   * - partition to a top register
+     - 1000
+     - 150
+     - 570
+     - 770
+     - 720
+   * - cluster input to ingress
+     - 1000
+     - 320
+     - 200, with 400 outside
+     - 600
+     - 
+   * - ring between nodes
+     - 5000
+     - 150 out, 1000 in (node logic)
+     - 3570
+     - 3920
+     - 4720
 
 12 Power
 ========
@@ -429,3 +543,138 @@ shared as 0.4% inside a partition and 2.6% at the top, because the drops add.
 The top is fed at bump sites 50 um apart on each rail, each modelled as the
 points of the M9 straps under a 16 um pad. Each SRAM macro is taken at
 1.2 mW.
+
+13 Verification
+===============
+
+13.1 Reference model
+--------------------
+
+``model/xbar_model.py`` is a cycle-level model of sections 3 to 5 with the
+12-edge pipeline, cluster models that send whenever they hold a credit, and
+slice models that return each credit one cycle after delivery. It checks
+order, loss, duplicates, credit conservation on both sides, the counter cap,
+the requests in flight and the switch queues in every cycle. Its figures, over
+2,000 cycles after 500 of warm-up with seed 1, are given below.
+
+.. list-table:: Reference model figures
+   :header-rows: 1
+
+   * - Scenario
+     - Figure
+     - Value
+     - Bound
+   * - ``permutation``
+     - ``permutation_flits_per_port``
+     - 1.000
+     - at least 1.0
+   * - ``uniform``, one instance and class
+     - ``uniform_flits_per_port``
+     - 0.601 at W = 8, 0.617 at W = 10
+     - at least 0.55
+   * - ``uniform_all``, every VC
+     - ``uniform_all_flits_per_port``
+     - 0.854
+     - 
+   * - ``isolation``
+     - ``isolation_change_pct``
+     - 0.000
+     - under 5
+   * - ``latency``
+     - ``empty_vc_latency_cycles``
+     - 12
+     - at most 14
+   * - ``starvation``, requests held
+     - ``starvation_wait_cycles``
+     - 15
+     - 
+   * - ``starvation --withdraw``, requests retried
+     - ``starvation_wait_cycles``
+     - never delivered in 3 of 4 phases
+     - 
+
+13.2 Window size
+----------------
+
+The window size was chosen with the ``sizing`` scenario, which repeats the
+uniform run for several window sizes. A 64-entry pool gives the same rates,
+so the window alone limits them. The rates below are for 20,000 cycles with
+seed 2.
+
+.. list-table:: Uniform rate against window size
+   :header-rows: 1
+
+   * - ``W``
+     - Flits per cycle and port
+   * - 2
+     - 0.279
+   * - 4
+     - 0.486
+   * - 6
+     - 0.565
+   * - 8
+     - 0.595
+   * - 10
+     - 0.617
+   * - 12
+     - 0.633
+
+Ten entries is the smallest window that reaches 0.60 over long runs.
+
+13.3 Testbench
+--------------
+
+``tb/cobia_xbar_tb.sv`` checks every flit against a scoreboard built from the
+interface document (data, parity, slice, order per port, VC and slice, no loss
+or duplicate) and every credit total, and prints the figures that the
+sign-off limits read. Its runs are listed below.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - sustained traffic on every instance and class with default pools,
+       also the activity for power
+   * - ``permutation``
+     - every port to its own slice in every cycle
+   * - ``uniform``
+     - one instance and class, random slices
+   * - ``isolation``
+     - instance 1 at 0.25 flits per cycle and port, then instance 0 floods
+       one of its slices
+   * - ``latency``
+     - one flit into an empty VC
+   * - ``core_reset``
+     - core reset alone in mid-traffic, an access in the first cycle allowed
+       after it, and a core reset after an even number of commits
+   * - ``ring_reset``
+     - ring reset alone in mid-traffic and in mid-commit, and a ring access
+       in the first cycle of ``ring_out_ready``
+   * - ``commit_traffic``
+     - masks committed under traffic with requests in flight, and a live
+       credit limit that must wait for a core reset
+   * - ``pool_reset``
+     - pool bounds and credit limits changed through a core reset
+   * - ``drops``
+     - back-to-back drops of every kind and parity errors, read through the
+       ring
+   * - ``starvation``
+     - inputs 1 to 4 flood one slice while input 0 sends one flit to it
+   * - ``reset_cross``
+     - a ring reset while the full commit after a core reset is pending, and
+       a core reset during a partial commit
+
+13.4 Protocol models
+--------------------
+
+The credit, ready and commit protocol and the request pipeline are
+model-checked with two Murphi models, described in the document Cobia-XBAR
+protocol models. They found no fault in the request pipeline. In the commit
+protocol they showed that the full mark is safe only while the core checks
+its own ``full_req`` (section 7.2), that a ring reset normally finds a
+started commit already loaded (interface, section 9.6), and that the
+handshake needs ``clk`` at least four times as fast as ``ring_clk``. Each of
+these is now stated in the specification. The testbench phases that reach
+the traces are listed in section 6 of that document.

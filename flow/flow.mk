@@ -21,8 +21,7 @@ LEVELS       := $(PARTITIONS) cobia_xbar
 # Inputs
 # ------------------------------------------------------------------------------
 
-# The committed constraints are used once they exist.
-sdc_file = $(firstword $(wildcard $(PROJECT_DIR)/constraints/$(1).sdc) $(BUILD_DIR)/flow/$(1).sdc)
+sdc_file = $(PROJECT_DIR)/constraints/$(1).sdc
 
 rtl_xbar_ingress := $(wildcard $(PROJECT_DIR)/rtl/xbar_*.v $(PROJECT_DIR)/rtl/ingress_*.v)
 rtl_xbar_switch  := $(wildcard $(PROJECT_DIR)/rtl/xbar_*.v $(PROJECT_DIR)/rtl/switch_*.v)
@@ -32,6 +31,10 @@ RTL_HEADERS      := $(wildcard $(PROJECT_DIR)/rtl/*.vh)
 # Plain flops must map to DFFHQN, whose scan twin SDFH has the same pins.
 # The platform sets this list with '=', so it is given on the command line.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Yosys hooks that keep duplicated registers apart
+synth_hook_xbar_switch := $(FLOW_SCRIPTS)/synth_keep_switch.tcl
+synth_hook_cobia_xbar  := $(FLOW_SCRIPTS)/synth_keep_top.tcl
 
 common_scripts := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/report.tcl
 size_inputs    := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/reports/synth_stat.txt) \
@@ -57,7 +60,7 @@ define synth_rule
 $(1):
 	@$(STAGE) $(3)/.stamp/synth $(3)/1_synth.v $(3)/logs/1_synth.log \
 	  $(sort $(rtl_$(2))) $(RTL_HEADERS) $(PROJECT_DIR)/flow/$(2)/config.mk \
-	  $(PROJECT_DIR)/flow/synth.mk $(call sdc_file,$(2)) -- \
+	  $(PROJECT_DIR)/flow/synth.mk $(synth_hook_$(2)) $(call sdc_file,$(2)) -- \
 	  bash -c 'rm -rf $(3)/orfs && \
 	    $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	      DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(2)/config.mk \

@@ -30,4 +30,3 @@ export SYNTH_REPEATABLE_BUILD = 1
 # ------------------------------------------------------------------------------
 
 export NUM_CORES            = 8
-export SKIP_REPORT_METRICS  = 1

@@ -344,12 +344,20 @@ module cobia_xbar (
 
   reg [7:0] slc_ready_q;
 
-  always @(posedge clk) begin
-    if (!pin_rst_n)
-      slc_ready_q <= 8'd0;
-    else
-      slc_ready_q <= {8{switch_ready}};
-  end
+  // One register for each pin, kept apart in synthesis so that each stays
+  // beside its pin
+  genvar ready_pin;
+
+  generate
+    for (ready_pin = 0; ready_pin < 8; ready_pin = ready_pin + 1) begin : g_ready_pin
+      always @(posedge clk) begin
+        if (!pin_rst_n)
+          slc_ready_q[ready_pin] <= 1'b0;
+        else
+          slc_ready_q[ready_pin] <= switch_ready;
+      end
+    end
+  endgenerate
 
   // Credits offered while slc_ready is low are dropped here.
   always @(posedge clk) begin

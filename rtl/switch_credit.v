@@ -14,6 +14,7 @@ module switch_credit (
   input  wire [8*`XBAR_VCW-1:0]                          restore_vc,
   input  wire [8*`XBAR_VCS_PER_PORT-1:0]                 take,
   output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 credit_avail_q,
+  output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 port_avail_q,
   output wire [7:0]                                      credit_drop
 );
 
@@ -115,11 +116,16 @@ module switch_credit (
           less_q[s*VCS+v]            <= rst_n & take[s*VCS+v] & ~kept_capped;
         end
 
+        // The port copy drives the far south pins, so the allocator's copy
+        // keeps a short net. Synthesis is told not to merge the two.
         always @(posedge clk) begin
-          if (take[s*VCS+v])
+          if (take[s*VCS+v]) begin
             credit_avail_q[s*VCS+v] <= rst_n & taken_nonzero;
-          else
+            port_avail_q[s*VCS+v]   <= rst_n & taken_nonzero;
+          end else begin
             credit_avail_q[s*VCS+v] <= rst_n & kept_nonzero;
+            port_avail_q[s*VCS+v]   <= rst_n & kept_nonzero;
+          end
         end
       end
 

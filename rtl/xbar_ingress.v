@@ -97,9 +97,7 @@ module xbar_ingress (
   // Ready
   // --------------------------------------------------------------------------
 
-  // The raw rst_n input also clears the ready output, one cycle ahead of
-  // rst_n_q, to shorten the fall of the clu_ready pins after a reset.
-  wire ready_next = rst_n & rst_n_q & config_loaded;
+  wire ready_next = rst_n_q & config_loaded;
 
   reg clu_ready_q;
   reg ready_pin_q;

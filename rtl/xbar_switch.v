@@ -97,6 +97,8 @@ module xbar_switch (
     end
   endgenerate
 
+  wire [8*VCS-1:0] credit_avail;
+
   // Allocator
   switch_alloc u_alloc (
     .clk           (clk),
@@ -105,7 +107,7 @@ module xbar_switch (
     .stored_vc     (stored_vc),
     .arrival_valid (arrival_valid),
     .arrival_vc    (arrival_vc),
-    .credit_avail  (out_credit_avail),
+    .credit_avail  (credit_avail),
     .pop           (pop),
     .take          (take),
     .grant_valid_q (out_grant_valid),
@@ -125,7 +127,8 @@ module xbar_switch (
     .restore_valid    (restore_valid),
     .restore_vc       (restore_vc),
     .take             (take),
-    .credit_avail_q   (out_credit_avail),
+    .credit_avail_q   (credit_avail),
+    .port_avail_q     (out_credit_avail),
     .credit_drop      (credit_drop)
   );
 

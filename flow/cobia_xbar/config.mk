@@ -21,4 +21,6 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/cobia_xbar.sdc
 export SYNTH_BLACKBOXES     = xbar_ingress xbar_switch
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_keep_top.tcl
+
 include $(PROJECT_DIR)/flow/synth.mk

@@ -28,7 +28,6 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
 
-
 # ------------------------------------------------------------------------------
 # Macro columns
 # ------------------------------------------------------------------------------
@@ -53,7 +52,8 @@ proc macro_port {inst} {
       dict set seen [$net getId] 1
       foreach bterm [$net getBTerms] {
         if {[regexp {^clu_in_flit\[([0-9]+)\]$} [$bterm getName] -> bit]} {
-          lset votes [expr {$bit / 168}] [expr {[lindex $votes [expr {$bit / 168}]] + 1}]
+          set port [expr {$bit / 168}]
+          lset votes $port [expr {[lindex $votes $port] + 1}]
         }
       }
       foreach iterm [$net getITerms] {
@@ -91,6 +91,7 @@ foreach port {0 1} {
 set master [[ord::get_db] findMaster $sram_master]
 set macro_width [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
+
 # The three macros of a column are stacked with a small gap and centred on
 # the core, which keeps the read address and read data wires under half the
 # core height whether the flit enters from the south or leaves to the north.

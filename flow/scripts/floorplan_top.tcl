@@ -83,7 +83,7 @@ set x $die_margin
 set ingress_x {}
 foreach name $ingresses orient {R0 R0 MY MY} {
   if {$orient eq "MY"} {
-    set x [expr {$m5_pitch * floor($x / $m5_pitch) + $m5_pitch / 2}]
+    set x [expr {$m5_pitch * floor(($x - $m5_pitch / 2) / $m5_pitch) + $m5_pitch / 2}]
   } else {
     set x [expr {$m5_pitch * floor($x / $m5_pitch)}]
   }

@@ -110,9 +110,101 @@ proc stage_report {stage {paths 0}} {
     -display_option {Nets/Ground false} $flow_build/reports/$stage.png
 }
 
-# A picture about 500 pixels on its long side, whatever the die size.
+# Cells vanish from the picture above about 0.2 um a pixel, so a partition is
+# drawn at that scale. The top is drawn 800 pixels across, where the
+# partitions and strips show.
 proc layout_resolution {} {
+  global flow_level
   set die [[ord::get_db_block] getDieArea]
-  set longest [expr {max([$die dx], [$die dy])}]
-  return [expr {[ord::dbu_to_microns $longest] / 500.0}]
+  if {$flow_level eq "cobia_xbar"} {
+    return [expr {[ord::dbu_to_microns [$die dx]] / 800.0}]
+  }
+  return 0.2
+}
+
+# ------------------------------------------------------------------------------
+# Clock insertion
+# ------------------------------------------------------------------------------
+
+# The register file LEF gives its clock pins the signal type of data pins,
+# so macro clock pins are known by name (wclk, rclk, and clk or ring_clk of a
+# partition at the top).
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {clk$} [[$iterm getMTerm] getName]]} {
+        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Rising arrival of one clock at every register and macro clock pin at one
+# corner, in ps, midway between the early and late paths.
+proc clock_arrivals {clock corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [concat [sta::all_registers -clock_pins] [macro_clock_pins]] {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $found $clock $corner]} {
+      dict set arrivals [sta::get_full_name $pin] [expr {1e12 * [dict get $found $clock $corner]}]
+    }
+  }
+  return [lmap {pin time} $arrivals {list $pin $time}]
+}
+
+# Mean, least and greatest arrival, in ps
+proc insertion_summary {arrivals} {
+  set times {}
+  foreach entry $arrivals {
+    lappend times [lindex $entry 1]
+  }
+  if {![llength $times]} {
+    return {0 0 0 0}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+proc clock_report {stage} {
+  global flow_build
+  set report [open $flow_build/reports/${stage}_clock.txt w]
+  puts $report [format "%-10s %-6s %8s %8s %8s %8s %6s" clock corner mean least greatest spread sinks]
+  foreach clock {clk ring_clk} {
+    foreach corner {slow fast} {
+      lassign [insertion_summary [clock_arrivals $clock $corner]] mean least greatest count
+      puts $report [format "%-10s %-6s %8.1f %8.1f %8.1f %8.1f %6d" $clock $corner \
+        $mean $least $greatest [expr {$greatest - $least}] $count]
+    }
+  }
+  puts $report ""
+  foreach pin [macro_clock_pins] {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $found clk slow]} {
+      puts $report [format "%-70s %8.1f" [sta::get_full_name $pin] [expr {1e12 * [dict get $found clk slow]}]]
+    }
+  }
+  close $report
+  set report [open $flow_build/reports/${stage}_clock.txt]
+  puts [read $report]
+  close $report
+}
+
+# Setup and hold at both corners, appended to the stage summary
+proc slack_report {stage} {
+  global flow_build
+  set report [open $flow_build/reports/$stage.txt a]
+  foreach corner {slow fast} {
+    foreach {side name} {max setup min hold} {
+      set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
+      set total [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]}]
+      puts $report [format "%-22s %.1f ps, TNS %.1f ps" "$name WNS ($corner)" $worst $total]
+    }
+  }
+  close $report
 }

@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 set clk_chains 4
-set ring_chain 4
 set strip_height 5.0
 
 # ------------------------------------------------------------------------------

@@ -76,6 +76,11 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 
+  # The platform leaves M8 and M9 without resistance, which stops the drop
+  # analysis on the top's grid. These are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
   # DFFHQx4 has no scan twin, and the fractional drives block pin access.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 }

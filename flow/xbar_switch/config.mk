@@ -15,4 +15,6 @@ export VERILOG_FILES        = $(sort $(wildcard $(PROJECT_DIR)/rtl/xbar_*.v $(PR
 export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/xbar_switch.sdc
 
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_keep_switch.tcl
+
 include $(PROJECT_DIR)/flow/synth.mk

@@ -1,0 +1,184 @@
+# ==============================================================================
+# cts.tcl : partition clock trees to budget, then timing repair
+# ==============================================================================
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/report.tcl
+
+load_stage 3_place.odb
+set block [ord::get_db_block]
+
+# Insertion of clk from the partition pin at the slow corner (ps)
+set insertion_budget [dict get {xbar_ingress 250 xbar_switch 180} $flow_level]
+set budget_tolerance 25
+
+set root_buffer   BUFx16f_ASAP7_75t_L
+set tree_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_buffer  BUFx4_ASAP7_75t_L
+set setup_margin  5
+set hold_margin   10
+
+# ------------------------------------------------------------------------------
+# Register file clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the flops. Their clock pins are taken off before the tree is built
+# and hung on the nearest leaf of the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {clk$} [[$iterm getMTerm] getName]]} {
+      lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+utl::report "[llength $sram_pins] register file clock pins taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Buffers of the tree below one net, and of those the ones that drive no
+# other buffer
+proc leaf_buffers {net_name} {
+  set leaves {}
+  set pending [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set before [llength $pending]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend pending $output
+          break
+        }
+      }
+      if {[llength $pending] == $before} {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each register file gets a buffer of its own beside the nearest leaf and
+# driven from the same net, because its two clock pins (25 fF each) would
+# slow a shared leaf and every flop on it by some 40 ps.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_index 0
+foreach inst [lsort -unique [lmap entry $sram_pins {[lindex $entry 0] getInst}]] {
+  set pins {}
+  foreach entry $sram_pins {
+    if {[[lindex $entry 0] getInst] eq $inst} {
+      lappend pins [lindex $entry 0]
+      set net_name [lindex $entry 1]
+    }
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set nearest {}
+  set best_distance inf
+  foreach leaf [leaf_buffers $net_name] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $leaf
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::report "[$inst getName] on [$buffer getName], beside [$nearest getName]\
+    [format %.1f [ord::dbu_to_microns $best_distance]] um from its pins"
+  incr sram_index
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Insertion budget
+# ------------------------------------------------------------------------------
+
+# The tree builder takes no latency target, so a tree that comes out short is
+# brought up to the budget by buffers between the clock pin and its root.
+# The top balances against this figure, and a short tree would leave it to
+# the top.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_insertion {} {
+  return [lindex [insertion_summary [clock_arrivals clk slow]] 0]
+}
+
+# Budget buffers stand just inside the core from the clock pin.
+set clock_pin [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set pin_location {}
+foreach center [list [$clock_pin xCenter] [$clock_pin yCenter]] \
+        low [list [$core xMin] [$core yMin]] high [list [$core xMax] [$core yMax]] {
+  set inside [expr {min(max($center, $low + 1000), $high - 1000)}]
+  lappend pin_location [ord::dbu_to_microns $inside]
+}
+set insertion [mean_insertion]
+utl::report "clk insertion from the tree [format %.1f $insertion] ps, budget $insertion_budget ps"
+
+set added 0
+set step 0.0
+while {$insertion < $insertion_budget - $step / 2 && $added < 16} {
+  insert_buffer -buffer_cell $delay_buffer -net clk -location $pin_location \
+    -buffer_name clk_budget_$added
+  incr added
+  detailed_placement
+  estimate_parasitics -placement
+  set previous $insertion
+  set insertion [mean_insertion]
+  set step [expr {$insertion - $previous}]
+  utl::report "clk insertion [format %.1f $insertion] ps after $added budget buffers"
+}
+
+if {abs($insertion - $insertion_budget) > $budget_tolerance} {
+  utl::warn FLOW 1 "clk insertion [format %.1f $insertion] ps misses the budget of\
+    $insertion_budget ps by more than $budget_tolerance ps"
+}
+
+# ------------------------------------------------------------------------------
+# Repair with the tree in place
+# ------------------------------------------------------------------------------
+
+# The port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $flow_build/4_cts.odb
+stage_report 4_cts 20
+slack_report 4_cts
+clock_report 4_cts

@@ -1,0 +1,49 @@
+# ==============================================================================
+# grt.tcl : global route and repair on routed parasitics
+# ==============================================================================
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/report.tcl
+
+set ::clock_tree_built 1
+load_stage 4_cts.odb
+
+set setup_margin 5
+set hold_margin  10
+set congestion_report $flow_build/reports/5_1_grt_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+if {$flow_level eq "cobia_xbar"} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+} else {
+  set_global_routing_layer_adjustment M2-M6 0.25
+}
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# Only the nets that legalization touched are routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_db $flow_build/5_1_grt.odb
+stage_report 5_1_grt 20
+slack_report 5_1_grt
+clock_report 5_1_grt
