@@ -347,30 +347,32 @@ module ingress_port (
   // Read path (edges 7 and 8)
   // --------------------------------------------------------------------------
 
-  // Slot j of a window holds the entry j places after the pool head
+  // Slot j of a window holds the entry j places after the pool head. The
+  // pool terms are worked out for every VC and selected by the registered
+  // grant, so only the slot index from the window search arrives late.
   reg [SLOT_BITS-1:0] read_slot;
   reg [6:0] read_head;
-  reg [6:0] read_last;
-  reg [6:0] read_size;
+  reg [6:0] read_head_wrapped;
+  reg [6:0] read_to_end;
 
   always @(*) begin
     read_slot = {SLOT_BITS{1'b0}};
     read_head = 7'd0;
-    read_last = 7'd0;
-    read_size = 7'd0;
+    read_head_wrapped = 7'd0;
+    read_to_end = 7'd0;
     for (v = 0; v < VCS; v = v + 1) begin
       read_slot = read_slot | grant_slot[SLOT_BITS*v +: SLOT_BITS];
       read_head = read_head | (pool_head[7*v +: 7] & {7{grant_hit[v]}});
-      read_last = read_last | (pool_last[7*v +: 7] & {7{grant_hit[v]}});
-      read_size = read_size | (pool_size[8*v +: 7] & {7{grant_hit[v]}});
+      read_head_wrapped = read_head_wrapped | ((pool_head[7*v +: 7] - pool_size[8*v +: 7]) & {7{grant_hit[v]}});
+      read_to_end = read_to_end | ((pool_last[7*v +: 7] - pool_head[7*v +: 7]) & {7{grant_hit[v]}});
     end
   end
 
   wire [6:0] read_offset = {{(7-SLOT_BITS){1'b0}}, read_slot};
-  wire [6:0] read_to_end = read_last - read_head;
   wire       read_wraps = (read_offset > read_to_end);
-  wire [6:0] read_base = read_wraps ? read_head - read_size : read_head;
-  wire [6:0] read_addr = read_base + read_offset;
+  wire [6:0] read_straight = read_head + read_offset;
+  wire [6:0] read_wrapped = read_head_wrapped + read_offset;
+  wire [6:0] read_addr = read_wraps ? read_wrapped : read_straight;
 
   wire read_found = |grant_found;
 
