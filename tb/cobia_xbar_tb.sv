@@ -199,6 +199,7 @@ module cobia_xbar_tb;
   logic [5:0]  ring_limit [VCS];
   int          core_limit [VCS];
   logic [31:0] ring_scratch;
+  logic [31:0] pattern_store [int];
 
   // resets
   bit          in_core_reset;
@@ -1076,6 +1077,72 @@ module cobia_xbar_tb;
       ring_write(NODE_INGRESS + k, REG_SLICE_MASK + inst, {24'd0, mask});
     endtask
 
+    // Every writable register of every node in one burst: the reset values,
+    // a fresh random pattern, or the complement of the last pattern. Masks
+    // are kept from 00 and FF, so neither polarity empties an instance.
+    static task write_registers(input bit defaults, input bit invert);
+      int unsigned id;
+      int unsigned ids [$];
+      int          nodes [$];
+      int          addresses [$];
+      logic [31:0] values [$];
+      logic [31:0] value;
+      logic [47:0] beat;
+      int          key;
+
+      nodes.push_back(NODE_TOP);
+      addresses.push_back(REG_SCRATCH);
+      for (int v = 0; v < VCS; v++) begin
+        nodes.push_back(NODE_SWITCH);
+        addresses.push_back(REG_LIMIT + v);
+      end
+      for (int k = 0; k < INGRESSES; k++) begin
+        for (int i = 0; i < INSTANCES; i++) begin
+          nodes.push_back(NODE_INGRESS + k);
+          addresses.push_back(REG_SLICE_MASK + i);
+        end
+        for (int lp = 0; lp < 2; lp++)
+          for (int v = 0; v < VCS; v++) begin
+            nodes.push_back(NODE_INGRESS + k);
+            addresses.push_back(REG_POOL + 16 * lp + v);
+          end
+      end
+
+      foreach (nodes[n]) begin
+        key = nodes[n] * 256 + addresses[n];
+        if (defaults) begin
+          if (nodes[n] == NODE_TOP)
+            value = '0;
+          else if (nodes[n] == NODE_SWITCH)
+            value = DEFAULT_LIMIT;
+          else if (addresses[n] < REG_POOL)
+            value = 32'h0000_00FF;
+          else
+            value = {16'd0, 8'(DEFAULT_POOL), 1'b0, 7'(DEFAULT_POOL * (addresses[n] % 16))};
+        end else begin
+          if (!invert) begin
+            pattern_store[key] = rand32();
+            if (nodes[n] >= NODE_INGRESS && addresses[n] < REG_POOL &&
+                (pattern_store[key][7:0] == 8'h00 || pattern_store[key][7:0] == 8'hFF))
+              pattern_store[key][7:0] = 8'h5A;
+          end
+          value = invert ? ~pattern_store[key] : pattern_store[key];
+        end
+        values.push_back(value);
+        ring_post(OP_WRITE, nodes[n], addresses[n], value, id);
+        ids.push_back(id);
+      end
+
+      foreach (ids[n]) begin
+        ring_collect(ids[n], beat);
+        if (beat[47:44] != OP_WRITE_RSP ||
+            beat[31:0] !== (values[n] & readback_mask(nodes[n], addresses[n])))
+          fail($sformatf("write of %h to node %0d register %02h answered %h",
+                         values[n], nodes[n], addresses[n], beat));
+        model_write(nodes[n], addresses[n], values[n]);
+      end
+    endtask
+
     static task wait_commit_done(input int node);
       logic [31:0] status;
       for (int poll = 0; poll < 40; poll++) begin
@@ -1942,6 +2009,23 @@ module cobia_xbar_tb;
         wait_commit_done(NODE_SWITCH);
       end
       cycles(300);
+
+      // every writable register in both polarities, before and after a commit
+      write_registers(1'b0, 1'b0);
+      check_registers(1'b0);
+      write_registers(1'b0, 1'b1);
+      check_registers(1'b0);
+      commit_all();
+      check_registers(1'b0);
+
+      // Traffic runs under the committed masks, where many addresses hash
+      // outside the mask and the fold picks their slice. Pools and limits
+      // wait for a core reset and are put back before one can happen.
+      cycles(400);
+      write_registers(1'b1, 1'b0);
+      commit_all();
+      check_registers(1'b0);
+      cycles(200);
     endtask
 
     // ---- commits under traffic --------------------------------------------
@@ -2010,12 +2094,15 @@ module cobia_xbar_tb;
 
     // ---- pool bounds through a core reset ---------------------------------
 
-    // Sizes around the default pool, two of them empty, adding up to at most 128
+    // Sizes around the default pool, two of them empty and two of them odd,
+    // adding up to at most 128
     static function int pool_pattern(input int index);
       case (index)
-        0, 2, 6, 7: return DEFAULT_POOL + DEFAULT_POOL / 2;
-        4, 5:       return 0;
-        default:    return DEFAULT_POOL;
+        0, 2:    return DEFAULT_POOL + DEFAULT_POOL / 2;
+        6:       return DEFAULT_POOL + DEFAULT_POOL / 2 - 3;
+        7:       return DEFAULT_POOL + DEFAULT_POOL / 2 + 3;
+        4, 5:    return 0;
+        default: return DEFAULT_POOL;
       endcase
     endfunction
 
@@ -2088,6 +2175,100 @@ module cobia_xbar_tb;
 
     // ---- drops ------------------------------------------------------------
 
+    // Flits that can not be requested, because their slice credits are all
+    // taken, are queued on every port and VC. Their slices then leave the
+    // masks, and every one of them must be dropped and counted. Instances
+    // 0 and 1 lose the slices in low_removed, 2 and 3 those in high_removed.
+    static task mask_drops(input logic [7:0] low_removed, input logic [7:0] high_removed);
+      logic [7:0] removed [INSTANCES];
+      int         baseline [SLICES][VCS];
+      int         expect_count;
+      int         queued [PORTS];
+      int         dropped_before [PORTS];
+      int         missing;
+      int         waited;
+      int         vc;
+
+      quiesce(2000);
+      for (int i = 0; i < INSTANCES; i++)
+        removed[i] = (i < 2) ? low_removed : high_removed;
+
+      // take every credit of the removed slices
+      for (int i = 0; i < INSTANCES; i++)
+        for (int c = 0; c < CLASSES; c++)
+          for (int s = 0; s < SLICES; s++)
+            if (removed[i][s]) begin
+              vc = vc_of(i, c);
+              slice_stall[s][vc] = 1'b1;
+              baseline[s][vc] = slice_rx[s][vc];
+              expect_count = (slice_buffer[s][vc] < core_limit[vc]) ? slice_buffer[s][vc] : core_limit[vc];
+              for (int n = 0; n < expect_count; n++)
+                push_flit(n % PORTS, i, c, s, 1'b0, 1'b0, 1'b0);
+            end
+      wait_forced(2000);
+      waited = 0;
+      do begin
+        missing = 0;
+        for (int i = 0; i < INSTANCES; i++)
+          for (int c = 0; c < CLASSES; c++)
+            for (int s = 0; s < SLICES; s++)
+              if (removed[i][s]) begin
+                vc = vc_of(i, c);
+                expect_count = (slice_buffer[s][vc] < core_limit[vc]) ? slice_buffer[s][vc] : core_limit[vc];
+                missing += expect_count - (slice_rx[s][vc] - baseline[s][vc]);
+              end
+        if (missing != 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 600) begin
+            fail($sformatf("%0d flits did not reach their stalled slices", missing));
+            return;
+          end
+        end
+      end while (missing != 0);
+
+      // two flits for each removed slice and VC on every port
+      for (int p = 0; p < PORTS; p++) begin
+        queued[p] = 0;
+        for (int i = 0; i < INSTANCES; i++)
+          for (int c = 0; c < CLASSES; c++)
+            for (int s = 0; s < SLICES; s++)
+              if (removed[i][s]) begin
+                push_flit(p, i, c, s, 1'b0, 1'b0, 1'b0);
+                push_flit(p, i, c, s, 1'b0, 1'b0, 1'b0);
+                queued[p] += 2;
+              end
+      end
+      wait_forced(600);
+      cycles(40);
+
+      for (int p = 0; p < PORTS; p++)
+        dropped_before[p] = count_mask[p];
+      for (int k = 0; k < INGRESSES; k++)
+        for (int i = 0; i < INSTANCES; i++)
+          write_mask(k, i, ~removed[i]);
+      commit_all();
+
+      // Credits come back only once the masks have changed, so none of the
+      // queued flits can be requested again.
+      cycles(20);
+      for (int i = 0; i < INSTANCES; i++)
+        for (int c = 0; c < CLASSES; c++)
+          for (int s = 0; s < SLICES; s++)
+            if (removed[i][s])
+              release_stall(s, vc_of(i, c));
+      quiesce(2000);
+      for (int p = 0; p < PORTS; p++)
+        if (count_mask[p] - dropped_before[p] != queued[p])
+          fail($sformatf("port %0d dropped %0d flits for removed slices, %0d were queued",
+                         p, count_mask[p] - dropped_before[p], queued[p]));
+
+      for (int k = 0; k < INGRESSES; k++)
+        for (int i = 0; i < INSTANCES; i++)
+          write_mask(k, i, 8'hFF);
+      commit_all();
+    endtask
+
     static task run_drops();
       logic [31:0] value;
       int          vc;
@@ -2095,9 +2276,12 @@ module cobia_xbar_tb;
       mixed_traffic(2);
       commit_all();
 
-      // back-to-back classes without a VC
+      // back-to-back classes without a VC, and a few on every other port
       for (int n = 0; n < 100; n++)
         push_flit(1, n % INSTANCES, CLASSES + n % (4 - CLASSES), -1, 1'b0, 1'b1, 1'b0);
+      for (int p = 0; p < PORTS; p++)
+        for (int n = 0; n < p + 3 && p != 1; n++)
+          push_flit(p, (n + p) % INSTANCES, CLASSES, -1, 1'b0, 1'b1, 1'b0);
       wait_forced(400);
 
       // the snapshot does not move until the next commit
@@ -2118,9 +2302,25 @@ module cobia_xbar_tb;
       write_mask(2, 3, 8'hFF);
       commit(6'b010000);
 
+      // an empty mask of a different instance on every ingress
+      for (int k = 0; k < INGRESSES; k++)
+        write_mask(k, k % 3, 8'h00);
+      commit_all();
+      for (int p = 0; p < PORTS; p++)
+        for (int n = 0; n < 2 * p + 1; n++)
+          push_flit(p, (p / 2) % 3, n % CLASSES, -1, 1'b0, 1'b0, 1'b0);
+      wait_forced(600);
+      cycles(50);
+      for (int k = 0; k < INGRESSES; k++)
+        write_mask(k, k % 3, 8'hFF);
+      commit_all();
+
       // parity errors are delivered and counted
       for (int n = 0; n < 50; n++)
         push_flit(6, n % INSTANCES, n % CLASSES, n % SLICES, 1'b1, 1'b0, 1'b0);
+      for (int p = 0; p < PORTS; p++)
+        for (int n = 0; n < p + 1 && p < 6; n++)
+          push_flit(p, (n + p) % INSTANCES, n % CLASSES, (n + 3 * p) % SLICES, 1'b1, 1'b0, 1'b0);
       bad_parity_pm[7] = 100;
       wait_forced(600);
       cycles(100);
@@ -2142,6 +2342,11 @@ module cobia_xbar_tb;
       cycles(20);
       release_stall(3, vc);
       quiesce(2000);
+      check_counters();
+
+      // odd and even slices leave the masks of queued flits on every VC
+      mask_drops(8'hAA, 8'h55);
+      mask_drops(8'h55, 8'hAA);
       check_counters();
 
       mixed_traffic(1);
@@ -2169,6 +2374,44 @@ module cobia_xbar_tb;
         cycles(11 + n);
       end
       $display("starvation: worst latency %0d cycles", latency_max);
+
+      // Two VCs of one port share a slice with a third VC of the next port.
+      // The slice serves each port every other cycle, so the port's request
+      // slot opens only on its grants, and the two VCs must still alternate.
+      quiesce(1500);
+      for (int round = 0; round < 2 * SLICES; round++) begin
+        int low_vc;
+        int high_vc;
+        int other_vc;
+        int baseline [SLICES][2];
+        int low_count;
+        int high_count;
+
+        low_vc   = vc_of(0, 1);
+        high_vc  = vc_of(3, 0);
+        other_vc = vc_of(1, CLASSES - 1);
+        for (int p = round / SLICES; p < PORTS; p += 2) begin
+          slice = (p + round) % SLICES;
+          stream(p, 0, 1, 0, 16'((1 << low_vc) | (1 << high_vc)), 8'(1 << slice), -1);
+          stream(p ^ 1, 0, 1, 0, 16'(1 << other_vc), 8'(1 << slice), -1);
+        end
+        cycles(100);
+        for (int s = 0; s < SLICES; s++) begin
+          baseline[s][0] = slice_rx[s][low_vc];
+          baseline[s][1] = slice_rx[s][high_vc];
+        end
+        cycles(200);
+        for (int p = round / SLICES; p < PORTS; p += 2) begin
+          slice      = (p + round) % SLICES;
+          low_count  = slice_rx[slice][low_vc] - baseline[slice][0];
+          high_count = slice_rx[slice][high_vc] - baseline[slice][1];
+          if (low_count + high_count < 80 || 3 * low_count < low_count + high_count ||
+              3 * high_count < low_count + high_count)
+            fail($sformatf("port %0d sent %0d flits of VC %0d and %0d of VC %0d to slice %0d in 200 cycles",
+                           p, low_count, low_vc, high_count, high_vc, slice));
+        end
+        quiesce(1500);
+      end
     endtask
 
     // ---- crossed resets ---------------------------------------------------
@@ -2222,6 +2465,22 @@ module cobia_xbar_tb;
       wait_ready(3000);
       ring_ready_must_hold = 1'b0;
       hold_inst[1][2] = 1'b0;
+      cycles(400);
+
+      // A ring reset abandons the full commit that a core still in reset
+      // waits for, so the core loads the reset values afterwards.
+      write_mask(3, 2, 8'h3C);
+      write_pool(6, VCS - 1, DEFAULT_POOL * (VCS - 1), DEFAULT_POOL / 2);
+      ring_write(NODE_SWITCH, REG_LIMIT + 2, 32'd6);
+      assert_core_reset();
+      repeat (6) @(posedge ring_clk);
+      assert_ring_reset(1'b0);
+      repeat (10) @(posedge ring_clk);
+      release_ring_reset();
+      wait_ring_ready();
+      repeat (10) @(posedge ring_clk);
+      release_core_reset();
+      wait_ready(3000);
       cycles(400);
     endtask
 
