@@ -553,6 +553,10 @@ starts it at the next free moment, without a write to ``COMMIT``, and marks it
 full. A full commit loads every register, whatever its kind. The core keeps
 ``clu_ready`` or ``slc_ready`` low until a full commit has been loaded, and
 acknowledges a commit that is not full without loading it while it waits.
+A full commit carries the values that were in the registers when it was
+staged. A register of the kind ``reset`` written after that, for example
+during a second core reset that the staged commit outlives, takes effect only
+at the next core reset.
 
 9.6 Resets
 ----------

@@ -334,27 +334,70 @@ choice shown.
 6 Tests from the models
 =======================
 
-Each trace above becomes a testbench run, listed below.
+Each trace of section 4 is reached by a phase of a testbench run. The
+testbench cannot see ``req`` or ``ack``, so each phase places its resets a
+fixed number of cycles from an edge that it can see, using the latencies of
+the RTL. A ``COMMIT`` beat reaches the node of ``u_ingress_k`` after 6 - k
+ring edges, and a ring reset reaches every switch and ingress node four ring
+edges after the pin. The phases are listed below.
 
-.. list-table:: Testbench runs
+.. list-table:: Testbench phases
    :header-rows: 1
 
    * - Trace
-     - Testbench run
-   * - ring reset after ``req`` (4.1)
-     - write ``SLICE_MASK``, write ``COMMIT``, assert ``ring_rst_n`` one and
-       three ring cycles later. Expect the new mask in traffic and the reset
-       value on a ring read. Repeat with the full commit after a core reset
-       and expect the values from before the ring reset.
+     - Run
+     - Phase
+   * - ring reset after ``req`` of an ordinary commit (4.1)
+     - ``ring_reset``
+     - ``SLICE_MASK[0]`` of ``u_ingress_1`` is written and committed, and
+       ``ring_rst_n`` is asserted two and four ring edges after the edge
+       that takes the ``COMMIT`` beat, so the node is reset one and three
+       ring cycles after ``req`` rose. Traffic must follow the new mask,
+       and a ring read must return the reset value.
+   * - ring reset after ``req`` of the full commit (4.1)
+     - ``reset_cross``
+     - ``SLICE_MASK``, ``POOL`` and ``CREDIT_LIMIT`` are written, ``rst_n``
+       is held low for 8 cycles, and ``ring_rst_n`` is placed so that the
+       nodes are reset one and three ring cycles after the full commit
+       raised ``req``. Traffic, the credit returns and ``CREDIT_DROP`` must
+       show the values from before the ring reset, and ring reads must
+       return the reset values.
    * - ring reset before the full commit starts (4.1)
-     - assert ``ring_rst_n`` while the core is still in reset, then expect
-       the reset values and ``clu_ready`` high after the release
+     - ``reset_cross``
+     - the first phase asserts ``ring_rst_n`` three ring cycles ahead of
+       ``rst_n``, so the full commit starts after the ring reset. The third
+       phase asserts ``ring_rst_n`` while the core is held in reset and its
+       full commit is waiting, which the ring reset abandons. Both expect the
+       reset values in traffic and credits and ``clu_ready`` high after the
+       release. The third phase also reads the registers and
+       ``CREDIT_DROP`` back.
    * - core reset at the end of a handshake (4.2, 4.3)
-     - after a ``COMMIT``, hold ``rst_n`` low for 8 cycles, starting at each
-       ``clk`` offset from 0 to 15 cycles after ``ack`` rises, then write
-       ``COMMIT`` at once. ``POOL`` must not change and no flit may be lost or
-       doubled while ``clu_ready`` is high.
+     - ``core_reset``
+     - ``rst_n`` is held low for 8 cycles, starting 29 to 52 cycles after
+       the edge that takes a ``COMMIT`` beat for ``u_ingress_0``, whose
+       ``ack`` rises 32 cycles after that edge. The sweep runs from 3 cycles
+       before ``ack`` rises to 20 cycles after, past the fall of ``ack``. A
+       second sweep of 24 offsets does the same around the full commit that
+       follows an earlier core reset. ``POOL[0][0]`` is rewritten and
+       ``COMMIT`` is written again at each release. ``POOL`` seen through
+       the credit return must not change while ``clu_ready`` is high, and
+       no flit may be lost or doubled.
    * - mask change with requests in flight (4.4)
-     - clear a slice bit while two VCs of a port have entries for that slice
-       and requests queued behind a zero credit. Expect each entry delivered
-       or counted in ``DROP_MASK``, and the slice credit count unchanged.
+     - ``drops``
+     - slice 6 returns one credit of VCs 4 and 5 every 8 cycles while both
+       VCs of ports 4 and 5 hold entries for it, so requests wait at the
+       switch behind a zero counter. The slice leaves the mask of instance
+       2 at eight phases of that trickle. Every entry must be delivered or
+       counted in ``DROP_MASK``, and each VC must then deliver exactly its
+       credit limit to the stalled slice.
+
+In the second ``core_reset`` sweep, a core reset released within two cycles
+of the node dropping ``req`` makes the core take the stale request of the
+full commit, as in section 4.2. The core then keeps the ``POOL`` staged
+before the second reset, and the node's next commit is loaded as an ordinary
+one. This happened at 5 of the 24 offsets, so the testbench accepts either
+size in the first credit return and holds the port to it afterwards. A copy
+of the RTL without the check of the core's own ``full_req`` failed this
+sweep, because it loaded the newer ``POOL`` while ``clu_ready`` was high.
+In the ``drops`` phase, requests were queued at the switch when the mask
+changed in 4 of the 8 rounds.

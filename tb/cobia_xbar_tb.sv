@@ -220,6 +220,12 @@ module cobia_xbar_tb;
   int          first_send      [PORTS];
   send_t       force_q         [PORTS][$];
 
+  // a pool whose size after a core reset may take either of two values
+  bit          learn_pool;
+  int          learn_port;
+  int          learn_vc;
+  int          learn_sizes     [2];
+
   // traffic streams, two for each port
   bit          stream_on       [PORTS][2];
   int          stream_period   [PORTS][2];
@@ -240,6 +246,7 @@ module cobia_xbar_tb;
   int          slice_owed      [SLICES][VCS];
   int          slice_stalled   [SLICES][VCS];
   bit          slice_stall     [SLICES][VCS];
+  int          slice_trickle   [SLICES][VCS];
   int          free_due        [SLICES][$];
   int          free_vc         [SLICES][$];
   bit          slice_up        [SLICES];
@@ -261,6 +268,7 @@ module cobia_xbar_tb;
   bit          ring_was_ready;
   int          ring_ready_rise;
   int          ring_first_beat;
+  int unsigned ring_sent_last;
 
   // ==========================================================================
   // Utility tasks
@@ -607,6 +615,8 @@ module cobia_xbar_tb;
       mask = core_mask[p / 2][inst];
       if (!stream_vcs[p][st][v] || hold_inst[p / 2][inst] || held[p][v] == 0)
         continue;
+      if (learn_pool && p == learn_port && v == learn_vc)
+        continue;
       if (mask == 8'h00 ? stream_no_slice[p][st] : (stream_slices[p][st] & mask) != 8'h00)
         candidates.push_back(v);
     end
@@ -713,12 +723,25 @@ module cobia_xbar_tb;
         fail($sformatf("credit for VC %0d on port %0d", credit_vc, p));
         return;
       end
+
+      // A pool of either size is taken from the first return, during which
+      // its VC sends nothing, so that no freed entry adds a credit.
+      if (learn_pool && p == learn_port && credit_vc > learn_vc) begin
+        if (since_ready[p][learn_vc] != learn_sizes[0] &&
+            since_ready[p][learn_vc] != learn_sizes[1])
+          fail($sformatf("port %0d returned %0d credits of VC %0d, the pool is %0d or %0d",
+                         p, since_ready[p][learn_vc], learn_vc, learn_sizes[0], learn_sizes[1]));
+        core_size[p][learn_vc] = since_ready[p][learn_vc];
+        learn_pool = 1'b0;
+      end
       for (int u = 0; u < credit_vc; u++)
         if (since_ready[p][u] < core_size[p][u])
           fail($sformatf("port %0d returned a credit of VC %0d before the pool of VC %0d",
                          p, credit_vc, u));
       since_ready[p][credit_vc]++;
       held[p][credit_vc]++;
+      if (learn_pool && p == learn_port && credit_vc == learn_vc)
+        core_size[p][credit_vc] = since_ready[p][credit_vc];
       if (held[p][credit_vc] > core_size[p][credit_vc])
         fail($sformatf("port %0d holds %0d credits of VC %0d, pool is %0d",
                        p, held[p][credit_vc], credit_vc, core_size[p][credit_vc]));
@@ -825,6 +848,14 @@ module cobia_xbar_tb;
       deliver(s, flit);
       slice_receive(s, flit);
     end
+
+    // a stalled VC may free one entry every few cycles
+    for (int v = 0; v < VCS; v++)
+      if (slice_stall[s][v] && slice_trickle[s][v] > 0 && slice_stalled[s][v] > 0 &&
+          cycle % slice_trickle[s][v] == 0) begin
+        slice_stalled[s][v]--;
+        slice_owed[s][v]++;
+      end
 
     while (free_due[s].size() != 0 && free_due[s][0] <= cycle) begin
       slice_owed[s][free_vc[s][0]]++;
@@ -984,6 +1015,7 @@ module cobia_xbar_tb;
       ring_in_data  = ring_send_q[0].beat;
       if (ring_first_beat < 0)
         ring_first_beat = ring_cycle;
+      ring_sent_last = ring_send_q[0].id;
       ring_wait_q.push_back(ring_send_q.pop_front());
     end
   end
@@ -1036,6 +1068,13 @@ module cobia_xbar_tb;
       int unsigned id;
       ring_post(op, node, address, data, id);
       ring_collect(id, beat);
+    endtask
+
+    // Returns at the ring_clk edge that takes the beat into the block
+    static task wait_beat_taken(input int unsigned id);
+      do
+        @(posedge ring_clk);
+      while (ring_sent_last < id);
     endtask
 
     static task ring_read(input int node, input int address, output logic [31:0] data);
@@ -1622,6 +1661,8 @@ module cobia_xbar_tb;
       ring_was_ready       = 1'b0;
       ring_ready_rise      = -1;
       ring_first_beat      = -1;
+      ring_sent_last       = 0;
+      learn_pool           = 1'b0;
       await_switch         = 1;
 
       ring_defaults();
@@ -1673,9 +1714,10 @@ module cobia_xbar_tb;
         last_flit[s]          = '0;
         last_ready[s]         = 1'b0;
         for (int v = 0; v < VCS; v++) begin
-          slice_buffer[s][v] = DEFAULT_BUFFER;
-          slice_stall[s][v]  = 1'b0;
-          slice_rx[s][v]     = 0;
+          slice_buffer[s][v]  = DEFAULT_BUFFER;
+          slice_stall[s][v]   = 1'b0;
+          slice_trickle[s][v] = 0;
+          slice_rx[s][v]      = 0;
         end
         slice_discard(s);
       end
@@ -1866,6 +1908,86 @@ module cobia_xbar_tb;
                          s, slice_rise[s], slice_first[s]));
     endtask
 
+    // A core reset of 8 cycles lands offset cycles after a reference edge,
+    // and COMMIT is written again at its release. For an ordinary commit
+    // the reference is the ring edge that takes the COMMIT beat of ingress
+    // 0, 32 cycles ahead of its ack. For the full commit it is the release
+    // of an earlier core reset, 7 cycles ahead of the ack.
+    //
+    // POOL[0][0] is rewritten before the second COMMIT, so a full load of
+    // that commit would change the credits of VC 0 on port 0. In the full
+    // case the write reaches the node after the full commit was staged, and
+    // a core that takes its stale request keeps the older size, so either
+    // size is accepted from the first credit return.
+    static task reset_in_handshake(input int offset, input bit after_full);
+      int unsigned first_id;
+      int unsigned commit_id;
+      int unsigned pool_id;
+      logic [47:0] beat;
+      logic [31:0] pool;
+      int          size;
+      int          tries;
+
+      size = (offset % 2 == 0) ? DEFAULT_POOL - 4 : DEFAULT_POOL;
+      pool = {16'd0, 8'(DEFAULT_POOL / 2), 8'd0};
+      write_pool(0, 0, 0, size);
+      ring_ready_must_hold = 1'b1;
+
+      if (after_full) begin
+        @(posedge ring_clk);
+        assert_core_reset();
+        ring_post(OP_WRITE, NODE_INGRESS, REG_POOL, pool, pool_id);
+        cycles(8);
+        release_core_reset();
+      end else begin
+        ring_post(OP_WRITE, NODE_INGRESS, REG_COMMIT, 32'd1, first_id);
+        wait_beat_taken(first_id);
+      end
+      cycles(offset);
+      assert_core_reset();
+      cycles(8);
+      if (after_full) begin
+        learn_pool     = 1'b1;
+        learn_port     = 0;
+        learn_vc       = 0;
+        learn_sizes[0] = size;
+        learn_sizes[1] = DEFAULT_POOL / 2;
+      end
+      release_core_reset();
+
+      if (!after_full)
+        ring_post(OP_WRITE, NODE_INGRESS, REG_POOL, pool, pool_id);
+      ring_post(OP_WRITE, NODE_INGRESS, REG_COMMIT, 32'd1, commit_id);
+      wait_ready(3000);
+
+      // The full commit was staged before the pool write reached the node,
+      // so the model takes the write only now.
+      ring_collect(pool_id, beat);
+      if (beat[47:44] != OP_WRITE_RSP)
+        fail($sformatf("pool write answered %h", beat));
+      model_write(NODE_INGRESS, REG_POOL, pool);
+      if (!after_full) begin
+        ring_collect(first_id, beat);
+        if (beat[47:44] != OP_WRITE_RSP)
+          fail($sformatf("commit before the core reset answered %h", beat));
+      end
+
+      tries = 0;
+      ring_collect(commit_id, beat);
+      while (beat[47:44] == OP_BUSY && tries < 8) begin
+        ring_post(OP_WRITE, NODE_INGRESS, REG_COMMIT, 32'd1, commit_id);
+        ring_collect(commit_id, beat);
+        tries++;
+      end
+      if (beat[47:44] != OP_WRITE_RSP)
+        fail($sformatf("commit after the core reset answered %h", beat));
+      wait_commit_done(NODE_INGRESS);
+      ring_ready_must_hold = 1'b0;
+      cycles(150);
+      if (learn_pool)
+        fail("port 0 returned no credit of VC 1 after the core reset");
+    endtask
+
     static task run_core_reset();
       logic [31:0] value;
       logic [47:0] beat;
@@ -1912,9 +2034,46 @@ module cobia_xbar_tb;
       cycles(20);
       check_first_access();
       cycles(400);
+
+      // core reset across the end of an ordinary and of a full handshake
+      for (int offset = 29; offset <= 52; offset++)
+        reset_in_handshake(offset, 1'b0);
+      for (int offset = 4; offset <= 27; offset++)
+        reset_in_handshake(offset, 1'b1);
+      cycles(200);
     endtask
 
     // ---- ring reset -------------------------------------------------------
+
+    // The ingress 1 node raises req five ring edges after the edge that
+    // takes its COMMIT beat, and a ring reset reaches the node four edges
+    // after the pin. The pin is asserted lag + 1 edges after the beat, so
+    // the node is reset lag ring cycles after req rose. The core has loaded
+    // the mask by then, and the ring reads its reset value.
+    static task ring_reset_after_commit(input int lag);
+      int unsigned id;
+      logic [7:0]  mask;
+
+      mask = 8'h0F << lag;
+      hold_inst[1][0] = 1'b1;
+      wait_drained(1, 0);
+      write_mask(1, 0, mask);
+      ready_must_hold = 1'b1;
+      ring_post(OP_WRITE, NODE_INGRESS + 1, REG_COMMIT, 32'd1, id);
+      wait_beat_taken(id);
+      repeat (lag) @(posedge ring_clk);
+      assert_ring_reset(1'b1);
+      repeat (10) @(posedge ring_clk);
+      release_ring_reset();
+      wait_ring_ready();
+      cycles(40);
+      ready_must_hold = 1'b0;
+
+      core_mask[1][0] = mask;
+      hold_inst[1][0] = 1'b0;
+      check_registers(1'b1);
+      cycles(300);
+    endtask
 
     static task run_ring_reset();
       logic [47:0] beat;
@@ -1982,6 +2141,13 @@ module cobia_xbar_tb;
         hold_inst[2][0] = 1'b0;
         cycles(50);
       end
+
+      // ring reset one and three ring cycles after req
+      ring_reset_after_commit(1);
+      ring_reset_after_commit(3);
+      write_mask(1, 0, 8'hFF);
+      commit(6'b001000);
+      cycles(100);
 
       // answers of the ring
       ring_expect(OP_READ,  NODE_TOP, REG_STATUS, 32'd0, OP_ERROR);
@@ -2269,6 +2435,75 @@ module cobia_xbar_tb;
       commit_all();
     endtask
 
+    // Slice 6 returns a credit of VCs 4 and 5 once in 8 cycles, while both
+    // VCs of ports 4 and 5 hold entries for it. Each credit draws requests
+    // from four VCs, and those not granted wait at the switch behind a zero
+    // counter until they are returned. The round moves the mask change
+    // across the phases of that trickle.
+    static task mask_in_flight(input int round);
+      int slice;
+      int vcs [2];
+      int baseline [2];
+      int expect_count [2];
+      int waited;
+      int missing;
+
+      slice  = 6;
+      vcs[0] = vc_of(2, 0);
+      vcs[1] = vc_of(2, 1);
+      quiesce(2000);
+
+      // take every credit of both VCs
+      foreach (vcs[n]) begin
+        slice_stall[slice][vcs[n]] = 1'b1;
+        baseline[n] = slice_rx[slice][vcs[n]];
+        expect_count[n] = (slice_buffer[slice][vcs[n]] < core_limit[vcs[n]]) ?
+                          slice_buffer[slice][vcs[n]] : core_limit[vcs[n]];
+        for (int m = 0; m < expect_count[n]; m++)
+          push_flit(m % PORTS, 2, n, slice, 1'b0, 1'b0, 1'b0);
+      end
+      wait_forced(600);
+      waited = 0;
+      do begin
+        missing = 0;
+        foreach (vcs[n])
+          missing += expect_count[n] - (slice_rx[slice][vcs[n]] - baseline[n]);
+        if (missing != 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 600) begin
+            fail($sformatf("%0d flits did not reach stalled slice %0d", missing, slice));
+            return;
+          end
+        end
+      end while (missing != 0);
+
+      // entries of both VCs on both ports, fed by a trickle of credits
+      for (int p = 4; p <= 5; p++)
+        for (int m = 0; m < 12; m++)
+          foreach (vcs[n])
+            push_flit(p, 2, n, slice, 1'b0, 1'b0, 1'b0);
+      wait_forced(600);
+      foreach (vcs[n])
+        slice_trickle[slice][vcs[n]] = 8;
+      cycles(40 + round);
+
+      write_mask(2, 2, 8'hFF & ~8'(1 << slice));
+      commit(6'b010000);
+      cycles(40);
+      foreach (vcs[n]) begin
+        slice_trickle[slice][vcs[n]] = 0;
+        release_stall(slice, vcs[n]);
+      end
+      quiesce(2000);
+
+      // no credit of either VC lost or gained
+      write_mask(2, 2, 8'hFF);
+      commit(6'b010000);
+      probe_credits(slice, vcs[0], 4);
+      probe_credits(slice, vcs[1], 5);
+    endtask
+
     static task run_drops();
       logic [31:0] value;
       int          vc;
@@ -2349,6 +2584,11 @@ module cobia_xbar_tb;
       mask_drops(8'h55, 8'hAA);
       check_counters();
 
+      // mask change with requests waiting behind a zero credit
+      for (int round = 0; round < 8; round++)
+        mask_in_flight(round);
+      check_counters();
+
       mixed_traffic(1);
       cycles(200);
     endtask
@@ -2416,6 +2656,49 @@ module cobia_xbar_tb;
 
     // ---- crossed resets ---------------------------------------------------
 
+    // The full commit after a core reset raises req three ring edges after
+    // the edge ahead of the rst_n pin, and a ring reset reaches the node
+    // four edges after its pin. The two pins are placed so that the node
+    // is reset lag ring cycles after req rose. The core is out of reset by
+    // then and has loaded the values from before the ring reset.
+    static task ring_reset_after_full(input int lag);
+      int core_wait;
+      int ring_wait;
+
+      write_mask(2, 1, (lag == 1) ? 8'h3C : 8'hC3);
+      write_pool(5, 2, 2 * DEFAULT_POOL, DEFAULT_POOL - 2 * lag);
+      ring_write(NODE_SWITCH, REG_LIMIT + 3, 32'(DEFAULT_LIMIT - 2 * lag));
+      for (int k = 0; k < INGRESSES; k++)
+        load_ingress(k);
+      load_switch();
+
+      core_wait = (lag < 2) ? 2 - lag : 0;
+      ring_wait = core_wait + lag - 2;
+      @(posedge ring_clk);
+      fork
+        begin
+          repeat (core_wait) @(posedge ring_clk);
+          assert_core_reset();
+          for (int k = 0; k < INGRESSES; k++)
+            await_ingress[k] = 0;
+          await_switch = 0;
+          cycles(8);
+          release_core_reset();
+        end
+        begin
+          repeat (ring_wait) @(posedge ring_clk);
+          assert_ring_reset(1'b0);
+          repeat (10) @(posedge ring_clk);
+          release_ring_reset();
+        end
+      join
+      wait_ring_ready();
+      wait_ready(3000);
+      cycles(40);
+      check_registers(1'b1);
+      cycles(300);
+    endtask
+
     static task run_reset_cross();
       int unsigned commit_id;
       int unsigned pool_id;
@@ -2481,7 +2764,16 @@ module cobia_xbar_tb;
       repeat (10) @(posedge ring_clk);
       release_core_reset();
       wait_ready(3000);
+      check_registers(1'b0);
       cycles(400);
+      quiesce(3000);
+      check_counters();
+      mixed_traffic(1);
+      cycles(200);
+
+      // ring reset one and three ring cycles after the full commit's req
+      ring_reset_after_full(1);
+      ring_reset_after_full(3);
     endtask
 
   endclass
