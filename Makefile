@@ -7,6 +7,7 @@
 include flow/flow.mk
 include ci.mk
 include model/model.mk
+include checks.mk
 
 LEVELS_TOP_LAST := xbar_ingress xbar_switch cobia_xbar
 

@@ -17,7 +17,9 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-bench-$(level)) \
             ci-place \
             $(foreach level,$(CI_LEVELS),ci-early-$(level)) \
             ci-floorplan \
-            ci-floorplan-bad
+            ci-floorplan-bad \
+            ci-four-state \
+            ci-scan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -54,7 +56,7 @@ $(CI_DIR)/steps/%:
 
 # The flow's results are judged only once it has run.
 $(foreach level,$(CI_LEVELS),$(CI_DIR)/steps/ci-early-$(level)) \
-$(CI_DIR)/steps/ci-floorplan $(CI_DIR)/steps/ci-floorplan-bad: $(CI_DIR)/steps/ci-place
+$(CI_DIR)/steps/ci-floorplan $(CI_DIR)/steps/ci-floorplan-bad $(CI_DIR)/steps/ci-scan: $(CI_DIR)/steps/ci-place
 
 # ----------------------------------------------------------------------------
 # Sign-off from the sources
@@ -103,3 +105,14 @@ ci-floorplan-bad:
 	    cat $(CI_DIR)/bad_check.log; echo "check_floorplan missed the damage to $$item"; exit 1; }; \
 	done
 	@echo "check_floorplan failed the damaged floorplan on every damaged item"
+
+# ----------------------------------------------------------------------------
+# Own simulations
+# ----------------------------------------------------------------------------
+
+ci-four-state:
+	$(CI_MAKE) four-state four-state-bad
+
+# The top's chains take about ten minutes and run in make signoff alone.
+ci-scan:
+	$(CI_MAKE) scan-shift-xbar_ingress scan-shift-bad
