@@ -712,3 +712,31 @@ register's clock gate is not visible at the top's ports, the snapshot
 mutants need a snapshot taken in a window of a few cycles that the
 specification leaves free, and a window slot that matches every grant
 matters only when a grant finds no entry, which the drop rule prevents.
+
+13.6 Own checks
+---------------
+
+Two simulations of the project's own cover what the sign-off tool does not.
+``make scan-shift`` writes each level's netlist, traces every chain from its
+``scan_in`` pin through the scan flops itself, and shifts a pattern through
+each chain in Icarus at 100 MHz with the platform's cell models.
+``make four-state`` runs the RTL top in Icarus, four-state, through both
+resets and a few hundred cycles of traffic, and fails on any unknown valid,
+ready, credit valid or scan output. Each has a damaged input that must fail
+(``scan-shift-bad``, ``four-state-bad``). The placed chains are listed below.
+
+.. list-table:: Scan chains of the placed levels
+   :header-rows: 1
+
+   * - Level
+     - Chains 0 to 3 (``clk``)
+     - Chain 4 (``ring_clk``)
+   * - ``xbar_ingress``
+     - 1,213 each
+     - 738
+   * - ``xbar_switch``
+     - 1,363 to 1,364
+     - 282
+   * - ``cobia_xbar``, through every partition
+     - 6,910 to 6,911
+     - 3,417

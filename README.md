@@ -62,9 +62,10 @@ Yosys, Verilator, Icarus Verilog, KLayout, rumur for `make model`, and the
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, mutants, model tests, ingress flow through placement, early sign-off of every level, floorplan check |
+| `make ci` | the test command: bench and mutants of every level, model tests, ingress flow through placement, early sign-off of every level, floorplan and scan check, ingress scan shift, four-state simulation |
 | `make` | every level synthesized, floorplanned and placed, with partition abstracts |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make checks` | scan shift through every chain of every level, and the four-state reset simulation |
 
 `build/` holds every result and is never committed.
