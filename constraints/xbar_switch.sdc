@@ -123,8 +123,9 @@ set request_sync [get_pins -hierarchical *u_request_sync*stage1*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
 
-# Staged registers, loaded only while the synchronized request is high
-set staging [get_pins -hierarchical *u_link*stage_*/CLK]
+# Staged registers, loaded only while the synchronized request is high.
+# Synthesis names the switch's copy after the link output staged_data.
+set staging [get_pins -hierarchical {*u_link*stage_*/CLK *u_link*staged_*/CLK}]
 set_max_delay 1000 -ignore_clock_latency -from $staging -to [get_clocks clk]
 set_false_path -hold -from $staging -to [get_clocks clk]
 

@@ -45,9 +45,10 @@ stage_env = env FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) \
   BUILD_DIR=$(BUILD_DIR) SIGNOFF_MODE=func QT_QPA_PLATFORM=offscreen
 
 .PHONY: flow $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) pdn-$(l) place-$(l)) \
+        $(foreach l,$(LEVELS),cts-$(l) grt-$(l) route-$(l) finish-$(l)) \
         $(foreach p,$(PARTITIONS),abstract-$(p))
 
-flow: place-cobia_xbar
+flow: finish-cobia_xbar
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -137,23 +138,109 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call place_rule,$(l))))
 
 # ------------------------------------------------------------------------------
+# Clock tree, with repair against the propagated clocks
+# ------------------------------------------------------------------------------
+
+cts_script_xbar_ingress := cts.tcl
+cts_script_xbar_switch  := cts.tcl
+cts_script_cobia_xbar   := cts_top.tcl
+
+# The top balances each partition pin to that partition's routed latency.
+cts_inputs_cobia_xbar   := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/reports/6_final_clock.txt)
+
+define cts_rule
+cts-$(1): place-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/cts $(BUILD_DIR)/$(1)/4_cts.odb \
+	  $(BUILD_DIR)/$(1)/logs/4_cts.log \
+	  $(BUILD_DIR)/$(1)/3_place.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(FLOW_SCRIPTS)/$(cts_script_$(1)) $(cts_inputs_$(1)) -- \
+	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/$(cts_script_$(1))
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
+
+# ------------------------------------------------------------------------------
+# Global and detailed route
+# ------------------------------------------------------------------------------
+
+define route_rule
+grt-$(1): cts-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/grt $(BUILD_DIR)/$(1)/5_1_grt.odb \
+	  $(BUILD_DIR)/$(1)/logs/5_1_grt.log \
+	  $(BUILD_DIR)/$(1)/4_cts.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(FLOW_SCRIPTS)/grt.tcl -- \
+	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl
+
+route-$(1): grt-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/route $(BUILD_DIR)/$(1)/5_route.odb \
+	  $(BUILD_DIR)/$(1)/logs/5_2_route.log \
+	  $(BUILD_DIR)/$(1)/5_1_grt.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(FLOW_SCRIPTS)/route.tcl -- \
+	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call route_rule,$(l))))
+
+# ------------------------------------------------------------------------------
+# Fill, final database and GDS
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+block_lefs_cobia_xbar := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/$(p).lef)
+block_gds_cobia_xbar  := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/6_final.gds)
+
+# The register file has no layout in the kit, so its cell stays empty.
+define finish_rule
+finish-$(1): route-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/finish $(BUILD_DIR)/$(1)/6_final.odb \
+	  $(BUILD_DIR)/$(1)/logs/6_final.log \
+	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(FLOW_SCRIPTS)/finish.tcl -- \
+	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/gds $(BUILD_DIR)/$(1)/6_final.gds \
+	  $(BUILD_DIR)/$(1)/logs/6_gds.log \
+	  $(BUILD_DIR)/$(1)/6_final.def $(CELL_GDS) $(block_gds_$(1)) $(block_lefs_$(1)) -- \
+	  env GDS_ALLOW_EMPTY='fakeregfile.*' bash -c '\
+	    mkdir -p $(BUILD_DIR)/$(1)/objects && \
+	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	      --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      --output $(BUILD_DIR)/$(1)/objects/klayout.lyt \
+	      --lef-files $(CELL_LEFS) $(block_lefs_$(1)) \
+	      --reference-dir $(BUILD_DIR)/$(1) && \
+	    klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD_DIR)/$(1)/6_final.def \
+	      -rd in_files="$(CELL_GDS) $(block_gds_$(1))" -rd seal_file= \
+	      -rd out_file=$(BUILD_DIR)/$(1)/6_final.gds \
+	      -rd tech_file=$(BUILD_DIR)/$(1)/objects/klayout.lyt -rd layer_map= \
+	      -r $(FLOW_HOME)/util/def2stream.py'
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call finish_rule,$(l))))
+
+# ------------------------------------------------------------------------------
 # Partition abstracts
 # ------------------------------------------------------------------------------
 
-# Each timing view is written in a session with one corner loaded, because a
-# second corner leaks its clock-to-output times into the first one's view.
+# Each timing view is written from the routed partition in a session with one
+# corner loaded, because a second corner leaks its clock-to-output times into
+# the first one's view.
+define abstract_view
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/abstract_$(2) $(BUILD_DIR)/$(1)/$(1)_$(2).lib \
+	  $(BUILD_DIR)/$(1)/logs/7_abstract_$(2).log \
+	  $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef $(call sdc_file,$(1)) \
+	  $(common_scripts) $(FLOW_SCRIPTS)/abstract.tcl -- \
+	  $(call stage_env,$(1)) FLOW_CORNER=$(2) $(OPENROAD) $(FLOW_SCRIPTS)/abstract.tcl
+endef
+
 define abstract_rule
-abstract-$(1): place-$(1)
-	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/abstract_slow $(BUILD_DIR)/$(1)/$(1)_slow.lib \
-	  $(BUILD_DIR)/$(1)/logs/4_abstract_slow.log \
-	  $(BUILD_DIR)/$(1)/3_place.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/abstract.tcl -- \
-	  $(call stage_env,$(1)) FLOW_CORNER=slow $(OPENROAD) $(FLOW_SCRIPTS)/abstract.tcl
-	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/abstract_fast $(BUILD_DIR)/$(1)/$(1)_fast.lib \
-	  $(BUILD_DIR)/$(1)/logs/4_abstract_fast.log \
-	  $(BUILD_DIR)/$(1)/3_place.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/abstract.tcl -- \
-	  $(call stage_env,$(1)) FLOW_CORNER=fast $(OPENROAD) $(FLOW_SCRIPTS)/abstract.tcl
+abstract-$(1): finish-$(1)
+$(call abstract_view,$(1),slow)
+$(call abstract_view,$(1),fast)
+$(call abstract_view,$(1),typical)
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rule,$(p))))

@@ -82,7 +82,26 @@ standard-cell area without macros.
      - not run
      - not run
      - 1,818
+   * - 004
+     - ``xbar_ingress``
+     - final, extracted
+     - -28.3
+     - -190.0
+     - -0.6 (fast)
+     - 0
+     - 0
+     - 5,743
+   * - 004
+     - ``xbar_switch``
+     - global route, stopped
+     - -122.0 (tree)
+     - -4,666 (tree)
+     - +3.2 (fast, tree)
+     - 54,326
+     - not run
+     - 6,196
 
-The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst`` and
-``003_placement_after_fixes.rst``. Pictures of the placed levels of run 003
-are in ``images/``.
+The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
+``003_placement_after_fixes.rst`` and ``004_clock_trees_and_routing.rst``.
+Pictures of the placed levels of run 003 and of the routed ingress of run
+004 are in ``images/``.

@@ -9,11 +9,12 @@ set ::env(ABSTRACT_VIEW) 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
 set corner $::env(FLOW_CORNER)
-read_db $flow_build/3_place.odb
+set ::clock_tree_built 1
+read_db $flow_build/6_final.odb
 read_libraries [list $corner]
+read_spef $flow_build/6_final.spef
 read_constraints
 set_layers
-estimate_parasitics -placement
 
 # The view must not carry the source latency of the block's own constraints.
 set_clock_latency -source 0 [all_clocks]

@@ -16,7 +16,7 @@ set root_buffer   BUFx16f_ASAP7_75t_L
 set tree_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer  BUFx4_ASAP7_75t_L
 set setup_margin  5
-set hold_margin   10
+set hold_margin   5
 
 # ------------------------------------------------------------------------------
 # Register file clock pins
@@ -24,7 +24,7 @@ set hold_margin   10
 
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the flops. Their clock pins are taken off before the tree is built
-# and hung on the nearest leaf of the register tree afterwards.
+# and joined to the register tree beside its nearest leaf afterwards.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -75,20 +75,14 @@ proc leaf_buffers {net_name} {
   return $leaves
 }
 
-# Each register file gets a buffer of its own beside the nearest leaf and
-# driven from the same net, because its two clock pins (25 fF each) would
-# slow a shared leaf and every flop on it by some 40 ps.
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Each register file clock pin (25 fF) gets a strong buffer of its own at the
+# pin, driven from the net above the nearest leaf. On a shared leaf the two
+# pins would slow it and every flop on it by some 40 ps.
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set sram_index 0
-foreach inst [lsort -unique [lmap entry $sram_pins {[lindex $entry 0] getInst}]] {
-  set pins {}
-  foreach entry $sram_pins {
-    if {[[lindex $entry 0] getInst] eq $inst} {
-      lappend pins [lindex $entry 0]
-      set net_name [lindex $entry 1]
-    }
-  }
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+foreach entry $sram_pins {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest {}
   set best_distance inf
   foreach leaf [leaf_buffers $net_name] {
@@ -105,17 +99,72 @@ foreach inst [lsort -unique [lmap entry $sram_pins {[lindex $entry 0] getInst}]]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin connect $net
-  }
-  $buffer setLocation {*}[$nearest getLocation]
+  $iterm connect $net
+  set side [expr {[lindex [$nearest getLocation] 0] > $pin_x ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $side * 2500}] $pin_y
   $buffer setPlacementStatus PLACED
-  utl::report "[$inst getName] on [$buffer getName], beside [$nearest getName]\
-    [format %.1f [ord::dbu_to_microns $best_distance]] um from its pins"
+  utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName],\
+    fed like [$nearest getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
   incr sram_index
 }
 global_connect
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs the clock gates on a short tree of their own, so the
+# flops behind a gate come out some 20 ps ahead of the rest. Buffers ahead of
+# the gate's clock pin bring them back to the mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc gated_arrival {gate} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach leaf [leaf_buffers [[[$gate findITerm GCLK] getNet] getName]] {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $found clk slow]} {
+          lappend times [expr {1e12 * [dict get $found clk slow]}]
+        }
+      }
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
+}
+
+set mean [lindex [insertion_summary [clock_arrivals clk slow]] 0]
+set gate_index 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set arrival [gated_arrival $gate]
+  if {$arrival == 0.0} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set step 15.0
+  set added 0
+  while {$arrival < $mean - $step / 2 && $added < 6} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+      -buffer_name clk_gate_${gate_index}_$added
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [gated_arrival $gate]
+    set step [expr {$arrival - $previous}]
+  }
+  utl::report "[$gate getName]: gated flops at [format %.1f $arrival] ps against a mean of\
+    [format %.1f $mean] ps after $added buffers"
+  incr gate_index
+}
 
 # ------------------------------------------------------------------------------
 # Insertion budget
@@ -125,8 +174,6 @@ detailed_placement
 # brought up to the budget by buffers between the clock pin and its root.
 # The top balances against this figure, and a short tree would leave it to
 # the top.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 proc mean_insertion {} {
   return [lindex [insertion_summary [clock_arrivals clk slow]] 0]
@@ -173,7 +220,9 @@ read_constraints
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# Every switch input is a port register, and each needs two or three hold
+# buffers at the fast corner, which is more than the default share allows.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

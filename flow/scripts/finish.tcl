@@ -13,8 +13,13 @@ load_stage 5_route.odb
 # ------------------------------------------------------------------------------
 
 # Plain fillers only, because decap cells dropped between routed wires can
-# break metal spacing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# break metal spacing. Each Vt needs its own, since a gap takes the implant
+# of its neighbours.
+set fillers {}
+foreach tag {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

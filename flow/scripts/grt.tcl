@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 load_stage 4_cts.odb
 
 set setup_margin 5
-set hold_margin  10
+set hold_margin  5
 set congestion_report $flow_build/reports/5_1_grt_congestion.rpt
 
 # ------------------------------------------------------------------------------

@@ -46,7 +46,7 @@ proc read_libraries {{corners {slow fast}}} {
 
   define_corners {*}$corners
   foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS fast FF typical TT} $corner]
     foreach vt $vt_names {
       foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
                                 SIMPLE 211120.lib.gz SEQ 220123.lib} {

@@ -13,8 +13,10 @@ ring and both clock trees).
 ![Placed top level, run 003](runs/images/cobia_xbar_place.png)
 
 The design is **not signed off**. Every level is synthesized and placed at
-1.0 GHz. Clock trees, routing, GDS and the full sign-off runs are the next
-stage, and the open items stand in `signoff/pending`.
+1.0 GHz. The ingress partition is routed, with GDS and abstracts, and its
+sign-off run passes every check it ran but setup and hold slack (-32.0 ps,
+-1.2 ps) and slew (run 004). The switch does not route yet, so the top has
+not been built past placement. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,7 +25,9 @@ Each figure names the run that produced it (records in `runs/`).
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | placed WNS: ingress -10.3 ps, switch -2.9 ps, top +68.6 ps | 002, 003 |
-| Hold at SS and FF | closed flat | not run | |
+| Core clock after routing, ingress, extracted | 1.0 GHz | setup WNS -32.0 ps (SS), 18 outputs and 9 registers fail | 004 |
+| Hold at SS and FF | closed flat | ingress alone: +9.2 ps (SS), -1.2 ps (FF); flat not run | 004 |
+| DRC and LVS, ingress | clean | 0 DRC markers beyond a stock block's, LVS clean | 004 |
 | Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
 | Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
 | Isolation, change under a flooding instance | under 5% | 0.05% | bench `isolation` |
@@ -32,11 +36,11 @@ Each figure names the run that produced it (records in `runs/`).
 | Utilization in the partitions | 50% | ingress 51.4%, switch 54.7% | 002 |
 | Channels between partitions | at most 12 um | 12.000, 11.976, 11.952 um | 003 |
 | SLVT share | at most 32% of cells | ingress 18.2%, switch 21.8%, top 1.8% | 002, 003 |
-| Insertion delay | at most 600 ps | not run | |
-| Skew across partition boundaries | at most 100 ps | not run | |
-| Partition insertion budgets | met within 25 ps | not run | |
+| Insertion delay | at most 600 ps | top not built | |
+| Skew across partition boundaries | at most 100 ps | top not built | |
+| Partition insertion budgets | met within 25 ps, spread 15 ps | ingress 233.4 ps for 250, spread 29.8 ps; switch 267.8 ps for 180 | 004 |
 | Static IR drop | 3% per rail (0.4% partition, 2.6% top) | not run | |
-| Hold buffers | at most 10% of cell area | not run | |
+| Hold buffers | at most 10% of cell area | ingress 2.4%, switch 5.7% before routing | 004 |
 | Synthesized cells, ingress at 8 VCs | planned 20,000, corrected | 38,234 | 001 |
 
 ## Repository
