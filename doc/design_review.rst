@@ -243,3 +243,23 @@ Writing the specification from the plan raised the cases below.
      - It is dropped and counted in ``DROP_PROTOCOL``, as a class without a
        VC is.
      - bench run ``drops``
+   * - OC-6
+     - The switch outline of the plan (the width of the middle two
+       ingresses, 185 x 59 um) gave the crossbar's 1,350 east-west wires and
+       the allocator 2.4 times as much horizontal as vertical wire. Global
+       routing did not converge (54,326 tracks of overflow, run 004).
+     - serious
+     - The switch is 1.3 times as wide as high and centred above the middle
+       ingresses. Inputs 0, 1, 6 and 7 enter on its west and east edges
+       (specification section 9). The die keeps 1.5:1, so the ingresses
+       become wider and lower.
+     - global route of the switch with no overflow (run 005)
+   * - OC-7
+     - The switch's 180 ps insertion budget could not be met by the tree
+       builder with eight gated crossbar branches (267.8 ps, run 004), which
+       would have put its sinks 88 ps late against the top's 320 ps branch.
+     - serious
+     - The switch budget is 250 ps and the top's branch to it 250 ps, like
+       the ingress (specification section 10).
+     - partition clock reports and the flat insertion and budget script
+       (run 005)

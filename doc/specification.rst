@@ -385,10 +385,10 @@ flit registers, synchronizers behind ``xbar_sync`` and SRAMs behind
 
 The floorplan follows the flow from south to north. The four ingresses stand
 in a row along the south edge (R0, R0, MY, MY), so that their cluster pins face
-the cluster ports and their switch pins face the middle. The switch sits above
-the middle two ingresses and receives their flits straight across a channel.
-The flits of ``u_ingress_0`` and ``u_ingress_3`` reach it through the top
-regions west and east of the switch. A north strip holds the slice stations
+the cluster ports and their switch pins face the middle. The switch stands
+centred above the middle two ingresses and receives their flits straight
+across a channel. The flits of ``u_ingress_0`` and ``u_ingress_3`` reach its
+west and east edges through the top regions beside it. A north strip holds the slice stations
 and port registers, spread under the eight slice ports. The keep-out for the
 quadrant's process monitor (a tenth of the die width by a quarter of its
 height, nothing below M8) lies at the north-west corner above
@@ -400,7 +400,15 @@ to M7 and crosses a partition only on M7, which is vertical, so every
 horizontal bus is routed in a top region. The switch puts the outputs for
 slices 0, 1, 6 and 7 on its west and east edges and only those for slices 2 to
 5 on its north edge, because the strip above it is too shallow for all eight
-buses. Ingress pins on the north and south edges are on M5 alone, because a
+buses. Its inputs 0, 1, 6 and 7 enter on the same side edges, below the slice
+outputs.
+
+The switch is kept near square, 1.3 times as wide as it is high. Every
+registered input bit of the crossbar runs to all eight output multiplexers,
+so some 1,350 wires cross the switch from east to west at any point. At the
+first outline (185 x 59 um, run 004) these and the allocator's wires needed
+2.4 times as much horizontal as vertical wire, and global routing did not
+converge. At 1.3:1 the two directions carry about the same load. Ingress pins on the north and south edges are on M5 alone, because a
 mirrored copy cannot keep both M3 and M5 pins on the top's tracks. Channels
 between partitions are at most 12 um. The macros of an ingress stand in two
 columns of three, one column for each port, with their pin edges facing that
@@ -463,11 +471,11 @@ before its tree is built, and is measured at the slow corner.
    * - ingress clock pin to flops and SRAM clock pins
      - 250 ps, spread within 15 ps, met within 25 ps in all four placements
    * - switch clock pin to flops
-     - 180 ps, spread within 15 ps, met within 25 ps
+     - 250 ps, spread within 15 ps, met within 25 ps
    * - ``clk`` pin to each ingress clock pin
      - 250 ps, balanced to that copy's routed latency within 10 ps
    * - ``clk`` pin to the switch clock pin
-     - 320 ps, balanced the same way
+     - 250 ps, balanced the same way
    * - ``clk`` pin to the top's own flops
      - 500 ps within 20 ps
 
@@ -475,7 +483,14 @@ Every sink then sees about 500 ps, and at most 525 ps, against the limit of
 600 ps. The skew across a partition boundary is the sum of the two spreads and
 the balancing error, at most 15 + 20 + 10 = 45 ps against the limit of 100 ps.
 The branch to ``u_ingress_0`` detours round the keep-out and is balanced by
-the top like the others. ``ring_clk`` follows the same scheme with its own
+the top like the others.
+
+The switch budget was first 180 ps, with 320 ps in the top ahead of it. The
+switch tree of run 004 came out at 267.8 ps, because the tree builder
+balances the eight gated crossbar branches with a split and a delay buffer
+above five levels of buffers, and a build without that split left the gated
+flops 100 ps late. The switch therefore has the same 250 ps as the ingress,
+which keeps every sink near 500 ps. ``ring_clk`` follows the same scheme with its own
 budgets, which are set from the trial placement.
 
 Port delays count from the mean clock arrival at the block's port registers,

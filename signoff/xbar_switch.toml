@@ -26,9 +26,15 @@ sdc  = ["constraints/xbar_switch.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Register to register across the top, 150 ps inside the partition.
+# Register to register across the top, 150 ps inside the partition. Request,
+# flit and slice credit inputs keep 200 ps, and at least 10 ps of the
+# launching register's clock-to-output.
 [[timing.port]]
-name      = ["in_*", "out_*", "slc_*", "rst_n", "scan_*"]
+name      = ["in_*", "slc_credit_*"]
+input_ns  = [0.010, 0.720]
+
+[[timing.port]]
+name      = ["out_*", "slc_flit_*", "slc_ready*", "rst_n", "scan_*"]
 input_ns  = [0.0, 0.770]
 output_ns = [0.0, 0.720]
 

@@ -9,7 +9,7 @@ load_stage 3_place.odb
 set block [ord::get_db_block]
 
 # Insertion of clk from the partition pin at the slow corner (ps)
-set insertion_budget [dict get {xbar_ingress 250 xbar_switch 180} $flow_level]
+set insertion_budget [dict get {xbar_ingress 250 xbar_switch 250} $flow_level]
 set budget_tolerance 25
 
 set root_buffer   BUFx16f_ASAP7_75t_L

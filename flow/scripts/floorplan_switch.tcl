@@ -32,10 +32,11 @@ set_layers
 
 set vcw [expr {[llength [bus_pins out_grant_vc]] / 8}]
 
-# Ingress side. Inputs 0 and 1 arrive round the west end and 6 and 7 round
-# the east end. Ingresses 2 and 3 are mirrored, so their inputs are swapped
-# and their bits run east to west.
-proc input_pins {input} {
+# Ingress side. Inputs 2 to 5 come straight up from the middle ingresses.
+# Ingress 2 is mirrored, so its inputs are swapped and their bits run east to
+# west. Inputs 0 and 1 arrive round the west end and 6 and 7 round the east
+# end, through the top regions beside the switch.
+proc input_pins {input {reverse 0}} {
   global vcw
   set names {}
   foreach {pattern width} [list in_req_valid 8 in_req_vc [expr {8 * $vcw}] \
@@ -44,24 +45,19 @@ proc input_pins {input} {
                              in_flit_valid 1 in_flit_data 168] {
     lappend names {*}[bus_pins $pattern $input $width]
   }
-  if {$input >= 4} {
+  if {$reverse} {
     set names [lreverse $names]
   }
   return $names
 }
 
-set south {}
-foreach input {0 1 2 3} {
-  lappend south [input_pins $input]
-}
-lappend south [bus_pins out_credit_avail]
-foreach input {5 4 7 6} {
-  lappend south [input_pins $input]
-}
-spread_on_edge bottom $die_width $south {M5 M3}
+spread_on_edge bottom $die_width [list [input_pins 2] [input_pins 3] \
+                                    [bus_pins out_credit_avail] \
+                                    [input_pins 5 1] [input_pins 4 1]] {M5 M3}
 
-# Slice side. Slices 2 to 5 leave north, 0 and 1 west and 6 and 7 east, to
-# keep the strip above the switch within its routing tracks.
+# Slice side. Slices 2 to 5 leave north, 0 and 1 west and 6 and 7 east, each
+# side edge holding the inputs low and the slices high, next to the strip of
+# slice stations.
 proc slice_pins {slice} {
   global vcw
   set names {}
@@ -74,7 +70,8 @@ proc slice_pins {slice} {
 
 spread_on_edge top $die_width [list [slice_pins 2] [slice_pins 3] [slice_pins 4] [slice_pins 5]] \
   {M5 M3}
-spread_on_edge left $die_height [list [slice_pins 1] [slice_pins 0]] {M4 M6}
+spread_on_edge left $die_height [list [input_pins 0] [input_pins 1] [slice_pins 1] \
+                                   [slice_pins 0]] {M4 M6}
 
 # Clock, reset, ring and scan face the east edge of the die.
 set control {}
@@ -82,7 +79,10 @@ foreach pattern {slc_ready clk ring_clk rst_n ring_rst_n scan_en scan_in scan_ou
                    ring_in_valid ring_in_data ring_out_valid ring_out_data} {
   lappend control {*}[bus_pins $pattern]
 }
-spread_on_edge right $die_height [list [slice_pins 7] [slice_pins 6] $control] {M4 M6}
+# The control pins take the south-east corner, so that the flit pins of
+# inputs 4 and 7, each with its hold buffers, do not meet there.
+spread_on_edge right $die_height [list $control [input_pins 6] [input_pins 7] [slice_pins 7] \
+                                    [slice_pins 6]] {M4 M6}
 
 # ------------------------------------------------------------------------------
 # Scan flops and taps

@@ -92,9 +92,10 @@ foreach name $ingresses orient {R0 R0 MY MY} {
   set x [expr {$x + $ingress_width + $channel}]
 }
 
-# The switch spans the middle two ingresses, one channel above them. Its
-# origin sits on the common grid of M3 to M6 so that all its pins are on track.
-set switch_x [expr {0.144 * floor([lindex $ingress_x 1] / 0.144)}]
+# The switch stands centred over the middle two ingresses, one channel above
+# them. Its origin sits on the common grid of M3 to M6 so that all its pins
+# are on track.
+set switch_x [expr {0.144 * floor(($die_width - $switch_width) / 2 / 0.144)}]
 set switch_y [expr {0.192 * floor(($south_strip + $ingress_height + $channel) / 0.192)}]
 place_macro -macro_name [lindex $switch 0] -location [list $switch_x $switch_y] -orientation R0 -exact
 

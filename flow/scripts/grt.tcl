@@ -8,8 +8,11 @@ source $::env(FLOW_SCRIPTS)/report.tcl
 set ::clock_tree_built 1
 load_stage 4_cts.odb
 
-set setup_margin 5
-set hold_margin  5
+# Extraction after routing took up to 30 ps from output paths and 2 ps of
+# hold at the fast corner (run 004), and hold inside a partition reads a few
+# ps worse in flat timing, so repair here keeps some of that in hand.
+set setup_margin 20
+set hold_margin  10
 set congestion_report $flow_build/reports/5_1_grt_congestion.rpt
 
 # ------------------------------------------------------------------------------
@@ -32,7 +35,7 @@ report_worst_slack -min -digits 1
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 

@@ -13,6 +13,7 @@ set die_margin         5.4
 set south_strip        5.4
 set north_strip        20.0
 set partition_margin   1.08
+set switch_aspect      1.3
 
 # Partition widths are whole multiples of the site (0.054) and of the M5 pitch
 # (0.048), so that a mirrored ingress keeps its north and south pins on the
@@ -69,24 +70,27 @@ proc snap {value grid} {
 # Partition outlines
 # ------------------------------------------------------------------------------
 
-# Four ingresses stand in a row along the south edge and the switch spans the
-# middle two. The ingress width is found by bisection so that the die comes
-# out at the aspect ratio, with the north strip at its budget.
+# Four ingresses stand in a row along the south edge and the switch stands
+# above the middle two. The crossbar's broadcast wires run east to west, so
+# the switch is kept near square (switch_aspect, width over height) to give
+# them horizontal tracks. The ingress width is found by bisection so that the
+# die comes out at the aspect ratio, with the north strip at its budget.
 proc partition_sizes {} {
   global die_aspect channel die_margin south_strip north_strip partition_margin
-  global width_grid height_grid
+  global width_grid height_grid switch_aspect
 
   set ingress_area [partition_core_area xbar_ingress]
   set switch_area  [partition_core_area xbar_switch]
   set margin2 [expr {2 * $partition_margin}]
+
+  set switch_width [expr {$width_grid * ceil((sqrt($switch_area * $switch_aspect) + $margin2) / $width_grid)}]
+  set switch_height [snap [expr {$switch_area / ($switch_width - $margin2) + $margin2}] $height_grid]
 
   set low 30.0
   set high 200.0
   for {set step 0} {$step < 60} {incr step} {
     set width [expr {($low + $high) / 2}]
     set ingress_height [expr {$ingress_area / ($width - $margin2) + $margin2}]
-    set switch_width [expr {2 * $width + $channel}]
-    set switch_height [expr {$switch_area / ($switch_width - $margin2) + $margin2}]
     set die_width [expr {4 * $width + 3 * $channel + 2 * $die_margin}]
     set die_height [expr {$south_strip + $ingress_height + $channel + $switch_height + $north_strip}]
     if {$die_width > $die_aspect * $die_height} {
@@ -98,8 +102,6 @@ proc partition_sizes {} {
 
   set ingress_width [snap $width $width_grid]
   set ingress_height [snap [expr {$ingress_area / ($ingress_width - $margin2) + $margin2}] $height_grid]
-  set switch_width [expr {$width_grid * floor((2 * $ingress_width + $channel) / $width_grid)}]
-  set switch_height [snap [expr {$switch_area / ($switch_width - $margin2) + $margin2}] $height_grid]
 
   return [dict create \
     xbar_ingress [list $ingress_width $ingress_height] \
