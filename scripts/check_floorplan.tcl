@@ -298,8 +298,15 @@ proc wanted_edge {level name vc_width} {
   if {$level eq "xbar_ingress"} {
     return [expr {[string match clu_* $name] ? "south" : "north"}]
   }
-  if {[regexp {^(in|out)_} $name]} {
-    return south
+  if {[regexp {^(in|out)_(\w+?)(?:\[([0-9]+)\])?$} $name -> way field bit]} {
+    set widths [list req_valid 8 req_vc [expr {8 * $vc_width}] nack_valid 8 \
+                  nack_vc [expr {8 * $vc_width}] grant_valid 1 grant_slice 3 \
+                  grant_vc $vc_width flit_valid 1 flit_data 168]
+    if {![dict exists $widths $field]} {
+      return south
+    }
+    set input [expr {$bit / [dict get $widths $field]}]
+    return [expr {$input < 2 ? "west" : $input < 6 ? "south" : "east"}]
   }
   if {[regexp {^slc_(\w+?)(?:\[([0-9]+)\])?$} $name -> field bit]} {
     if {$field eq "ready"} {
@@ -462,16 +469,38 @@ if {$level eq "cobia_xbar"} {
   set wanted {{u_ingress_0 R0} {u_ingress_1 R0} {u_ingress_2 MY} {u_ingress_3 MY}}
   result macros/orientation [expr {$ingresses eq $wanted}] "west to east: [join $ingresses {, }]"
 
-  # Plain channels between the partitions
+  # Plain channels between the partitions. Two partitions with a third one
+  # between them face no channel.
+  proc between {box other copies} {
+    lassign $box a0 b0 a1 b1
+    lassign $other c0 d0 c1 d1
+    # The middle two edges on each axis bound the gap, or the overlap
+    set xs [lsort -integer [list $a0 $a1 $c0 $c1]]
+    set ys [lsort -integer [list $b0 $b1 $d0 $d1]]
+    set gap [list [lindex $xs 1] [lindex $ys 1] [lindex $xs 2] [lindex $ys 2]]
+    foreach entry $copies {
+      set third [rect_box [[lindex $entry 1] getBBox]]
+      if {$third ne $box && $third ne $other && [overlaps $third $gap]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   set wide {}
   foreach first $copies {
     foreach second $copies {
-      lassign [rect_box [[lindex $first 1] getBBox]] a0 b0 a1 b1
-      lassign [rect_box [[lindex $second 1] getBBox]] c0 d0 c1 d1
+      set box [rect_box [[lindex $first 1] getBBox]]
+      set other [rect_box [[lindex $second 1] getBBox]]
+      lassign $box a0 b0 a1 b1
+      lassign $other c0 d0 c1 d1
       set gap_x [expr {$c0 - $a1}]
       set gap_y [expr {$d0 - $b1}]
       set beside [expr {$gap_x >= 0 && $b0 < $d1 && $d0 < $b1}]
       set above [expr {$gap_y >= 0 && $a0 < $c1 && $c0 < $a1}]
+      if {[between $box $other $copies]} {
+        continue
+      }
       foreach {near gap} [list $beside $gap_x $above $gap_y] {
         if {$near && [microns $gap] > $channel_limit} {
           lappend wide "[[lindex $first 1] getName] to [[lindex $second 1] getName] [format %.2f [microns $gap]] um"
