@@ -8,10 +8,12 @@ include flow/flow.mk
 include ci.mk
 include model/model.mk
 include checks.mk
+include design_checks.mk
+include flat.mk
 
 LEVELS_TOP_LAST := xbar_ingress xbar_switch cobia_xbar
 
-.PHONY: all test bench
+.PHONY: all test bench signoff
 
 # ----------------------------------------------------------------------------
 # Everything the repository builds
@@ -28,3 +30,22 @@ test: ci
 
 bench:
 	signoff run -j 4 signoff/cobia_xbar.toml --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS first. The partitions are judged before the
+# top, whose levels check reads their verdicts, and the own scripts follow.
+# Every step runs even when an earlier one fails, and the target fails if any
+# did.
+SIGNOFF_JOBS ?= 8
+
+signoff: flow
+	@status=0; \
+	for level in $(LEVELS_TOP_LAST); do \
+	  signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k scan-shift SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory -k four-state design-checks flat-timing || status=1; \
+	exit $$status

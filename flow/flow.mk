@@ -45,7 +45,7 @@ stage_env = env FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) \
   BUILD_DIR=$(BUILD_DIR) SIGNOFF_MODE=func QT_QPA_PLATFORM=offscreen
 
 .PHONY: flow $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) pdn-$(l) place-$(l)) \
-        $(foreach l,$(LEVELS),cts-$(l) grt-$(l) route-$(l) finish-$(l)) \
+        $(foreach l,$(LEVELS),cts-$(l) grt-$(l) route-$(l) eco-$(l) finish-$(l)) \
         $(foreach p,$(PARTITIONS),abstract-$(p))
 
 flow: finish-cobia_xbar
@@ -177,6 +177,13 @@ route-$(1): grt-$(1)
 	  $(BUILD_DIR)/$(1)/5_1_grt.odb $(call sdc_file,$(1)) $(common_scripts) \
 	  $(FLOW_SCRIPTS)/route.tcl -- \
 	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
+
+eco-$(1): route-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/eco $(BUILD_DIR)/$(1)/5_3_eco.odb \
+	  $(BUILD_DIR)/$(1)/logs/5_3_eco.log \
+	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(FLOW_SCRIPTS)/eco.tcl -- \
+	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call route_rule,$(l))))
@@ -196,10 +203,10 @@ block_gds_cobia_xbar  := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/6_final.gds
 
 # The register file has no layout in the kit, so its cell stays empty.
 define finish_rule
-finish-$(1): route-$(1)
+finish-$(1): eco-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/finish $(BUILD_DIR)/$(1)/6_final.odb \
 	  $(BUILD_DIR)/$(1)/logs/6_final.log \
-	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(BUILD_DIR)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) $(common_scripts) \
 	  $(FLOW_SCRIPTS)/finish.tcl -- \
 	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/gds $(BUILD_DIR)/$(1)/6_final.gds \
