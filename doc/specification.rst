@@ -755,3 +755,22 @@ ready, credit valid or scan output. Each has a damaged input that must fail
    * - ``cobia_xbar``, through every partition
      - 6,910 to 6,911
      - 3,417
+
+Two scripts cover the remaining targets of the layout. ``make
+design-checks`` reads each level's final database and holds it to the SLVT
+share (at most 32% of the standard cells), the hold buffer area (at most 10%
+of the cell area, counting the ``hold`` cells of the repair) and the channel
+width between facing partitions (at most 12 um). Utilization is checked on
+the floorplan database, where the synthesized cells with their scan flops
+fill 50% of the core within one point, and reported on the final one.
+``make flat-timing`` reads every level's final netlist, links the top with
+the four ingress copies and the switch, reads each copy's SPEF at its
+instance path and the top's own, and times setup and hold at each corner in
+a session of its own. It also takes the ``clk`` arrival at every flop and
+register file clock pin at the slow corner, and fails on an insertion over
+600 ps, a spread over all sinks beyond 100 ps (which bounds the skew across
+every partition boundary) or a copy whose mean insertion from its clock pin
+is more than 25 ps off its 250 ps budget. The damaged inputs are a routed
+ingress with SLVT cells and hold buffers added, a top with a channel widened
+by 5 um, and a top whose branch to ``u_ingress_2`` carries 300 ps more
+(``design-checks-bad``, ``flat-timing-bad``).

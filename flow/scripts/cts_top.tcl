@@ -17,8 +17,11 @@ set branch_tolerance 10
 set root_buffer    BUFx16f_ASAP7_75t_L
 set tree_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer   BUFx4_ASAP7_75t_L
-set branch_buffer  BUFx12f_ASAP7_75t_L
-set branch_spacing 60.0
+set delay_step     20.0
+set branch_buffer  BUFx16f_ASAP7_75t_L
+set branch_spacing 90.0
+set branch_sizes   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set setup_margin   5
 set hold_margin    5
 
@@ -42,85 +45,7 @@ proc partition_latency {partition} {
 # Partition clock pins
 # ------------------------------------------------------------------------------
 
-# Partition clk pins are left out of the tree and get branches of their own
-# below, each timed to its copy's routed latency. ring_clk stays on the tree.
-set partition_pins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  set target [expr {$sink_budget - [partition_latency [$master getName]]}]
-  lappend partition_pins [list $iterm $target]
-  $iterm disconnect
-}
-
-# ------------------------------------------------------------------------------
-# Register tree
-# ------------------------------------------------------------------------------
-
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-detailed_placement
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc mean_insertion {} {
-  set times {}
-  foreach entry [clock_arrivals clk slow] {
-    if {![string match */clk [lindex $entry 0]]} {
-      lappend times [lindex $entry 1]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-proc pin_arrival {iterm} {
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [expr {1e12 * [dict get $found clk slow]}]
-}
-
-# Budget buffers stand just inside the core from the clock pin.
-set clock_pin [[$block findBTerm clk] getBBox]
-set core [$block getCoreArea]
-set root_location {}
-foreach center [list [$clock_pin xCenter] [$clock_pin yCenter]] \
-        low [list [$core xMin] [$core yMin]] high [list [$core xMax] [$core yMax]] {
-  lappend root_location [expr {min(max($center, $low + 1500), $high - 1500)}]
-}
-
-# The tree builder takes no latency target, so the register tree is brought
-# up to the budget by buffers between the clock pin and its root.
-set insertion [mean_insertion]
-utl::report "top flops at [format %.1f $insertion] ps from the tree, budget $sink_budget ps"
-set added 0
-set step 0.0
-while {$insertion < $sink_budget - $step / 2 && $added < 40} {
-  insert_buffer -buffer_cell $delay_buffer -net clk \
-    -location [lmap value $root_location {ord::dbu_to_microns $value}] \
-    -buffer_name clk_budget_$added
-  incr added
-  detailed_placement
-  estimate_parasitics -placement
-  set previous $insertion
-  set insertion [mean_insertion]
-  set step [expr {$insertion - $previous}]
-}
-utl::report "top flops at [format %.1f $insertion] ps after $added budget buffers"
-
-# ------------------------------------------------------------------------------
-# Partition branches
-# ------------------------------------------------------------------------------
-
-# A branch runs from the clock pin along the east strip to the height of the
-# partition pin, then west through the channels to a point 3 um outside the
-# pin, with a buffer every branch_spacing um. A partition pin lies below the
-# keep-out, so the branch of u_ingress_0 passes under it. Buffers at the far
-# end then bring the branch up to its target.
+# A point 3 um outside a partition pin, off the edge that it lies on
 proc approach_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   set box [[$iterm getInst] getBBox]
@@ -136,6 +61,96 @@ proc approach_point {iterm} {
   }
 }
 
+
+# Partition clk pins are left out of the tree and get branches of their own
+# below, each timed to its copy's routed latency. ring_clk stays on the tree.
+# A branch is {name clock_pins target end_point}.
+set branches {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set target [expr {$sink_budget - [partition_latency [$master getName]]}]
+  lappend branches [list [$inst getName] [list $iterm] $target [approach_point $iterm]]
+  $iterm disconnect
+}
+
+# The top's ungated flops are few and scattered over the strips and the east
+# side, and the tree builder reached them over long wires, up to 90 ps after
+# the gated slice registers (a trial of the stock tree). They are grouped in
+# squares of group_size um, and each group gets a branch of its own, timed
+# like the rest of the top's flops.
+set group_size 60.0
+set groups [dict create]
+set group_dbu [ord::microns_to_dbu $group_size]
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend groups "[expr {$x / $group_dbu}] [expr {$y / $group_dbu}]" $iterm
+}
+dict for {square iterms} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+  }
+  set count [llength $iterms]
+  lappend branches [list "[llength $iterms] flops in square [join $square ,]" $iterms $sink_budget \
+                      [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+}
+utl::report "[dict size $groups] groups of ungated flops get branches of their own"
+
+# ------------------------------------------------------------------------------
+# Register tree
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_insertion {{corner slow}} {
+  set times {}
+  foreach entry [clock_arrivals clk $corner] {
+    if {![string match */clk [lindex $entry 0]]} {
+      lappend times [lindex $entry 1]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {1e12 * [dict get $found clk slow]}]
+}
+
+# ------------------------------------------------------------------------------
+# Trunk and branches
+# ------------------------------------------------------------------------------
+
+# Every branch, and the trunk to the root of the register tree, starts at one
+# strong buffer beside the clock pin, so that the pin's driver sees one load
+# and no branch moves another when it is padded. Each runs along the east
+# strip to the height of its end point, then west through the channels, the
+# strips or the top regions, with a buffer every branch_spacing um, and is
+# brought to its target by buffers at its far end. A partition pin lies
+# below the keep-out, so the branch of u_ingress_0 passes under it. The
+# branches are buffers all the way, like the partitions' own trees, so that
+# they keep their balance at the fast corner, where wire delay does not
+# shrink.
 proc new_buffer {master_name name source_net location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -148,21 +163,36 @@ proc new_buffer {master_name name source_net location} {
   return $net
 }
 
-set root_net [$block findNet clk]
+set clock_pin [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
 set spine_x [expr {[$core xMax] - 1500}]
-set branch_index 0
-foreach entry $partition_pins {
-  lassign $entry iterm target
-  set name [[$iterm getInst] getName]
-  lassign [approach_point $iterm] end_x end_y
-  set start_y [$clock_pin yCenter]
+set pin_y [expr {min(max([$clock_pin yCenter], [$core yMin] + 1500), [$core yMax] - 1500)}]
 
+# The register tree's root leaves the port net and becomes a branch end.
+set port_net [$block findNet clk]
+set tree_roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_roots $iterm
+  }
+}
+if {[llength $tree_roots] != 1} {
+  error "expected one root of the register tree on clk, found [llength $tree_roots]"
+}
+set tree_root [lindex $tree_roots 0]
+lassign [[$tree_root getInst] getLocation] root_x root_y
+$tree_root disconnect
+set root_net [new_buffer $root_buffer clkbuf_top_root $port_net [list $spine_x $pin_y]]
+
+# Branch points from the spine to an end point
+proc branch_points {end_x end_y} {
+  global spine_x pin_y branch_spacing
   set points {}
   set spacing [ord::microns_to_dbu $branch_spacing]
-  set vertical [expr {abs($end_y - $start_y)}]
-  set direction [expr {$end_y > $start_y ? 1 : -1}]
+  set vertical [expr {abs($end_y - $pin_y)}]
+  set direction [expr {$end_y > $pin_y ? 1 : -1}]
   for {set along $spacing} {$along < $vertical} {incr along $spacing} {
-    lappend points [list $spine_x [expr {$start_y + $direction * $along}]]
+    lappend points [list $spine_x [expr {$pin_y + $direction * $along}]]
   }
   set horizontal [expr {abs($spine_x - $end_x)}]
   set direction [expr {$end_x > $spine_x ? 1 : -1}]
@@ -170,39 +200,98 @@ foreach entry $partition_pins {
     lappend points [list [expr {$spine_x + $direction * $along}] $end_y]
   }
   lappend points [list $end_x $end_y]
+  return $points
+}
 
+# The trunk is timed by the mean arrival at the top's flops.
+set trunk [list "register tree" [list $tree_root] $sink_budget [list $root_x $root_y]]
+set branches [linsert $branches 0 $trunk]
+
+proc branch_arrival {name iterms} {
+  if {$name eq "register tree"} {
+    return [mean_insertion]
+  }
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [pin_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# All chains are built first, so that the root buffer's load is final.
+set branch_index 0
+set built {}
+foreach entry $branches {
+  lassign $entry name iterms target end_point
+  lassign $end_point end_x end_y
   set net $root_net
   set count 0
-  foreach point $points {
+  foreach point [branch_points $end_x $end_y] {
     set net [new_buffer $branch_buffer clkbuf_branch_${branch_index}_$count $net $point]
     incr count
   }
-  $iterm connect $net
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend built [list $name $iterms $target $end_point $net $count $branch_index]
+  incr branch_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
-  set arrival [pin_arrival $iterm]
-  utl::report "$name clk pin at [format %.1f $arrival] ps through $count buffers, target [format %.1f $target] ps"
-  set step 0.0
+foreach entry $built {
+  lassign $entry name iterms target end_point net count index
+  lassign $end_point end_x end_y
+  set arrival [branch_arrival $name $iterms]
+  utl::report "$name at [format %.1f $arrival] ps through $count buffers, target [format %.1f $target] ps"
+
+  # A buffer is added only while the gap exceeds half of the last step, and
+  # the first step is taken as one delay buffer's.
+  set step $delay_step
   set added 0
   while {$arrival < $target - $step / 2 && $added < 40} {
     insert_buffer -buffer_cell $delay_buffer -net [$net getName] \
       -location [list [ord::dbu_to_microns $end_x] [ord::dbu_to_microns $end_y]] \
-      -buffer_name clk_branch_${branch_index}_pad_$added
+      -buffer_name clk_branch_${index}_pad_$added
     incr added
     detailed_placement
     estimate_parasitics -placement
     set previous $arrival
-    set arrival [pin_arrival $iterm]
+    set arrival [branch_arrival $name $iterms]
     set step [expr {$arrival - $previous}]
   }
-  utl::report "$name clk pin at [format %.1f $arrival] ps after $added pad buffers"
-  if {abs($arrival - $target) > $branch_tolerance} {
-    utl::warn FLOW 2 "$name clk pin misses its target by more than $branch_tolerance ps"
+  utl::report "$name at [format %.1f $arrival] ps after $added pad buffers"
+
+  # The last driver of the branch then takes the size that lands nearest
+  # the target, which steps finer than a whole buffer.
+  set driver {}
+  foreach load [[[lindex $iterms 0] getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [$load getInst]
+    }
   }
-  incr branch_index
+  set best [[$driver getMaster] getName]
+  set best_error [expr {abs($arrival - $target)}]
+  foreach size $branch_sizes {
+    replace_cell [$driver getName] $size
+    estimate_parasitics -placement
+    set error [expr {abs([branch_arrival $name $iterms] - $target)}]
+    if {$error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  replace_cell [$driver getName] $best
+  detailed_placement
+  estimate_parasitics -placement
+  set arrival [branch_arrival $name $iterms]
+  utl::report "$name at [format %.1f $arrival] ps with a $best as the last driver"
+  if {abs($arrival - $target) > $branch_tolerance} {
+    utl::warn FLOW 2 "$name misses its target by more than $branch_tolerance ps"
+  }
 }
+utl::report "top flops at [format %.1f [mean_insertion]] ps, [format %.1f [mean_insertion fast]] ps at the fast corner"
 
 # ------------------------------------------------------------------------------
 # Repair with the tree in place

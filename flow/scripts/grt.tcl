@@ -19,11 +19,12 @@ set congestion_report $flow_build/reports/5_1_grt_congestion.rpt
 # Global route
 # ------------------------------------------------------------------------------
 
-if {$flow_level eq "cobia_xbar"} {
-  set_global_routing_layer_adjustment M2-M7 0.25
-} else {
-  set_global_routing_layer_adjustment M2-M6 0.25
-}
+# M2 and M3 carry the cell pins and their vias, so they keep the platform's
+# reduction. Above them a quarter was too much for the switch, whose demand
+# fitted with 8% (GRT-0704) while 50 rounds at 25% did not converge.
+set top_layer [expr {$flow_level eq "cobia_xbar" ? "M7" : "M6"}]
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.10
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
