@@ -44,7 +44,7 @@ SIGNOFF_JOBS ?= 8
 signoff: flow
 	@status=0; \
 	for level in $(LEVELS_TOP_LAST); do \
-	  signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml || status=1; \
+	  signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k scan-shift SCAN_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory -k four-state design-checks flat-timing || status=1; \

@@ -421,7 +421,8 @@ ingress width ``W`` is then chosen so that the die, 4W + 3 x 12 + 2 x 5.4 um
 wide, is 1.5 times its height, which is the ingress and switch heights plus a
 12 um channel, a 5.4 um south strip and a 20 um north strip. Widths are
 rounded to 0.432 um, the site width and the M5 pitch, and heights to whole
-rows. The outlines of run 002 follow.
+rows. The switch is sized at the same utilization, 1.3 times as wide as it
+is high. The outlines of run 005 follow.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -430,31 +431,36 @@ rows. The outlines of run 002 follow.
      - Size (um)
      - Place (um)
    * - die
-     - 394.128 x 262.980 (1.499:1)
+     - 423.504 x 282.420 (1.4996:1), 119,605 um2
      - 
    * - ``u_ingress_0`` to ``u_ingress_3``
-     - 86.832 x 166.050 each
-     - x = 5.376, 104.208, 203.016 (MY), 301.800 (MY), y = 5.4
+     - 94.176 x 152.820 each
+     - x = 5.376, 111.552, 217.704 (MY), 323.880 (MY), y = 5.4
    * - ``u_switch``
-     - 185.328 x 59.400
-     - (104.112, 183.360)
+     - 119.232 x 92.070
+     - (152.064, 170.112)
    * - channels between ingresses
-     - 12.000, 11.976, 11.952
+     - 12.000, 11.976, 12.000
      - 
    * - channel below the switch
-     - 11.9
+     - 11.892
+     - 
+   * - top regions beside the switch
+     - 152.1 wide (west, the keep-out in its north-west corner), 152.2 wide (east)
      - 
    * - north strip
-     - 20.1 high
+     - 20.2 high
      - 
    * - keep-out, north-west corner
-     - 39.4 x 65.7
+     - 42.4 x 70.6
      - 
 
 The ingress puts every pin on M5, in bit order, and the top script checks
-that each pin of every copy lies on a top M5 track. The switch takes its
-inputs on the south edge in the order of the ingresses below it, with the bit
-order of the mirrored copies reversed to match them. Cluster pins of the top
+that each pin of every copy lies on a top M5 track. The switch takes inputs
+2 to 5 on the south edge in the order of the ingresses below it, with the bit
+order of the mirrored copy reversed to match it. On its east edge the clock,
+reset, ring and scan pins take the south-east corner, so that the flit pins
+of inputs 4 and 7 do not meet there with their hold buffers. Cluster pins of the top
 lie directly below the ingress pins that they feed.
 
 10 Clock distribution

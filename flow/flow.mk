@@ -10,7 +10,9 @@ OPENROAD     := openroad -exit -no_init -no_splash
 STAGE        := $(FLOW_SCRIPTS)/stage.sh
 
 # The thread count reaches the stages through the environment, so that it
-# stays out of the stamps and a change of it redoes nothing.
+# stays out of the stamps and a change of it redoes nothing. ECO_ROUNDS, when
+# given, caps the repair rounds of the ECO stage (one by default) and is
+# part of that stage's stamp.
 FLOW_THREADS ?= 8
 export FLOW_THREADS
 
@@ -183,7 +185,7 @@ eco-$(1): route-$(1)
 	  $(BUILD_DIR)/$(1)/logs/5_3_eco.log \
 	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
 	  $(FLOW_SCRIPTS)/eco.tcl -- \
-	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
+	  $(call stage_env,$(1)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS)) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call route_rule,$(l))))
@@ -251,3 +253,14 @@ $(call abstract_view,$(1),typical)
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rule,$(p))))
+
+# ------------------------------------------------------------------------------
+# Bump feed points of the top
+# ------------------------------------------------------------------------------
+
+# The top's sign-off configuration includes the generated file, which is
+# committed, so this is run again whenever the top's grid or die changes.
+.PHONY: power-sources
+power-sources: pdn-cobia_xbar
+	$(call stage_env,cobia_xbar) POWER_SOURCES=$(PROJECT_DIR)/signoff/cobia_xbar_power.toml \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/power_sources.tcl

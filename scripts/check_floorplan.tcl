@@ -616,11 +616,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     lassign [lindex $next 0] kind inst pin
-    if {[dict exists $chained [$inst getName]]} {
+    # A partition carries one piece of every chain, so it is met once a chain.
+    set key [expr {$kind eq "block" ? "[$inst getName],$chain" : [$inst getName]}]
+    if {[dict exists $chained $key]} {
       lappend chain_faults "chain $chain meets [$inst getName] a second time"
       break
     }
-    dict set chained [$inst getName] $chain
+    dict set chained $key $chain
     if {$kind eq "block"} {
       lappend visited [$inst getName]
       set exit [$inst findITerm "scan_out\[$chain\]"]

@@ -2,7 +2,7 @@
 # cobia_xbar.toml : sign-off of the top level
 # ============================================================================
 
-include = "signoff/cobia_xbar.limits.toml"
+include = ["signoff/cobia_xbar.limits.toml", "signoff/cobia_xbar_power.toml"]
 design  = "design.json"
 
 [files]

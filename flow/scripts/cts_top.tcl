@@ -302,7 +302,10 @@ read_constraints
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# Every cross-level input of the top lands on a port register, and the top
+# has few cells of its own, so the share of new buffers is set high. The
+# design's hold buffer area is held to its limit by the own checks.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

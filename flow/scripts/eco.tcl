@@ -13,6 +13,9 @@ file mkdir $flow_build/objects
 set setup_margin 5
 set hold_margin  5
 set max_rounds   1
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set max_rounds $::env(ECO_ROUNDS)
+}
 set top_layer    [expr {$flow_level eq "cobia_xbar" ? "M7" : "M6"}]
 
 # The database is written before each extraction, because extract_parasitics

@@ -38,7 +38,10 @@ report_worst_slack -min -digits 1
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# The top's cross-level inputs all land on port registers and the top has
+# few cells of its own, so it gets a larger share of new buffers.
+set hold_buffer_share [expr {$flow_level eq "cobia_xbar" ? 30 : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 
 # Only the nets that legalization touched are routed again.
 global_route -start_incremental

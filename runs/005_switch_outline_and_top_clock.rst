@@ -1,0 +1,157 @@
+=================================================
+Run 005: switch outline, ECO stage and top clock
+=================================================
+
+1 Purpose
+=========
+
+Run 004 left the switch unroutable and the top unbuilt. This run changed the
+switch outline and pins, rebuilt both partitions from the floorplan with
+seven threads each, added the ECO stage on the routed database, and tried
+the top's clock tree on abstracts of the placed and global-routed
+partitions before building the top itself.
+
+2 Switch outline
+================
+
+The placed switch of run 004 had 327,000 um of horizontal and 137,000 um of
+vertical wire (HPWL, counted per net from the pin positions), in a
+185 x 59 um outline whose horizontal tracks run out first. Every registered
+input bit of the crossbar fans out to all eight output multiplexers, so
+about 1,350 wires cross any vertical cut of the switch. The switch is now
+1.3 times as wide as high (119.232 x 92.070 um), at the same 50%
+utilization of the synthesized cells, centred over the middle ingresses,
+with inputs 0, 1, 6 and 7 on its side edges. The die keeps 1.5:1, so the
+ingresses became wider and lower (94.176 x 152.820 um).
+
+.. list-table:: Switch wire after placement
+   :header-rows: 1
+
+   * - Outline
+     - Horizontal HPWL (um)
+     - Vertical HPWL (um)
+     - Overflow after 3 rounds
+   * - 185.328 x 59.400 (run 004)
+     - 327,000
+     - 137,000
+     - 45,449 (placed, before the tree)
+   * - 119.232 x 92.070
+     - 246,000
+     - 170,000
+     - 2,836 (after the tree)
+   * - same, control pins in the south-east corner
+     - 
+     - 
+     - 1,770 (after the tree)
+
+The first new placement put the flit pins of inputs 4 and 7 into the
+south-east corner from both edges, where 550 hold buffers, 263 input buffers
+and 195 input flops filled 87% of a 15 x 15 um square and gave 1,025 of the
+overflow. The clock, reset, ring and scan pins now take that corner. A third
+placement with the side-edge slice outputs low and the inputs high gave
+2,811 and was dropped.
+
+At a 25% reduction on every layer the router still had overflow after 49
+rounds and started over with the clock non-default rules removed. It
+reported that the demand fitted at 8% (GRT-0704). M2 and M3, which carry the
+cell pins, keep 25%, and M4 to M6 now have 10%. The switch then routed
+globally with no overflow at 68% of the tracks::
+
+    M2              266297        191183           71.79%             0 /  0 /  0
+    M3              377448        275505           72.99%             0 /  0 /  0
+    M4              327106        239780           73.30%             0 /  0 /  0
+    M5              313927        195108           62.15%             0 /  0 /  0
+    M6              230184        126459           54.94%             0 /  0 /  0
+    Total          1514962       1028035           67.86%             0 /  0 /  0
+
+3 Switch clock and port hold
+============================
+
+The tree of the new outline came out at 222.8 ps before the budget buffers,
+against 267.8 ps in run 004, and 263.7 ps after two of them (spread 30.1 ps
+at the slow corner). The budget of the switch is now 250 ps, like the
+ingress, and the top's branch to it 250 ps.
+
+The first tree of the new outline had setup at -145 ps on request inputs,
+each with three hold buffers and the queue's enable multiplexer between pin
+and register. The port budgets count from a reference register near the mean
+arrival, which the slow corner takes late (+5%) and the capture register
+early, so a hold buffer added for the fast corner costs about three times
+its delay at the slow one. Request, flit and slice credit inputs now keep
+200 ps inside the switch (720 ps outside) and a minimum input delay of 10 ps,
+the launching register's fastest clock-to-output less the launch copy's
+offset from its mean. The tree stage then ended at -15.2 ps.
+
+4 Ingress
+=========
+
+.. list-table:: ``xbar_ingress`` by stage (flow's own figures)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ps)
+     - Hold WNS fast (ps)
+     - Note
+   * - ``place``
+     - -6.1
+     - 
+     - 51.3% utilization
+   * - ``cts``
+     - -6.2
+     - +4.9
+     - 250.1 ps insertion after one budget buffer, spread 20.4 ps
+   * - ``grt``
+     - +3.0
+     - +8.3
+     - no overflow, 30% of tracks
+   * - ``route``
+     - 
+     - 
+     - 0 violations, 2,511 s with seven threads
+   * - ``eco``, extracted
+     - -40.3
+     - -1.8
+     - before repair
+   * - ``eco``, after one round
+     - -22.3
+     - -2.2
+     - 68 cells new or resized, every net routed again
+
+Routing only the touched nets on top of the old wires, after an incremental
+global route, left the detailed router with no guides for the rest: a trial
+on the run 004 ingress reached 1.5 million markers. The ECO stage therefore
+routes every net again on a fresh global route, which took about 25 minutes.
+Sign-off of that database gave setup -2.7 ps inside and -20.3 ps at six
+outputs, hold -2.2 ps, and passed the electrical check. It failed routing,
+DRC and LVS because the stage extracted parasitics before writing its
+database, which drops the router's patches (9,985 V1 enclosure markers, six
+wires missing from the GDS). The stage now writes the database first, and
+the ingress was taken through it again.
+
+The static drop of the ingress was 0.78% on VDD and 0.60% on VSS against its
+0.4% share, worst at an output buffer in the north-east corner of the core,
+above the last M6 strap. The grid needs straps at the core edges or a finer
+M5 pitch; it was not changed in this run.
+
+5 Top clock
+===========
+
+The top was placed with abstracts written from the global-routed ingress and
+the placed switch, and its tree was tried on that placement. The stock tree
+reached the few ungated flops of the top (the cluster credit registers in
+the south strip, the slice credit registers and the ring node) over long
+wires, so that they arrived up to 90 ps after the gated slice registers, and
+the wire delay, which does not shrink at the fast corner, left them 100 ps
+late there. Each branch was also tuned while later branches still loaded the
+clock pin, which moved the early ones by 40 ps.
+
+The script now hangs the register tree, each partition pin and each 60 um
+square of ungated flops on branches of BUFx16f buffers every 90 um, all from
+one root buffer beside the clock pin. All chains are built first, then each
+is padded at its far end to its target and its last driver sized to land
+nearest it.
+
+6 Not run
+=========
+
+See the run table for the stages each level reached in this run.

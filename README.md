@@ -10,13 +10,17 @@ one-iteration iSLIP allocator, slice credit counters and the 8x8 crossbar)
 and the top (`cobia_xbar`, slice stations, credit return, the configuration
 ring and both clock trees).
 
-![Placed top level, run 003](runs/images/cobia_xbar_place.png)
+![Routed ingress partition, run 005](runs/images/xbar_ingress_final.png)
 
-The design is **not signed off**. Every level is synthesized and placed at
-1.0 GHz. The ingress partition is routed, with GDS and abstracts, and its
-sign-off run passes every check it ran but setup and hold slack (-32.0 ps,
--1.2 ps) and slew (run 004). The switch does not route yet, so the top has
-not been built past placement. The open items stand in `signoff/pending`.
+The design is **not signed off**. In run 005 the ingress partition was
+routed, repaired on its extracted parasitics and signed off with every check
+of the command; it fails on slack by 20 ps, on static IR drop and on layout
+markers left by the first version of the ECO stage (see `signoff/pending`).
+The switch, now near square, routes globally without overflow, but its
+detailed route was not reached. The top is placed and its clock tree built
+on the partition abstracts; it cannot have a GDS before the switch does. The
+targets below carry the run that measured them, and the open items stand in
+`signoff/pending`. The figures come from commit FIGURES_COMMIT.
 
 ## Targets and results
 
@@ -24,23 +28,23 @@ Each figure names the run that produced it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | placed WNS: ingress -10.3 ps, switch -2.9 ps, top +68.6 ps | 002, 003 |
-| Core clock after routing, ingress, extracted | 1.0 GHz | setup WNS -32.0 ps (SS), 18 outputs and 9 registers fail | 004 |
-| Hold at SS and FF | closed flat | ingress alone: +9.2 ps (SS), -1.2 ps (FF); flat not run | 004 |
-| DRC and LVS, ingress | clean | 0 DRC markers beyond a stock block's, LVS clean | 004 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off: setup -20.3 ps at 6 outputs, -2.7 ps inside; switch after its tree -15.2 ps; top after its tree +11.6 ps | 005 |
+| Hold at SS and FF | closed flat | ingress sign-off -2.2 ps (FF, 2 endpoints); flat timing not run, the switch has no routed netlist | 005 |
+| DRC and LVS | no class beyond a stock block's | ingress: M2/M3 corner spacing and V1 enclosure markers, 6 wires missing from the GDS, all from dropped router patches | 005 |
 | Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
 | Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
 | Isolation, change under a flooding instance | under 5% | 0.05% | bench `isolation` |
 | Empty-VC latency | at most 14 cycles | 12 | bench `latency` |
-| Outline | about 1.5:1, long edges north and south | 394.1 x 263.0 um (1.499:1) | 003 |
-| Utilization in the partitions | 50% | ingress 51.4%, switch 54.7% | 002 |
-| Channels between partitions | at most 12 um | 12.000, 11.976, 11.952 um | 003 |
-| SLVT share | at most 32% of cells | ingress 18.2%, switch 21.8%, top 1.8% | 002, 003 |
-| Insertion delay | at most 600 ps | top not built | |
-| Skew across partition boundaries | at most 100 ps | top not built | |
-| Partition insertion budgets | met within 25 ps, spread 15 ps | ingress 233.4 ps for 250, spread 29.8 ps; switch 267.8 ps for 180 | 004 |
-| Static IR drop | 3% per rail (0.4% partition, 2.6% top) | not run | |
-| Hold buffers | at most 10% of cell area | ingress 2.4%, switch 5.7% before routing | 004 |
+| Outline | about 1.5:1, long edges north and south | 423.504 x 282.420 um (1.4996:1), 119,605 um2 | 005 |
+| Utilization in the partitions | 50% | 50.0% of the core by the synthesized cells with scan, both partitions; ingress 53.1% and switch 57.7% after the tree and repair | 005 |
+| Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 005 |
+| SLVT share | at most 32% of cells | ingress 17.7%, switch 18.9%, top 1.1% | 005 |
+| Insertion delay | at most 600 ps | top flops 509 ps mean, 523 ps latest (tree stage); flat figure not run | 005 |
+| Skew across partition boundaries | at most 100 ps | not measured flat | |
+| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 230.8 ps routed, spread 20.4 ps; switch 263.7 ps at its tree, spread 30.1 ps | 005 |
+| Top balance to each partition pin | within 10 ps | ingress copies +17.2, -0.7, -5.9, -8.0 ps; switch within 2 ps (tree stage) | 005 |
+| Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.78% VDD, 0.60% VSS; top not run | 005 |
+| Hold buffers | at most 10% of cell area | ingress 2.4%, switch 5.4% after its tree | 005 |
 | Synthesized cells, ingress at 8 VCs | planned 20,000, corrected | 38,234 | 001 |
 
 ## Repository
@@ -53,10 +57,10 @@ Each figure names the run that produced it (records in `runs/`).
 | `constraints/` | SDC for every level, modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | own checks: floorplan and scan, scan shift, four-state, design targets, flat timing |
 | `doc/` | specification, interface, integration notes, review, protocol models |
 | `runs/` | run table and records |
-| `tests/` | model tests and the damaged floorplan case |
+| `tests/` | model tests and the damaged inputs of the own checks |
 
 ## Use
 
@@ -67,9 +71,10 @@ Yosys, Verilator, Icarus Verilog, KLayout, rumur for `make model`, and the
 | Command | Result |
 |---|---|
 | `make ci` | the test command: bench and mutants of every level, model tests, ingress flow through placement, early sign-off of every level, floorplan and scan check, ingress scan shift, four-state simulation |
-| `make` | every level synthesized, floorplanned and placed, with partition abstracts |
+| `make` | every level built to GDS, with partition abstracts (hours) |
+| `make signoff` | every level built, then `signoff run` on each and the own scripts (hours, outside CI) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make checks` | scan shift through every chain of every level, and the four-state reset simulation |
+| `make checks` | scan shift through every chain of every level, four-state reset simulation, design targets and flat timing, each with its damaged case |
 
 `build/` holds every result and is never committed.
