@@ -75,16 +75,18 @@ The first review found the faults below.
      - Every sink aims at 500 ps. Partitions spread within 15 ps, the top
        balances each partition pin to its routed latency within 10 ps and
        its own flops within 20 ps (specification section 10).
-     - insertion and boundary skew script on the routed levels and flat
-       timing (not run yet)
+     - flat timing script (``make flat-timing``), written and seen to fail
+       on its damaged case; not run on the design, because the switch has
+       no routed netlist yet (run 005)
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
      - serious
      - The 3% limit is shared as 0.4% in a partition and 2.6% at the top,
        and each bump is modelled as the strap points under a 16 um pad.
-     - ``ir`` check at each level and the record of the feed model (not
-       run yet)
+     - ``ir`` check at each level with the feed points of
+       ``power_sources.tcl`` at the top; the ingress misses its 0.4% share
+       (run 005), the top has not run
    * - DR-7
      - At 8 VCs and 24,000 cells, four VCs came nearer 20,000 and would
        have been chosen, dropping every class 1 flit. At 12 VCs the 16-entry
@@ -107,14 +109,15 @@ The first review found the faults below.
      - minor
      - Outputs for slices 0, 1, 6 and 7 leave on the switch's west and east
        edges.
-     - global route of the top with no overflow, with its congestion map
-       (not run yet)
+     - global route of the top with no overflow at 9% of the tracks
+       (run 005, per-layer table in its record)
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.
      - minor
      - Ingress pins on the north and south edges are on M5 alone.
-     - floorplan check of pin layers and tracks in all four placements
+     - floorplan check of pin layers and sides, and the top floorplan
+       script's track check of every pin of all four copies (run 005)
 
 3 Second review
 ===============

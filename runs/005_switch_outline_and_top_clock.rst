@@ -112,21 +112,45 @@ offset from its mean. The tree stage then ended at -15.2 ps.
      - -40.3
      - -1.8
      - before repair
-   * - ``eco``, after one round
+   * - ``eco``, first version, after one round
      - -22.3
      - -2.2
      - 68 cells new or resized, every net routed again
+   * - ``finish``, fixed ECO stage, extracted
+     - -31.8
+     - +0.2
+     - sign-off: -30.2 ps setup, +0.16 ps hold
 
 Routing only the touched nets on top of the old wires, after an incremental
 global route, left the detailed router with no guides for the rest: a trial
 on the run 004 ingress reached 1.5 million markers. The ECO stage therefore
-routes every net again on a fresh global route, which took about 25 minutes.
-Sign-off of that database gave setup -2.7 ps inside and -20.3 ps at six
-outputs, hold -2.2 ps, and passed the electrical check. It failed routing,
-DRC and LVS because the stage extracted parasitics before writing its
-database, which drops the router's patches (9,985 V1 enclosure markers, six
-wires missing from the GDS). The stage now writes the database first, and
-the ingress was taken through it again.
+routes every net again on a fresh global route, which took about 25 minutes
+with seven threads. Sign-off of the first ECO database passed the electrical
+check but failed routing, DRC and LVS, because the stage extracted
+parasitics before writing its database, which drops the router's patches
+(9,985 V1 enclosure markers, six wires missing from the GDS). The stage now
+writes the database before each extraction, and the ingress was taken
+through it again with four threads (0 router violations, flow setup +5.2 ps
+before the final extraction). That run's script was edited while it ran,
+and OpenROAD, which reads its script as it goes, stopped on the shifted text
+after writing the database, so its finish and abstracts were run from that
+database without the stage's stamp.
+
+The full sign-off of that database (``signoff run -j 6 --record``) passed
+22 checks, among them bench, coverage, mutants, gate-level simulation,
+equivalence, routing, DRC, LVS, electrical and crossings, and left two open::
+
+    OPEN  slack  fail setup/func/SS: -0.03022 ns (at least 0), ring_in_data[38]
+                 to u_ring_node.u_stop.out_data_q[8]$_DFF_P_/D; 3 of 11614 endpoints miss
+                 fail output_setup/func/SS: -0.019736 ns (at least 0),
+                 g_port[0].u_port.u_buffer.flit_q[68]$_DFF_P_/QN to sw_flit_data[68]
+    OPEN  ir     fail drop/VDD: 0.77871 % (at most 0.4), 5.45 mV at output863 (92.799, 151.47)
+                 fail drop/VSS: 0.59957 % (at most 0.4), 4.2 mV at output864 (92.853, 151.2)
+
+Hold was met at both corners (+0.16 ps), and the power of the workload was
+56.3 mW. The routed clock has a mean insertion of 229.5 ps and a spread of
+20.6 ps at the slow corner. The routing, DRC and LVS checks failed only on
+the pending rows of the first database, which were then removed.
 
 The static drop of the ingress was 0.78% on VDD and 0.60% on VSS against its
 0.4% share, worst at an output buffer in the north-east corner of the core,

@@ -100,8 +100,36 @@ standard-cell area without macros.
      - 54,326
      - not run
      - 6,196
+   * - 005
+     - ``xbar_ingress``
+     - sign-off after one ECO round
+     - -20.3 (sign-off)
+     - -0.059 ns (sign-off, outputs)
+     - -2.2 (fast, sign-off)
+     - 0
+     - markers from dropped patches
+     - 5,704
+   * - 005
+     - ``xbar_switch``
+     - global route, not converged after repair
+     - -15.2 (tree)
+     - -60.9 (tree)
+     - +4.5 (fast, tree)
+     - 0 before repair, not converged after it
+     - not run
+     - 6,072 (tree)
+   * - 005
+     - ``cobia_xbar``
+     - TOP_STAGE
+     - +11.6 (tree)
+     - 0 (tree)
+     - +5.0 (fast, tree)
+     - 0
+     - not run
+     - 2,403 own (tree)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
-``003_placement_after_fixes.rst`` and ``004_clock_trees_and_routing.rst``.
-Pictures of the placed levels of run 003 and of the routed ingress of run
-004 are in ``images/``.
+``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst`` and
+``005_switch_outline_and_top_clock.rst``. Pictures of the placed levels of
+run 003, of the routed ingress of runs 004 and 005, of the switch of run 005
+and of the top of run 005 are in ``images/``.

@@ -13,14 +13,16 @@ ring and both clock trees).
 ![Routed ingress partition, run 005](runs/images/xbar_ingress_final.png)
 
 The design is **not signed off**. In run 005 the ingress partition was
-routed, repaired on its extracted parasitics and signed off with every check
-of the command; it fails on slack by 20 ps, on static IR drop and on layout
-markers left by the first version of the ECO stage (see `signoff/pending`).
-The switch, now near square, routes globally without overflow, but its
-detailed route was not reached. The top is placed and its clock tree built
-on the partition abstracts; it cannot have a GDS before the switch does. The
-targets below carry the run that measured them, and the open items stand in
-`signoff/pending`. The figures come from commit FIGURES_COMMIT.
+routed, repaired on its extracted parasitics and taken through every check
+of the command: 22 pass, and slack (-30.2 ps on a ring input, -19.7 ps at six
+flit outputs) and the static IR drop (0.78% against its 0.4% share) stay
+open. The switch, now near square, routes globally without overflow, but
+the repair after global routing added 1,600 buffers and the route did not
+converge again within the run, so it has no detailed route. The top is
+routed on the partition abstracts (the switch's from its clock-tree
+stage); it cannot have a GDS, a full sign-off or flat timing before the
+switch is routed. The open items stand in `signoff/pending`, and the
+figures below come from commit FIGURES_COMMIT.
 
 ## Targets and results
 
@@ -28,23 +30,24 @@ Each figure names the run that produced it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off: setup -20.3 ps at 6 outputs, -2.7 ps inside; switch after its tree -15.2 ps; top after its tree +11.6 ps | 005 |
-| Hold at SS and FF | closed flat | ingress sign-off -2.2 ps (FF, 2 endpoints); flat timing not run, the switch has no routed netlist | 005 |
-| DRC and LVS | no class beyond a stock block's | ingress: M2/M3 corner spacing and V1 enclosure markers, 6 wires missing from the GDS, all from dropped router patches | 005 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off: setup -30.2 ps on a ring input, -19.7 ps at 6 flit outputs; switch after its tree -15.2 ps; top after global route -87.0 ps on one scan input path that func mode does not time | 005 |
+| Hold at SS and FF | closed flat | ingress sign-off +0.16 ps (FF); top after global route +9.1 ps (FF); flat timing not run, the switch has no routed netlist | 005 |
+| DRC and LVS | no class beyond a stock block's | ingress: routing, DRC and LVS pass; switch and top not run | 005 |
 | Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
 | Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
 | Isolation, change under a flooding instance | under 5% | 0.05% | bench `isolation` |
 | Empty-VC latency | at most 14 cycles | 12 | bench `latency` |
 | Outline | about 1.5:1, long edges north and south | 423.504 x 282.420 um (1.4996:1), 119,605 um2 | 005 |
-| Utilization in the partitions | 50% | 50.0% of the core by the synthesized cells with scan, both partitions; ingress 53.1% and switch 57.7% after the tree and repair | 005 |
+| Utilization in the partitions | 50% | 50.0% and 49.9% of the core by the synthesized cells with scan; ingress 53.3% final, switch 57.2% after its tree | 005 |
 | Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 005 |
-| SLVT share | at most 32% of cells | ingress 17.7%, switch 18.9%, top 1.1% | 005 |
+| SLVT share | at most 32% of cells | ingress 18.2% (final), switch 18.9% (tree), top 1.1% | 005 |
 | Insertion delay | at most 600 ps | top flops 509 ps mean, 523 ps latest (tree stage); flat figure not run | 005 |
 | Skew across partition boundaries | at most 100 ps | not measured flat | |
-| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 230.8 ps routed, spread 20.4 ps; switch 263.7 ps at its tree, spread 30.1 ps | 005 |
+| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 229.5 ps routed, spread 20.6 ps; switch 263.7 ps at its tree, spread 30.1 ps | 005 |
 | Top balance to each partition pin | within 10 ps | ingress copies +17.2, -0.7, -5.9, -8.0 ps; switch within 2 ps (tree stage) | 005 |
 | Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.78% VDD, 0.60% VSS; top not run | 005 |
-| Hold buffers | at most 10% of cell area | ingress 2.4%, switch 5.4% after its tree | 005 |
+| Workload power, one ingress | reported | 56.3 mW at 1.0 GHz (bench `workload`, typical corner) | 005 |
+| Hold buffers | at most 10% of cell area | ingress 2.7% (final), switch 3.6% (tree) | 005 |
 | Synthesized cells, ingress at 8 VCs | planned 20,000, corrected | 38,234 | 001 |
 
 ## Repository
