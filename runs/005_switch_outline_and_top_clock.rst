@@ -69,8 +69,10 @@ globally with no overflow at 68% of the tracks::
 
 The tree of the new outline came out at 222.8 ps before the budget buffers,
 against 267.8 ps in run 004, and 263.7 ps after two of them (spread 30.1 ps
-at the slow corner). The budget of the switch is now 250 ps, like the
-ingress, and the top's branch to it 250 ps.
+at the slow corner). With the control pins moved to the south-east corner
+the final tree of the run has a mean of 250.7 ps and a spread of 23.5 ps.
+The budget of the switch is now 250 ps, like the ingress, and the top's
+branch to it 250 ps.
 
 The first tree of the new outline had setup at -145 ps on request inputs,
 each with three hold buffers and the queue's enable multiplexer between pin
@@ -175,7 +177,77 @@ one root buffer beside the clock pin. All chains are built first, then each
 is padded at its far end to its target and its last driver sized to land
 nearest it.
 
-6 Not run
+On the top's own placement (ingress abstract from the routed ingress, switch
+abstract from its clock-tree stage) the tree stage gave these figures at the
+slow corner. Each partition target is 500 ps less that partition's routed
+latency (230.8 ps for the ingress at the time of the tree, 250.7 ps for the
+switch at its tree).
+
+.. list-table:: Top branches at the tree stage, slow corner
+   :header-rows: 1
+
+   * - Branch
+     - Target (ps)
+     - Arrival (ps)
+   * - register tree (mean of the top's flops)
+     - 500.0
+     - 500.6
+   * - ``u_ingress_0``
+     - 269.2
+     - 286.4
+   * - ``u_ingress_1``
+     - 269.2
+     - 268.5
+   * - ``u_ingress_2``
+     - 269.2
+     - 263.3
+   * - ``u_ingress_3``
+     - 269.2
+     - 261.2
+   * - ``u_switch``
+     - 249.3
+     - 248.1
+
+The branch of ``u_ingress_0`` runs 420 um from the clock pin and is 17 ps
+late even without pad buffers. The sixteen groups of ungated flops landed
+within 11 ps of 500 ps. The top's flops had a mean of 508.7 ps and a latest
+arrival of 523.1 ps after repair, and 326.4 ps at the fast corner. Hold
+repair added 4,727 buffers at the tree stage and 3,422 at global route, on
+the cluster inputs and the cross-level paths, which the top's hold share of
+30% allows.
+
+6 Top global route
+==================
+
+The top routed globally with no overflow at 9% of the tracks (the
+partitions stand as blockages up to M6)::
+
+    M2             1321450        170723           12.92%             0 /  0 /  0
+    M3             1669617        107284            6.43%             0 /  0 /  0
+    M4             1439579        208055           14.45%             0 /  0 /  0
+    M5             1389636        109352            7.87%             0 /  0 /  0
+    M6             1034942        122663           11.85%             0 /  0 /  0
+    M7             1034808           400            0.04%             0 /  0 /  0
+    Total          7890032        718477            9.11%             0 /  0 /  0
+
+No gcell overflowed, so the congestion report lists none. A heat map could
+not be drawn in batch mode (GUI-0066), and none is committed. After repair
+at global route the worst setup path was the scan input of chain 0 into the
+first top flop of that chain, in the south-west corner (-87.0 ps), which is
+timed here only because the flow leaves ``scan_en`` free; func mode holds it
+at 0 and shift mode has 10 ns. Hold was +9.1 ps at the fast corner.
+
+The detailed route of the top ended with 0 violations after 2,359 s with
+six threads (18,608 cells of its own, of which 12,481 buffers). Its ECO stage
+was run with ``ECO_ROUNDS=0`` for time, which passes the routed database on
+after one extraction, and its GDS cannot be merged without the switch's.
+
+7 Not run
 =========
 
-See the run table for the stages each level reached in this run.
+See the run table for the stages each level reached. The switch was stopped
+in the incremental route after its global-route repair, which had added
+1,382 buffers at a 20 ps slew margin and 250 hold buffers; it did not
+converge within the run. The flat timing script ran only in its
+development mode, in which the switch and the top have no SPEF, so its clock
+figures leave out all wire delay and are not given here.

@@ -120,7 +120,7 @@ standard-cell area without macros.
      - 6,072 (tree)
    * - 005
      - ``cobia_xbar``
-     - TOP_STAGE
+     - detailed route, 0 violations, no GDS
      - +11.6 (tree)
      - 0 (tree)
      - +5.0 (fast, tree)

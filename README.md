@@ -13,16 +13,17 @@ ring and both clock trees).
 ![Routed ingress partition, run 005](runs/images/xbar_ingress_final.png)
 
 The design is **not signed off**. In run 005 the ingress partition was
-routed, repaired on its extracted parasitics and taken through every check
-of the command: 22 pass, and slack (-30.2 ps on a ring input, -19.7 ps at six
+routed, repaired on its extracted parasitics and taken through every check of
+the command: 22 pass, and slack (-30.2 ps on a ring input, -19.7 ps at six
 flit outputs) and the static IR drop (0.78% against its 0.4% share) stay
-open. The switch, now near square, routes globally without overflow, but
-the repair after global routing added 1,600 buffers and the route did not
-converge again within the run, so it has no detailed route. The top is
-routed on the partition abstracts (the switch's from its clock-tree
-stage); it cannot have a GDS, a full sign-off or flat timing before the
-switch is routed. The open items stand in `signoff/pending`, and the
-figures below come from commit FIGURES_COMMIT.
+open. The switch, now near square, routes globally without overflow, but the
+repair after global routing added 1,600 buffers and the route did not
+converge again within the run, so it has no detailed route. The top is routed
+(0 router violations) on the partition abstracts, the switch's taken from its
+clock-tree stage; it cannot have a GDS, a full sign-off or flat timing before
+the switch is routed. The open items stand in `signoff/pending`, and the
+figures below come from commit 2b34411 and the stage history in
+`runs/005_switch_outline_and_top_clock.rst`.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ Each figure names the run that produced it (records in `runs/`).
 | SLVT share | at most 32% of cells | ingress 18.2% (final), switch 18.9% (tree), top 1.1% | 005 |
 | Insertion delay | at most 600 ps | top flops 509 ps mean, 523 ps latest (tree stage); flat figure not run | 005 |
 | Skew across partition boundaries | at most 100 ps | not measured flat | |
-| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 229.5 ps routed, spread 20.6 ps; switch 263.7 ps at its tree, spread 30.1 ps | 005 |
+| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 229.5 ps routed, spread 20.6 ps; switch 250.7 ps at its tree, spread 23.5 ps | 005 |
 | Top balance to each partition pin | within 10 ps | ingress copies +17.2, -0.7, -5.9, -8.0 ps; switch within 2 ps (tree stage) | 005 |
 | Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.78% VDD, 0.60% VSS; top not run | 005 |
 | Workload power, one ingress | reported | 56.3 mW at 1.0 GHz (bench `workload`, typical corner) | 005 |
