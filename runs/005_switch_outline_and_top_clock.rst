@@ -240,7 +240,30 @@ at 0 and shift mode has 10 ns. Hold was +9.1 ps at the fast corner.
 The detailed route of the top ended with 0 violations after 2,359 s with
 six threads (18,608 cells of its own, of which 12,481 buffers). Its ECO stage
 was run with ``ECO_ROUNDS=0`` for time, which passes the routed database on
-after one extraction, and its GDS cannot be merged without the switch's.
+without a repair, and its GDS cannot be merged without the switch's
+(``gds: missing input build/xbar_switch/6_final.gds``). The finishing stage
+extracted the routed top and gave, on the same abstracts:
+
+.. list-table:: Top after routing, extracted, flow's own timing
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage
+     - Routed and extracted
+   * - setup WNS, slow (ps)
+     - +11.6
+     - +16.5
+   * - hold WNS, slow / fast (ps)
+     - +13.9 / +5.0
+     - -9.3 / -19.0 (TNS -3,741 ps at fast)
+   * - top flops, mean and latest, slow (ps)
+     - 508.7 / 523.1
+     - 475.3 / 493.8
+
+The extracted clock wires are faster than the placement estimate that the
+branches were padded against, so the top's flops came out 33 ps earlier
+and hold at the fast corner fails. The ECO round that was skipped, or
+padding the branches against global-route parasitics, is the next step.
 
 7 Not run
 =========

@@ -120,13 +120,13 @@ standard-cell area without macros.
      - 6,072 (tree)
    * - 005
      - ``cobia_xbar``
-     - detailed route, 0 violations, no GDS
-     - +11.6 (tree)
-     - 0 (tree)
-     - +5.0 (fast, tree)
+     - final, extracted, no GDS
+     - +16.5
      - 0
-     - not run
-     - 2,403 own (tree)
+     - -19.0 (fast)
+     - 0
+     - 0 router violations
+     - 2,672 own (route)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst`` and

@@ -31,8 +31,8 @@ Each figure names the run that produced it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off: setup -30.2 ps on a ring input, -19.7 ps at 6 flit outputs; switch after its tree -15.2 ps; top after global route -87.0 ps on one scan input path that func mode does not time | 005 |
-| Hold at SS and FF | closed flat | ingress sign-off +0.16 ps (FF); top after global route +9.1 ps (FF); flat timing not run, the switch has no routed netlist | 005 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off: setup -30.2 ps on a ring input, -19.7 ps at 6 flit outputs; switch after its tree -15.2 ps; top routed and extracted +16.5 ps | 005 |
+| Hold at SS and FF | closed flat | ingress sign-off +0.16 ps (FF); top routed and extracted -19.0 ps (FF), no ECO round; flat timing not run, the switch has no routed netlist | 005 |
 | DRC and LVS | no class beyond a stock block's | ingress: routing, DRC and LVS pass; switch and top not run | 005 |
 | Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
 | Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
@@ -42,7 +42,7 @@ Each figure names the run that produced it (records in `runs/`).
 | Utilization in the partitions | 50% | 50.0% and 49.9% of the core by the synthesized cells with scan; ingress 53.3% final, switch 57.2% after its tree | 005 |
 | Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 005 |
 | SLVT share | at most 32% of cells | ingress 18.2% (final), switch 18.9% (tree), top 1.1% | 005 |
-| Insertion delay | at most 600 ps | top flops 509 ps mean, 523 ps latest (tree stage); flat figure not run | 005 |
+| Insertion delay | at most 600 ps | top flops 475 ps mean, 494 ps latest (routed, extracted); flat figure not run | 005 |
 | Skew across partition boundaries | at most 100 ps | not measured flat | |
 | Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 229.5 ps routed, spread 20.6 ps; switch 250.7 ps at its tree, spread 23.5 ps | 005 |
 | Top balance to each partition pin | within 10 ps | ingress copies +17.2, -0.7, -5.9, -8.0 ps; switch within 2 ps (tree stage) | 005 |
