@@ -42,10 +42,10 @@ bench:
 SIGNOFF_JOBS ?= 8
 
 signoff: flow
-	@status=0; \
-	for level in $(LEVELS_TOP_LAST); do \
-	  signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k scan-shift SCAN_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory -k four-state design-checks flat-timing || status=1; \
-	exit $$status
+	@rm -f $(BUILD_DIR)/signoff_failed
+	@for level in $(LEVELS_TOP_LAST); do \
+	  signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml || touch $(BUILD_DIR)/signoff_failed; \
+	done
+	@$(MAKE) --no-print-directory -k scan-shift four-state design-checks flat-timing \
+	  SCAN_STAGE=6_final || touch $(BUILD_DIR)/signoff_failed
+	@test ! -e $(BUILD_DIR)/signoff_failed
