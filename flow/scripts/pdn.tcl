@@ -29,8 +29,13 @@ if {$flow_level eq "cobia_xbar"} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The ingress dropped 0.78% at a 5.4 um pitch (run 005), worst in the top row
+# above the last M6 strap, where the output buffers draw through 4 um of M5.
+# Its grid has half that pitch; its routing used 30% of the tracks. The
+# switch keeps 5.4 um, since its M4 and M5 are over 60% used.
+set strap_pitch [expr {$flow_level eq "xbar_ingress" ? 2.7 : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
