@@ -10,6 +10,7 @@ include model/model.mk
 include checks.mk
 include design_checks.mk
 include flat.mk
+include ir_split.mk
 
 LEVELS_TOP_LAST := xbar_ingress xbar_switch cobia_xbar
 
@@ -46,6 +47,6 @@ signoff: flow
 	@for level in $(LEVELS_TOP_LAST); do \
 	  signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml || touch $(BUILD_DIR)/signoff_failed; \
 	done
-	@$(MAKE) --no-print-directory -k scan-shift four-state design-checks flat-timing \
+	@$(MAKE) --no-print-directory -k scan-shift four-state design-checks flat-timing ir-split \
 	  SCAN_STAGE=6_final || touch $(BUILD_DIR)/signoff_failed
 	@test ! -e $(BUILD_DIR)/signoff_failed

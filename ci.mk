@@ -19,7 +19,8 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-bench-$(level)) \
             ci-floorplan \
             ci-floorplan-bad \
             ci-four-state \
-            ci-scan
+            ci-scan \
+            ci-ir-split-bad
 
 .PHONY: ci $(CI_STEPS)
 
@@ -63,7 +64,7 @@ $(CI_DIR)/steps/ci-floorplan $(CI_DIR)/steps/ci-floorplan-bad $(CI_DIR)/steps/ci
 # ----------------------------------------------------------------------------
 
 $(foreach level,$(CI_LEVELS),ci-bench-$(level)): ci-bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff/$*
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff/$*
 
 ci-model:
 	python3 -m pytest -q tests
@@ -116,3 +117,8 @@ ci-four-state:
 # The top's chains take about ten minutes and run in make signoff alone.
 ci-scan:
 	$(CI_MAKE) scan-shift-xbar_ingress scan-shift-bad
+
+# The split needs every level's sign-off run, so CI shows only that the check
+# fails on drops that add to more than 3%.
+ci-ir-split-bad:
+	$(CI_MAKE) ir-split-bad
