@@ -559,7 +559,11 @@ given below.
 ========
 
 The power grid uses M1 and M2 rails with M5 and M6 straps at every level, and
-M8 and M9 over the die at the top. The static IR-drop limit of 3% per rail is
+M7 to M9 over the die at the top. The straps of each rail pair repeat every
+2.7 um in the ingress and every 5.4 um in the switch and the top; the ingress
+dropped 0.78% at 5.4 um (run 005), worst in its top row, and its routing
+uses under a third of the tracks, while the switch's M4 and M5 are over 60%
+used. The static IR-drop limit of 3% per rail is
 shared as 0.4% inside a partition and 2.6% at the top, because the drops add.
 The top is fed at bump sites 50 um apart on each rail, each modelled as the
 points of the M9 straps under a 16 um pad. Each SRAM macro is taken at

@@ -10,8 +10,13 @@ load_stage 5_route.odb
 set block [ord::get_db_block]
 file mkdir $flow_build/objects
 
-set setup_margin 5
+# New and resized cells are timed on estimated wires until they are routed.
+# A trial on the routed ingress repaired to +38.9 ps and read +7.8 ps after
+# the new route (hold +5.0 to +4.3), so setup is repaired with 40 ps in hand.
+set setup_margin 40
 set hold_margin  5
+# The top's hold repair after routing needs more buffers than a partition's
+set hold_buffer_share [expr {$flow_level eq "cobia_xbar" ? 10 : 2}]
 set max_rounds   1
 if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
@@ -37,6 +42,11 @@ proc extracted_slack {spef} {
 # Rounds of repair and route
 # ------------------------------------------------------------------------------
 
+# A cell's master, location and orientation, to find what a repair changed
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 for {set round 1} {$round <= $max_rounds} {incr round} {
   lassign [extracted_slack $flow_build/objects/5_3_eco_$round.spef] setup hold
   utl::report "round $round, extracted: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
@@ -44,24 +54,26 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     break
   }
 
-  # Cells are recorded before the repair, so that only new and resized cells
-  # move in legalization.
+  # The routed nets keep their global routes: only the nets that the repair
+  # touches are routed again globally, with the capacities of grt.tcl.
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-$top_layer 0.10
+  global_route -start_incremental
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [cell_state $inst]
   }
 
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 
-  set changed 0
+  # Unchanged cells are locked, so that only new and resized cells move.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      incr changed
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -70,20 +82,24 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+      incr changed
+    }
+  }
+  global_route -end_incremental
 
-  # Routing only the touched nets on top of the old wires left the router
-  # without guides for the rest (over half a million markers in a trial), so
-  # every net is routed again on a fresh global route.
-  utl::report "round $round: $changed cells new or resized, every net routed again"
+  # Detailed routing on top of the old wires rerouted every net over them
+  # (1.4 million markers in a trial), so every wire is removed and the router
+  # follows the kept guides, which repeat the old route where nothing changed.
+  utl::report "round $round: $changed cells new, resized or moved, every net routed again on its guides"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-$top_layer 0.10
-  pin_access
-  global_route -congestion_iterations 50
   detailed_route -output_drc $flow_build/reports/5_3_eco_drc.rpt \
     -droute_end_iter 64 -verbose 1
   if {![design_is_routed]} {
