@@ -15,7 +15,7 @@ scan_partitions = $(if $(filter cobia_xbar,$(1)),$(call scan_dir,xbar_ingress) $
 .PHONY: checks scan-shift scan-shift-bad four-state four-state-bad \
         $(SCAN_LEVELS:%=scan-shift-%)
 
-checks: scan-shift scan-shift-bad four-state four-state-bad design-checks design-checks-bad flat-timing flat-timing-bad ir-split ir-split-bad
+checks: scan-shift scan-shift-bad four-state four-state-bad design-checks design-checks-bad flat-timing flat-timing-bad ir-split ir-split-bad feed-model-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
