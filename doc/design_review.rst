@@ -77,7 +77,9 @@ The first review found the faults below.
        its own flops within 20 ps (specification section 10).
      - flat timing script (``make flat-timing``), written and seen to fail
        on its damaged case; not run on the design, because the switch has
-       no routed netlist yet (run 005)
+       no routed netlist yet (run 006). The routed top's own report puts
+       ``u_ingress_0``'s clock pin 49 ps after its target and the top's
+       flops 25 ps early (run 006), so the balance is not met
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
@@ -85,8 +87,11 @@ The first review found the faults below.
      - The 3% limit is shared as 0.4% in a partition and 2.6% at the top,
        and each bump is modelled as the strap points under a 16 um pad.
      - ``ir`` check at each level with the feed points of
-       ``power_sources.tcl`` at the top; the ingress misses its 0.4% share
-       (run 005), the top has not run
+       ``power_sources.tcl`` at the top, ``make ir-split`` for the sum and
+       ``make feed-model`` for the committed feed points (both seen to fail
+       on damaged input). The ingress drops 0.22% and 0.23% with its 2.7 um
+       grid (run 006); the switch and the top have not run, so the sum is
+       not measured
    * - DR-7
      - At 8 VCs and 24,000 cells, four VCs came nearer 20,000 and would
        have been chosen, dropping every class 1 flit. At 12 VCs the 16-entry

@@ -128,8 +128,38 @@ standard-cell area without macros.
      - 0 router violations
      - 2,672 own (route)
 
+   * - 006
+     - ``xbar_ingress``
+     - SIGNOFF PASS after one kept-guide ECO round
+     - +3.7 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 5,705
+   * - 006
+     - ``xbar_switch``
+     - detailed route, 112 markers after 21 iterations when stopped
+     - -105.1 (global route)
+     - 
+     - -10.9 (fast, global route, 10 ps margin)
+     - 0
+     - not finished
+     - 6,057 (global route)
+   * - 006
+     - ``cobia_xbar``
+     - final, extracted, full sign-off run without GDS
+     - +5.6 (flow); sign-off slack passes
+     - 0
+     - +3.1 (fast, flow)
+     - 0
+     - 0 router violations; no GDS
+     - 2,767 own (final)
+
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
-``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst`` and
-``005_switch_outline_and_top_clock.rst``. Pictures of the placed levels of
-run 003, of the routed ingress of runs 004 and 005, of the switch of run 005
+``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
+``005_switch_outline_and_top_clock.rst`` and
+``006_switch_route_and_signoff.rst``, with sign-off excerpts in
+``excerpts/``. Pictures of the placed levels of
+run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``.
