@@ -300,7 +300,12 @@ stays open.
   buffers 2.8% in the ingress and 3.6% in the switch, 5.0% of the whole
   design's cell area, but 28.2% of the top's own (696 of 2,470 um2), which
   fails the 10% limit.
-* Scan shift on the final ingress: all five chains shift.
+* Scan shift on the final ingress: all five chains shift. On the final top
+  (with the switch's placed netlist inside, as its chains do not change
+  after placement), all five chains shift through the five partitions:
+  6,911 to 6,913 flops in each ``clk`` chain and 3,417 in the ``ring_clk``
+  chain. The same check on the trial placement with the appended stitch
+  lost the pattern on every chain, which confirms that change as faulty.
 * CI now runs coverage at every level (about two minutes each) and the IR
   split's damaged case.
 

@@ -24,9 +24,9 @@ sign-off run passes 20 checks and fails drc, lvs, ir, power and levels (no switc
 macros (the earlier ingress LEF), equiv and rtl (its scan flops ahead of the
 switch's scan input) and clocks (slew on
 `ring_clk` leaves); record has no row yet. Flat timing has not run. The open items stand in
-`signoff/pending`. The figures below come from commit 2cf3edf (ingress) and
-the commit that added `runs/006_switch_route_and_signoff.rst` (switch and
-top), and from the stage history in that record.
+`signoff/pending`. The figures below come from commits 2cf3edf (ingress) and
+cfbe43c (switch and top, `runs/006_switch_route_and_signoff.rst`), and from
+the stage history in that record.
 
 RTL freeze is not declared yet. No run so far has called for an RTL
 change, and `rtl/` last changed in commit 5c912e1, but the switch's routed
