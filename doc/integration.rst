@@ -79,5 +79,6 @@ in the interface document.
 
 ``scan_en`` is held low in function. In shift, both clocks run at 100 MHz and
 the five chains (four on ``clk``, one on ``ring_clk``) shift from
-``scan_in`` to ``scan_out``. Each chain passes through the top's own flops,
-then ``u_switch`` and ``u_ingress_3`` to ``u_ingress_0``.
+``scan_in`` to ``scan_out``. Each chain passes through ``u_switch`` and
+``u_ingress_3`` to ``u_ingress_0``, as the RTL connects them, and then through
+the top's own flops.

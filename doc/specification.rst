@@ -744,7 +744,10 @@ matters only when a grant finds no entry, which the drop rule prevents.
 Two simulations of the project's own cover what the sign-off tool does not.
 ``make scan-shift`` writes each level's netlist, traces every chain from its
 ``scan_in`` pin through the scan flops itself, and shifts a pattern through
-each chain in Icarus at 100 MHz with the platform's cell models.
+each chain in Icarus at 100 MHz with the platform's cell models. These
+models have no delays, so the bench gives every scan flop 1 ps from clock to
+output, which keeps a flop behind a deeper clock tree from taking its
+neighbour's new value on the same edge.
 ``make four-state`` runs the RTL top in Icarus, four-state, through both
 resets and a few hundred cycles of traffic, and fails on any unknown valid,
 ready, credit valid or scan output. Each has a damaged input that must fail

@@ -165,6 +165,14 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # Global and detailed route
 # ------------------------------------------------------------------------------
 
+# The switch's detailed route fell from 33,025 markers to 112 in 21
+# iterations and then hardly moved (run 006, 2.5 hours on eight threads), so
+# it stops after 14, and a full ECO route (every wire again) would take as
+# long again: the switch gets no ECO round in this pass, and its misses stand
+# in signoff/pending.
+route_end_iter_xbar_switch := 14
+eco_rounds_xbar_switch     := 0
+
 define route_rule
 grt-$(1): cts-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/grt $(BUILD_DIR)/$(1)/5_1_grt.odb \
@@ -178,14 +186,16 @@ route-$(1): grt-$(1)
 	  $(BUILD_DIR)/$(1)/logs/5_2_route.log \
 	  $(BUILD_DIR)/$(1)/5_1_grt.odb $(call sdc_file,$(1)) $(common_scripts) \
 	  $(FLOW_SCRIPTS)/route.tcl -- \
-	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
+	  $(call stage_env,$(1)) $(if $(route_end_iter_$(1)),ROUTE_END_ITER=$(route_end_iter_$(1))) \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
 
 eco-$(1): route-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/eco $(BUILD_DIR)/$(1)/5_3_eco.odb \
 	  $(BUILD_DIR)/$(1)/logs/5_3_eco.log \
 	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
 	  $(FLOW_SCRIPTS)/eco.tcl -- \
-	  $(call stage_env,$(1)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS)) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
+	  $(call stage_env,$(1)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS),$(if $(eco_rounds_$(1)),ECO_ROUNDS=$(eco_rounds_$(1)))) \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call route_rule,$(l))))

@@ -27,8 +27,14 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $raw
 set file [open $raw]
 set text [read $file]
 close $file
+set text [regsub -all {_ASAP7_75t_(?:L|SL)\M} $text _ASAP7_75t_R]
+
+# The cell models have no delays, and a flop behind more clock buffers than
+# its neighbour would take that neighbour's new value on the same edge. Scan
+# flops are therefore bound to the bench's wrappers, which delay QN by 1 ps.
+set text [regsub -all {\mSDFH(x[1-4])_ASAP7_75t_R\M} $text {scan_unit_SDFH\1}]
 set file [open $out_dir/netlist.v w]
-puts -nonewline $file [regsub -all {_ASAP7_75t_(?:L|SL)\M} $text _ASAP7_75t_R]
+puts -nonewline $file $text
 close $file
 file delete $raw
 

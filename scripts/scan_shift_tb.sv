@@ -146,3 +146,22 @@ module scan_shift_tb;
   endtask
 
 endmodule
+
+// ============================================================================
+// Scan flops with a clock-to-output delay
+// ============================================================================
+
+`define SCAN_UNIT_FLOP(SIZE) \
+  module scan_unit_SDFH``SIZE (QN, D, SE, SI, CLK); \
+    output QN; \
+    input  D, SE, SI, CLK; \
+    wire   flop_qn; \
+    SDFH``SIZE``_ASAP7_75t_R flop (.QN(flop_qn), .D(D), .SE(SE), .SI(SI), .CLK(CLK)); \
+    assign #0.001 QN = flop_qn; \
+  endmodule
+
+`SCAN_UNIT_FLOP(x1)
+`SCAN_UNIT_FLOP(x2)
+`SCAN_UNIT_FLOP(x3)
+`SCAN_UNIT_FLOP(x4)
+

@@ -19,8 +19,8 @@ set tree_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer   BUFx4_ASAP7_75t_L
 set delay_step     20.0
 set branch_buffer  BUFx16f_ASAP7_75t_L
-set branch_spacing 90.0
-set branch_sizes   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+set branch_spacing 60.0
+set branch_sizes   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                     BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set setup_margin   5
 set hold_margin    5
@@ -113,8 +113,12 @@ utl::report "[dict size $groups] groups of ungated flops get branches of their o
 # Register tree
 # ------------------------------------------------------------------------------
 
+# Clustering by buffer load alone left ring_clk leaves 250 um long on
+# average, whose routed slew reached 121 ps at TT (limit 60), so clusters are
+# bounded in size and diameter.
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -150,7 +154,8 @@ proc pin_arrival {iterm} {
 # below the keep-out, so the branch of u_ingress_0 passes under it. The
 # branches are buffers all the way, like the partitions' own trees, so that
 # they keep their balance at the fast corner, where wire delay does not
-# shrink.
+# shrink. Routed stages of 90 um reached 100 ps of slew, hence 60 um, and a
+# last driver below BUFx4 left a group of flops at 97 ps.
 proc new_buffer {master_name name source_net location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -189,6 +194,7 @@ proc branch_points {end_x end_y} {
   global spine_x pin_y branch_spacing
   set points {}
   set spacing [ord::microns_to_dbu $branch_spacing]
+  lappend points [list $spine_x $pin_y]
   set vertical [expr {abs($end_y - $pin_y)}]
   set direction [expr {$end_y > $pin_y ? 1 : -1}]
   for {set along $spacing} {$along < $vertical} {incr along $spacing} {

@@ -47,10 +47,59 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Clock buffers whose sinks see more slew than this at the slow corner (ps)
+# are upsized. Sign-off allows 60 ps at TT, and the routed leaves of the top
+# read about the same at both corners.
+set clock_slew_limit 55
+set clock_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+
+proc slow_clock_drivers {limit} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$driver ne "" && $worst > $limit && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+proc upsize_clock_drivers {drivers} {
+  global clock_buffer_sizes
+  set count 0
+  foreach driver $drivers {
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> size suffix]} {
+      continue
+    }
+    set index [lsearch -exact $clock_buffer_sizes $size]
+    if {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} {
+      continue
+    }
+    replace_cell [$driver getName] [lindex $clock_buffer_sizes [expr {$index + 1}]]$suffix
+    incr count
+  }
+  return $count
+}
+
 for {set round 1} {$round <= $max_rounds} {incr round} {
   lassign [extracted_slack $flow_build/objects/5_3_eco_$round.spef] setup hold
-  utl::report "round $round, extracted: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-  if {$setup >= 0 && $hold >= 0} {
+  set slow_clocks [slow_clock_drivers $clock_slew_limit]
+  utl::report "round $round, extracted: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps,\
+    [llength $slow_clocks] clock drivers over $clock_slew_limit ps of slew"
+  if {$setup >= 0 && $hold >= 0 && [llength $slow_clocks] == 0} {
     break
   }
 
@@ -64,6 +113,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     dict set before [$inst getName] [cell_state $inst]
   }
 
+  for {set step 0} {$step < 4 && [llength $slow_clocks]} {incr step} {
+    utl::report "round $round: [upsize_clock_drivers $slow_clocks] clock drivers upsized"
+    set slow_clocks [slow_clock_drivers $clock_slew_limit]
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share

@@ -12,8 +12,14 @@ load_stage 5_1_grt.odb
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# A level may cap the router's iterations (ROUTE_END_ITER, set in flow.mk),
+# so that a route that stops converging still ends with a database.
+set end_iter 64
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set end_iter $::env(ROUTE_END_ITER)
+}
 detailed_route -output_drc $flow_build/reports/5_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $end_iter -verbose 1
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -24,7 +30,7 @@ detailed_route -output_drc $flow_build/reports/5_route_drc.rpt \
 if {[check_antennas -report_file $flow_build/reports/5_route_antenna.txt]} {
   repair_antennas
   detailed_route -output_drc $flow_build/reports/5_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $end_iter -verbose 1
   check_antennas -report_file $flow_build/reports/5_route_antenna.txt
 }
 

@@ -125,17 +125,35 @@ foreach chain $chains {
 
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
-  set head [$scan_in getNet]
-  if {$head eq "NULL"} {
-    set head [odb::dbNet_create $block "scan_in_$chain_index"]
-    $scan_in connect $head
-  }
 
-  # Loads already on the scan input (a partition's chain at the top) move to
-  # the end of this chain, so the top's own flops come first.
-  set downstream {}
-  foreach iterm [$head getITerms] {
-    lappend downstream $iterm
+  # At the top the partitions' chains keep the connections of the RTL, and
+  # the top's own flops follow the last partition, ahead of scan_out.
+  set head [$scan_out getNet]
+  set from_block 0
+  if {$head ne "NULL"} {
+    foreach iterm [$head getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set from_block 1
+      }
+    }
+  }
+  # The net keeps the port's name, which the netlist would read as the port
+  # itself, so it is renamed.
+  if {$from_block} {
+    set link_name "scan_tail_$chain_index"
+    if {[$block findNet $link_name] ne "NULL"} {
+      error "a net named $link_name already exists"
+    }
+    $head rename $link_name
+  } else {
+    set head [$scan_in getNet]
+    if {$head eq "NULL"} {
+      set head [odb::dbNet_create $block "scan_in_$chain_index"]
+      $scan_in connect $head
+    }
+    if {[llength [$head getITerms]] > 0} {
+      error "scan_in\[$chain_index\] already has loads, and scan_out is not driven by a partition"
+    }
   }
 
   set previous $head
@@ -144,16 +162,8 @@ foreach chain $chains {
     $si connect $previous
     set previous [output_net $inst]
   }
-
-  if {[llength $downstream] > 0} {
-    foreach iterm $downstream {
-      $iterm disconnect
-      $iterm connect $previous
-    }
-  } else {
-    $scan_out disconnect
-    $scan_out connect $previous
-  }
+  $scan_out disconnect
+  $scan_out connect $previous
   utl::report "Scan chain $chain_index: [llength $chain] flops"
   incr chain_index
 }
