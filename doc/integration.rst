@@ -24,7 +24,7 @@ Port timing is specified against the mean clock arrival at the block's port
 registers, not against the ``clk`` pin. The clusters and the slices must
 therefore clock their own port registers at the same arrival, measured from
 the ``clk`` pin of the block, at every corner. The arrival is budgeted at
-500 ps at the slow corner. The figures of the routed block at each corner are
+550 ps at the slow corner. The figures of the routed block at each corner are
 given in the table below once the block has been routed.
 
 .. list-table:: Clock arrival at the port registers
@@ -34,7 +34,7 @@ given in the table below once the block has been routed.
      - Arrival from the ``clk`` pin
      - Source
    * - slow (SS, 0.63 V, 100 C)
-     - 500 ps (budget)
+     - 550 ps (budget)
      - specification, section 10
    * - fast (FF)
      - not measured yet

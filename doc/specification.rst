@@ -479,28 +479,40 @@ before its tree is built, and is measured at the slow corner.
    * - switch clock pin to flops
      - 250 ps, spread within 15 ps, met within 25 ps
    * - ``clk`` pin to each ingress clock pin
-     - 250 ps, balanced to that copy's routed latency within 10 ps
+     - 300 ps, balanced to that copy's routed latency within 10 ps
    * - ``clk`` pin to the switch clock pin
-     - 250 ps, balanced the same way
+     - 300 ps, balanced the same way
    * - ``clk`` pin to the top's own flops
-     - 500 ps within 20 ps
+     - 550 ps within 20 ps
 
-Every sink then sees about 500 ps, and at most 525 ps, against the limit of
+Every sink then sees about 550 ps, and at most 575 ps, against the limit of
 600 ps. The skew across a partition boundary is the sum of the two spreads and
 the balancing error, at most 15 + 20 + 10 = 45 ps against the limit of 100 ps.
 The branch to ``u_ingress_0`` detours round the keep-out and is balanced by
 the top like the others.
 
+The top's share was first 250 ps, for sinks at 500 ps. The branch to
+``u_ingress_0`` runs about 400 um from the east clock pin, and with buffers
+every 60 um it reaches the pin in some 320 ps at placement. The routed top of
+run 006, with buffers every 90 um, had it 49 ps late and its other branches
+up to 22 ps early, and the hold repair of the cluster inputs of
+``u_ingress_0`` and ``u_ingress_1`` then took 28% of the top's cell area.
+Buffers every 90 um also left 100 ps of clock slew after routing (limit 60
+ps). Every sink is therefore balanced to that branch at 550 ps. After
+routing, the ECO stage reads each partition pin's extracted arrival against
+the mean of the top's flops less that partition's routed latency, and adds
+delay buffers beside a pin that is more than 10 ps early or takes out pads
+of the tree stage ahead of one that is late.
+
 The switch budget was first 180 ps, with 320 ps in the top ahead of it. The
 switch tree of run 004 came out at 267.8 ps, because the tree builder
 balances the eight gated crossbar branches with a split and a delay buffer
 above five levels of buffers, and a build without that split left the gated
-flops 100 ps late. The switch therefore has the same 250 ps as the ingress,
-which keeps every sink near 500 ps. ``ring_clk`` follows the same scheme with its own
+flops 100 ps late. The switch therefore has the same 250 ps as the ingress. ``ring_clk`` follows the same scheme with its own
 budgets, which are set from the trial placement.
 
 Port delays count from the mean clock arrival at the block's port registers,
-which is 500 ps at the slow corner by these budgets. The clusters and slices
+which is 550 ps at the slow corner by these budgets. The clusters and slices
 must therefore clock their own port registers at that arrival, measured from
 the ``clk`` pin, at every corner. The integration notes give the figure of the
 routed block at each corner.

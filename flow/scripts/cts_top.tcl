@@ -9,8 +9,10 @@ load_stage 3_place.odb
 set block [ord::get_db_block]
 
 # Arrival of clk at the top flops and at every partition's own registers,
-# at the slow corner (ps)
-set sink_budget     500
+# at the slow corner (ps). The branch to u_ingress_0 runs about 400 um from
+# the east clock pin and takes some 320 ps through buffers every 60 um, so
+# every sink is balanced to that branch at 550 ps rather than 500.
+set sink_budget     550
 set sink_tolerance  20
 set branch_tolerance 10
 

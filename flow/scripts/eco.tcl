@@ -94,12 +94,132 @@ proc upsize_clock_drivers {drivers} {
   return $count
 }
 
+# ------------------------------------------------------------------------------
+# Partition clock pins of the top
+# ------------------------------------------------------------------------------
+
+# The tree stage pads each partition branch against placement estimates, and
+# after routing the pins of run 006 were 22 ps early to 49 ps late. Each pin
+# is brought to the top flops' extracted mean less its partition's routed
+# latency, by delay buffers added beside the pin or pads of the tree stage
+# removed.
+set pin_tolerance 10
+set pad_step      20.0
+
+proc partition_latency {partition} {
+  global build_dir
+  set report [open $build_dir/$partition/reports/6_final_clock.txt]
+  set text [read $report]
+  close $report
+  if {![regexp {\nclk\s+slow\s+([0-9.]+)} $text -> mean]} {
+    error "no slow clk insertion in the final report of $partition"
+  }
+  return $mean
+}
+
+proc top_flop_mean {} {
+  set times {}
+  foreach entry [clock_arrivals clk slow] {
+    if {![regexp {/(clk|ring_clk)$} [lindex $entry 0]]} {
+      lappend times [lindex $entry 1]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc clock_pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {1e12 * [dict get $found clk slow]}]
+}
+
+# Errors of every partition clk pin against its target, as {iterm error}
+proc partition_pin_errors {} {
+  set mean [top_flop_mean]
+  set errors {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set target [expr {$mean - [partition_latency [[$inst getMaster] getName]]}]
+    lappend errors [list $iterm [expr {[clock_pin_arrival $iterm] - $target}]]
+  }
+  return $errors
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A pad of the tree stage is taken out by moving its loads to its input net.
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+proc balance_partition_pins {round} {
+  global pin_tolerance pad_step
+  foreach entry [partition_pin_errors] {
+    lassign $entry iterm error
+    set name [[$iterm getInst] getName]
+    set steps [expr {int(round(abs($error) / $pad_step))}]
+    if {abs($error) <= $pin_tolerance || $steps == 0} {
+      continue
+    }
+    if {$error < 0} {
+      lassign [$iterm getAvgXY] found x y
+      for {set step 0} {$step < $steps} {incr step} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$iterm getNet] getName] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clk_eco_pad_${round}_[string map {u_ ""} $name]_$step
+      }
+      utl::report "$name clk pin [format %.1f $error] ps off, $steps delay buffers added"
+    } else {
+      set removed 0
+      while {$removed < $steps} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || ![regexp {^clk_(branch|eco)_.*pad} [$driver getName]]} {
+          break
+        }
+        remove_pad $driver
+        incr removed
+      }
+      utl::report "$name clk pin [format %.1f $error] ps off, $removed pads removed"
+    }
+  }
+}
+
 for {set round 1} {$round <= $max_rounds} {incr round} {
   lassign [extracted_slack $flow_build/objects/5_3_eco_$round.spef] setup hold
   set slow_clocks [slow_clock_drivers $clock_slew_limit]
   utl::report "round $round, extracted: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps,\
     [llength $slow_clocks] clock drivers over $clock_slew_limit ps of slew"
-  if {$setup >= 0 && $hold >= 0 && [llength $slow_clocks] == 0} {
+  set pins_off 0
+  if {$flow_level eq "cobia_xbar"} {
+    foreach entry [partition_pin_errors] {
+      lassign $entry iterm error
+      utl::report "round $round: [[$iterm getInst] getName] clk pin [format %+.1f $error] ps from its target"
+      if {abs($error) > $pin_tolerance} {
+        incr pins_off
+      }
+    }
+  }
+  if {$setup >= 0 && $hold >= 0 && [llength $slow_clocks] == 0 && $pins_off == 0} {
     break
   }
 
@@ -116,6 +236,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   for {set step 0} {$step < 4 && [llength $slow_clocks]} {incr step} {
     utl::report "round $round: [upsize_clock_drivers $slow_clocks] clock drivers upsized"
     set slow_clocks [slow_clock_drivers $clock_slew_limit]
+  }
+  if {$pins_off} {
+    balance_partition_pins $round
   }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
