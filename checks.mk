@@ -80,3 +80,21 @@ four-state-bad:
 	  cat $(FOUR_STATE_BAD)/run.log; echo "four-state missed the unknown clu_credit_valid"; exit 1; }
 	@head -3 $(FOUR_STATE_BAD)/run.log
 	@echo "four-state failed the register without reset"
+
+# ----------------------------------------------------------------------------
+# Congestion map
+# ----------------------------------------------------------------------------
+
+# Drawn from the guides of a level's global route (5_1_grt.odb)
+CONGESTION_DIR := $(CHECK_DIR)/congestion
+congestion_top_layer = $(if $(filter cobia_xbar,$(1)),M7,M6)
+
+.PHONY: $(SCAN_LEVELS:%=congestion-map-%)
+
+$(SCAN_LEVELS:%=congestion-map-%): congestion-map-%:
+	@mkdir -p $(CONGESTION_DIR)
+	MAP_ODB=build/$*/5_1_grt.odb MAP_CSV=$(CONGESTION_DIR)/$*.csv MAP_TOP_LAYER=$(call congestion_top_layer,$*) \
+	  $(CHECK_OPENROAD) scripts/congestion_map.tcl > $(CONGESTION_DIR)/$*.log 2>&1 \
+	  || { cat $(CONGESTION_DIR)/$*.log; exit 1; }
+	@grep '^Congestion map' $(CONGESTION_DIR)/$*.log
+	python3 scripts/congestion_png.py $(CONGESTION_DIR)/$*.csv $(CONGESTION_DIR)/$*.png 2

@@ -195,6 +195,7 @@ eco-$(1): route-$(1)
 	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
 	  $(FLOW_SCRIPTS)/eco.tcl $(cts_inputs_$(1)) -- \
 	  $(call stage_env,$(1)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS),$(if $(eco_rounds_$(1)),ECO_ROUNDS=$(eco_rounds_$(1)))) \
+	  $(if $(route_end_iter_$(1)),ROUTE_END_ITER=$(route_end_iter_$(1))) \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
 endef
 

@@ -22,6 +22,10 @@ if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
 }
 set top_layer    [expr {$flow_level eq "cobia_xbar" ? "M7" : "M6"}]
+set end_iter     64
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set end_iter $::env(ROUTE_END_ITER)
+}
 
 # The database is written before each extraction, because extract_parasitics
 # drops the router's patches from the session and the GDS would miss them.
@@ -277,7 +281,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
   detailed_route -output_drc $flow_build/reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $end_iter -verbose 1
   if {![design_is_routed]} {
     error "unrouted nets left after the repair route"
   }
