@@ -248,6 +248,25 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# The ring node's crossings between ring_clk and clk are bounded in each
+# partition's own constraints, which the top's do not repeat. The same
+# exceptions are applied here to every copy, with the partitions' patterns.
+set request_sync [get_pins -hierarchical *u_request_sync*stage1*/D]
+set staging      [get_pins -hierarchical {*u_link*stage_*/CLK *u_link*staged_*/CLK}]
+set ring_syncs   [get_pins -hierarchical {*u_acknowledge_sync*stage1*/D *u_loaded_sync*stage1*/D}]
+set snapshot     [get_pins -hierarchical {*u_counters*core_snapshot_q*/CLK *u_counters*core_loaded_q*/CLK}]
+foreach {name pins} [list request_sync $request_sync staging $staging ring_syncs $ring_syncs snapshot $snapshot] {
+  item "Crossing $name" "[llength $pins] pins" [expr {[llength $pins] ? "PASS" : "FAIL"}]
+}
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
+set_max_delay 1000 -ignore_clock_latency -from $staging -to [get_clocks clk]
+set_false_path -hold -from $staging -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_syncs
+set_false_path -hold -from [get_clocks clk] -to $ring_syncs
+set_max_delay 1000 -ignore_clock_latency -from $snapshot -to [get_clocks ring_clk]
+set_false_path -hold -from $snapshot -to [get_clocks ring_clk]
+
 # A damaged case for the check's own test
 if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE) ne ""} {
   puts "Sourcing $::env(FLAT_DAMAGE)"

@@ -81,13 +81,13 @@ reason = "the commit request enters the core through xbar_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_link*acknowledge_q*", "*u_link*config_loaded_q*"]
-reason = "the acknowledge and the loaded flag, whose low level is full_req, return to the ring through xbar_sync"
+from   = ["*u_link*acknowledge_q*", "*u_link*config_loaded*"]
+reason = "the acknowledge and the loaded flag, whose low level is full_req, return to the ring through xbar_sync; synthesis of the switch names the flag's register after its output, config_loaded"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*u_link*stage_q*", "*u_link*stage_full_q*"]
-reason = "staged registers are held from the request onwards and loaded only while the synchronized request is high"
+from   = ["*u_link*stage_full_q*", "*u_link*staged_data*"]
+reason = "staged registers are held from the request onwards and loaded only while the synchronized request is high; synthesis of the switch names them after their output, staged_data"
 
 [[crossing]]
 scheme = "qualified"
