@@ -72,14 +72,18 @@ The first review found the faults below.
        550 ps within 50 ps, so a switch register at 455 ps feeding a top
        station at 600 ps had 145 ps of skew.
      - serious
-     - Every sink aims at 500 ps. Partitions spread within 15 ps, the top
-       balances each partition pin to its routed latency within 10 ps and
-       its own flops within 20 ps (specification section 10).
-     - flat timing script (``make flat-timing``), written and seen to fail
-       on its damaged case; not run on the design, because the switch has
-       no routed netlist yet (run 006). The routed top's own report puts
-       ``u_ingress_0``'s clock pin 49 ps after its target and the top's
-       flops 25 ps early (run 006), so the balance is not met
+     - Every sink aims at 550 ps (first 500 ps; the branch to
+       ``u_ingress_0`` needs about 320 ps). Partitions spread within 15 ps,
+       the top balances each partition pin to its routed latency within
+       10 ps, at the tree stage and again on extracted parasitics in the
+       ECO stage, and its own flops within 20 ps (specification section
+       10).
+     - flat timing script (``make flat-timing``), seen to fail on its
+       damaged case. Run 007: skew 89.5 ps across the boundaries (limit
+       100 ps), partition pins within +17.9 and -7.2 ps of their targets,
+       but insertion reaches 612.6 ps at the register-file clock pins of
+       ``u_ingress_0`` (limit 600 ps), so the 550 ps aim leaves too little
+       room and is open
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
@@ -90,8 +94,10 @@ The first review found the faults below.
        ``power_sources.tcl`` at the top, ``make ir-split`` for the sum and
        ``make feed-model`` for the committed feed points (both seen to fail
        on damaged input). The ingress drops 0.22% and 0.23% with its 2.7 um
-       grid (run 006); the switch and the top have not run, so the sum is
-       not measured
+       grid (run 006). Run 007: the switch drops 0.51% on both rails with
+       its 5.4 um grid, and the top 8.84% on VDD and 3.81% on VSS, worst in
+       the north strip above the switch, so the split fails (9.35% and
+       4.32% against 3%) and the fault is open
    * - DR-7
      - At 8 VCs and 24,000 cells, four VCs came nearer 20,000 and would
        have been chosen, dropping every class 1 flit. At 12 VCs the 16-entry
@@ -115,7 +121,8 @@ The first review found the faults below.
      - Outputs for slices 0, 1, 6 and 7 leave on the switch's west and east
        edges.
      - global route of the top with no overflow at 9% of the tracks
-       (run 005, per-layer table in its record)
+       (run 005, per-layer table in its record; run 007, 9.12%, with its
+       congestion map in the record)
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.

@@ -34,11 +34,14 @@ given in the table below once the block has been routed.
      - Arrival from the ``clk`` pin
      - Source
    * - slow (SS, 0.63 V, 100 C)
-     - 550 ps (budget)
-     - specification, section 10
+     - 550 ps (budget); 543.8 ps in the routed top
+     - specification, section 10; sign-off of run 007
+   * - typical (TT)
+     - 419.9 ps
+     - sign-off of run 007
    * - fast (FF)
-     - not measured yet
-     - 
+     - 349.1 ps
+     - sign-off of run 007
 
 With the neighbours clocked at that arrival, a cluster has 400 ps of its
 cycle for its own part of each cluster port, and a slice has 550 ps for its

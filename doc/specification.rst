@@ -502,7 +502,11 @@ ps). Every sink is therefore balanced to that branch at 550 ps. After
 routing, the ECO stage reads each partition pin's extracted arrival against
 the mean of the top's flops less that partition's routed latency, and adds
 delay buffers beside a pin that is more than 10 ps early or takes out pads
-of the tree stage ahead of one that is late.
+of the tree stage ahead of one that is late. Flat timing of run 007 read
+612.6 ps at the register-file clock pins of ``u_ingress_0``, whose clock
+pin stayed 17.9 ps late and whose register files are clocked about 40 ps
+after its flops, so the 550 ps aim does not yet hold the 600 ps limit. A
+faster branch to ``u_ingress_0`` would let every sink return to 500 ps.
 
 The switch budget was first 180 ps, with 320 ps in the top ahead of it. The
 switch tree of run 004 came out at 267.8 ps, because the tree builder

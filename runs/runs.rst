@@ -156,10 +156,31 @@ standard-cell area without macros.
      - 0 router violations; no GDS
      - 2,767 own (final)
 
+   * - 007
+     - ``xbar_switch``
+     - GDS and sign-off, route capped at 14 iterations, no ECO round
+     - -212.2 (sign-off)
+     - -15,556.5 (flow, extracted)
+     - -6.1 (fast, sign-off)
+     - 0
+     - 157 router markers; 10 DRC errors, 22 shorts
+     - 6,018
+   * - 007
+     - ``cobia_xbar``
+     - GDS and full sign-off
+     - +88.1 (sign-off)
+     - 0
+     - +2.4 (fast, sign-off)
+     - 0
+     - 0 router violations; 8 DRC errors, all in the switch
+     - 2,265 own (sign-off)
+
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
-``005_switch_outline_and_top_clock.rst`` and
-``006_switch_route_and_signoff.rst``, with sign-off excerpts in
+``005_switch_outline_and_top_clock.rst``,
+``006_switch_route_and_signoff.rst`` and
+``007_switch_gds_and_top_rebuild.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
-and of the top of run 005 are in ``images/``.
+and of the top of run 005 are in ``images/``, with the routed switch and top
+and the global-route congestion maps of the switch and the top of run 007.

@@ -1,4 +1,22 @@
 name,figure,value
+cobia_xbar,bench_empty_vc_latency_cycles,12
+cobia_xbar,bench_isolation_change_pct,0.05
+cobia_xbar,bench_permutation_flits_per_port,1
+cobia_xbar,bench_uniform_flits_per_port,0.6227
+cobia_xbar,bench_workload_flits_per_port,0.8715
+cobia_xbar,cell_area_um2,2264.8
+cobia_xbar,core_area_um2,118076
+cobia_xbar,die_area_um2,119606
+cobia_xbar,excepted_endpoints,8
+cobia_xbar,exceptions,3
+cobia_xbar,hold_slack_ns,0.002388
+cobia_xbar,max_delays_ns,1
+cobia_xbar,period_ns,1
+cobia_xbar,power_mw,264.448
+cobia_xbar,setup_slack_ns,0.088062
+cobia_xbar,synth_cells,6178
+cobia_xbar,timed_endpoints,22502
+cobia_xbar,wire_length_um,410573
 xbar_ingress,bench_empty_vc_latency_cycles,12
 xbar_ingress,bench_isolation_change_pct,0.05
 xbar_ingress,bench_permutation_flits_per_port,1
@@ -17,3 +35,21 @@ xbar_ingress,setup_slack_ns,0.003656
 xbar_ingress,synth_cells,38456
 xbar_ingress,timed_endpoints,24160
 xbar_ingress,wire_length_um,294329
+xbar_switch,bench_empty_vc_latency_cycles,12
+xbar_switch,bench_isolation_change_pct,0.05
+xbar_switch,bench_permutation_flits_per_port,1
+xbar_switch,bench_uniform_flits_per_port,0.6227
+xbar_switch,bench_workload_flits_per_port,0.8715
+xbar_switch,cell_area_um2,6017.75
+xbar_switch,core_area_um2,10525.9
+xbar_switch,die_area_um2,10977.7
+xbar_switch,excepted_endpoints,728
+xbar_switch,exceptions,9
+xbar_switch,hold_slack_ns,-0.006082
+xbar_switch,max_delays_ns,1
+xbar_switch,period_ns,1
+xbar_switch,power_mw,26.0308
+xbar_switch,setup_slack_ns,-0.212179
+xbar_switch,synth_cells,37265
+xbar_switch,timed_endpoints,26530
+xbar_switch,wire_length_um,606232

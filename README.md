@@ -10,28 +10,35 @@ one-iteration iSLIP allocator, slice credit counters and the 8x8 crossbar)
 and the top (`cobia_xbar`, slice stations, credit return, the configuration
 ring and both clock trees).
 
-![Routed ingress partition, run 006](runs/images/xbar_ingress_final.png)
+![Routed top, run 007](runs/images/cobia_xbar_final.png)
 
-The design is **not signed off**. The ingress partition is: in run 006 it
-was rebuilt with a 2.7 um grid and a new ECO stage, and `signoff run` ended
-in SIGNOFF PASS (27 checks; setup +3.7 ps, hold +2.9 ps, drop 0.22% and
-0.23%). The switch routes globally without overflow at 68% of its tracks,
-but its detailed route was still at 112 markers after 21 iterations and 2.5
-hours when the session ended, so it has no routed database, GDS or sign-off.
-The top is routed and extracted (flow: setup +5.6 ps, hold +3.1 ps at FF) on
-the switch's tree-stage abstract and an earlier ingress abstract; its full
-sign-off run passes 20 checks and fails drc, lvs, ir, power and levels (no switch GDS),
-macros (the earlier ingress LEF), equiv and rtl (its scan flops ahead of the
-switch's scan input) and clocks (slew on
-`ring_clk` leaves); record has no row yet. Flat timing has not run. The open items stand in
-`signoff/pending`. The figures below come from commits 2cf3edf (ingress) and
-cfbe43c (switch and top, `runs/006_switch_route_and_signoff.rst`), and from
-the stage history in that record.
+The design is **not signed off**. Every level now has a GDS and a full
+`signoff run`. The ingress partition is signed off (run 006: SIGNOFF PASS,
+27 checks; setup +3.7 ps, hold +2.9 ps, drop 0.22% and 0.23%). The switch
+reached a GDS in run 007 with its detailed route capped at 14 iterations
+and no ECO round. Its sign-off is open on routing, drc and lvs (157 router
+markers, 22 shorts, in its crowded north part), slack (setup -212.2 ps,
+hold -6.1 ps), electrical (slew) and ir (0.51% against 0.4%). An ECO trial
+repaired its setup to -3.2 ps on estimated wires, but its new route began
+with 2.5 times the markers of the first and was stopped. The top was
+rebuilt from its floorplan on the final ingress abstract, with its scan
+flops after the partitions' chains and its clock tree rebalanced; its
+later stages read the switch's routed views. Its sign-off passes slack
+(+88.1 ps setup, +2.4 ps hold), equiv, rtl, lvs, routing and electrical,
+and fails ir (8.84% in the north strip against 2.6%), clocks (`ring_clk`
+leaf slew), drc (8 spacing errors, all inside the switch) and levels (the
+switch). Flat timing ran across all levels: setup -212.2 ps inside the
+switch, hold -3.2 ps (SS) and -11.2 ps (FF) at the cluster inputs,
+insertion up to 612.6 ps against 600 ps, skew 89.5 ps. The open items
+stand in `signoff/pending`. The figures below come from commit 2cf3edf
+(ingress) and from the commit that adds
+`runs/007_switch_gds_and_top_rebuild.rst` (switch and top).
 
-RTL freeze is not declared yet. No run so far has called for an RTL
-change, and `rtl/` last changed in commit 5c912e1, but the switch's routed
-timing and flat timing across the levels, which could still call for one,
-have not run. Coverage now runs in CI at every level.
+RTL freeze is not declared. The switch's credit unit misses setup by up to
+212 ps without repair. The ECO trial closes it on estimated wires, but
+until a repaired switch is routed it is not known whether the unit needs
+another register stage. `rtl/` last changed in commit 5c912e1, and
+coverage runs in CI at every level.
 
 ## Targets and results
 
@@ -39,24 +46,24 @@ Each figure names the run that produced it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +3.7 ps; switch -105.1 ps at global route (flow estimate), not routed; top sign-off slack passes (on the switch's tree-stage views), flow +5.6 ps | 006 |
-| Hold at SS and FF | closed flat | ingress sign-off +2.9 ps; top flow +3.1 ps (FF); flat timing not run, the switch has no routed netlist | 006 |
-| DRC and LVS | no class beyond a stock block's | ingress: routing, DRC and LVS pass; switch not routed; top has no GDS | 006 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +3.7 ps; switch sign-off -212.2 ps (no repair after global route); top sign-off +88.1 ps; flat -212.2 ps, inside the switch | 006, 007 |
+| Hold at SS and FF | closed flat | ingress sign-off +2.9 ps; switch -6.1 ps (FF); top sign-off +2.4 ps (FF); flat -3.2 ps at SS (3 endpoints) and -11.2 ps at FF (664 endpoints, cluster inputs into the ingresses) | 006, 007 |
+| DRC and LVS | no class beyond a stock block's | ingress: DRC and LVS pass; switch: 10 M4 spacing errors, 22 shorts; top: LVS passes (partitions traced to their pins), DRC has only the switch's errors (8 of them in the sampled windows) | 006, 007 |
 | Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
 | Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
 | Isolation, change under a flooding instance | under 5% | 0.05% | bench `isolation` |
 | Empty-VC latency | at most 14 cycles | 12 | bench `latency` |
 | Outline | about 1.5:1, long edges north and south | 423.504 x 282.420 um (1.4996:1), 119,605 um2 | 005 |
-| Utilization in the partitions | 50% | 50.0% of the core by the synthesized cells with scan in both; ingress 53.7% final | 006 |
-| Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 006 |
-| SLVT share | at most 32% of cells | ingress 19.0% (final), switch 18.9% (global route), top's own 1.0%, whole design 17.5% | 006 |
-| Insertion delay | at most 600 ps | top flops about 475 ps mean, 501 ps latest (routed, extracted); ingress registers behind `u_ingress_0` about 549 ps; flat figure not run | 006 |
-| Skew across partition boundaries | at most 100 ps | not measured flat; from the top's and the ingress's own reports, about 75 ps between the top's flops and the registers of `u_ingress_0` | 006 |
-| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 230.7 ps routed, spread 21.8 ps; switch 250.7 ps at its tree, spread 23.5 ps | 006, 005 |
-| Top balance to each partition pin | within 10 ps | after routing: `u_ingress_0` +49 ps, `u_ingress_1` +8, `u_ingress_2` -6, `u_ingress_3` -22, switch -14 ps | 006 |
-| Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.22% VDD, 0.23% VSS; top not run (no switch GDS) | 006 |
-| Workload power, one ingress | reported | 56.4 mW at 1.0 GHz (bench `workload`, typical corner) | 006 |
-| Hold buffers | at most 10% of cell area | ingress 2.8% (final), switch 3.6% (global route), top's own 28.2%, whole design 5.0% | 006 |
+| Utilization in the partitions | 50% | 50.0% (ingress) and 49.9% (switch) of the core by the synthesized cells with scan; 53.7% and 57.2% final | 006, 007 |
+| Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 007 |
+| SLVT share | at most 32% of cells | ingress 19.0%, switch 18.9%, top's own 1.0%, whole design 17.7% (final) | 007 |
+| Insertion delay | at most 600 ps | flat: 612.6 ps at the register-file clock pins of `u_ingress_0`, 2,440 of 27,698 sinks over 600 ps; top flops 517 to 555 ps | 007 |
+| Skew across partition boundaries | at most 100 ps | flat: 89.5 ps, switch register to a register file of `u_ingress_0` | 007 |
+| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 230.7 ps in its own report and 227.4 to 229.0 ps in all four copies flat, spread 21.8 ps; switch 244.3 ps in its own report but 185.4 ps flat (not explained), spread 26.7 ps | 007 |
+| Top balance to each partition pin | within 10 ps | after the ECO rebalance: `u_ingress_0` +17.9 ps, `u_ingress_1` -7.2, `u_ingress_2` -0.4, `u_ingress_3` +5.8, switch -6.3, against the top flops' mean of 543.4 ps | 007 |
+| Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.22% VDD, 0.23% VSS; switch 0.51% and 0.51% (over its share); top 8.84% VDD, 3.81% VSS (over its share, worst in the north strip above the switch); split 9.35% and 4.32% against 3% | 006, 007 |
+| Workload power | reported | ingress 56.4 mW, switch 26.0 mW at 1.0 GHz (bench `workload`, typical corner); whole design 264.4 mW with each ingress at its own 56.4 mW (top run, typical corner) | 006, 007 |
+| Hold buffers | at most 10% of cell area | ingress 2.8%, switch 3.6%, top's own 20.8% (over), whole design 4.3% | 007 |
 | Synthesized cells, ingress at 8 VCs | planned 20,000, corrected | 38,234 | 001 |
 
 ## Repository
@@ -87,6 +94,7 @@ Yosys, Verilator, Icarus Verilog, KLayout, rumur for `make model`, and the
 | `make signoff` | every level built, then `signoff run` on each and the own scripts (hours, outside CI) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make congestion-map-cobia_xbar` | the congestion map of a level's global route, drawn from the router's guides (also for each partition) |
 | `make checks` | scan shift through every chain of every level, four-state reset simulation, design targets, flat timing and the IR split with the feed model, each with its damaged case |
 
 `build/` holds every result and is never committed.
