@@ -351,7 +351,13 @@ stay open:
   3.81% on VSS, against the top's 2.6% share, with the committed bump
   points. The drop gathers in the north strip above the switch, 3.9% to
   8.8% between x = 120 and 280 um, and stays under 1% over most of the
-  ingress row. The strip's supply was not studied further in this run.
+  ingress row. Counted in the final database, the strip above the switch
+  has as many M5 to M9 straps for its size as the strip west of it, which
+  drops under 1%, and the worst VSS point is reported at ``u_ingress_2``
+  itself. The drop therefore seems to come from the partitions' supply
+  current where it enters their M6 pins through the partition grid's M7
+  straps, rather than from the strip's own cells; this was not examined
+  further in the run.
 * clocks: clock slew at TT 113.1 ps at ``ring_out_data[41]``, 95 of 2,970
   clock pins over 60 ps (run 006: 120.9 ps, 110 pins). The branch and
   cluster changes cleared the ``clk`` branches; the leaves left are on the
