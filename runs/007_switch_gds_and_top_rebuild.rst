@@ -422,7 +422,8 @@ run (``build/checks/flat/run``):
      - 185.4 ps from the pin at 306.9 ps (250 +- 25 ps)
      - fail
 
-The flops' arrivals were 517 to 555 ps in the top, 548 to 570 ps in
+Paths through a register file rest on its typical-only Liberty, derated
+by 10%, and are estimates. The flops' arrivals were 517 to 555 ps in the top, 548 to 570 ps in
 ``u_ingress_0``, 524 to 559 ps in the other copies and 480 to 507 ps in the
 switch. The switch reads 244.3 ps from its clock port in its own report and
 185.4 ps from its pin in flat timing; the difference was not traced in

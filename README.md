@@ -42,7 +42,10 @@ coverage runs in CI at every level.
 
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`).
+Each figure names the run that produced it (records in `runs/`). The
+register file has a typical-only Liberty, derated by 10% for the slow and
+fast corners, so every timing figure of the ingress, the top and flat
+timing that passes through a register file is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
