@@ -515,6 +515,24 @@ above five levels of buffers, and a build without that split left the gated
 flops 100 ps late. The switch therefore has the same 250 ps as the ingress. ``ring_clk`` follows the same scheme with its own
 budgets, which are set from the trial placement.
 
+The top's own ``ring_clk`` flops stand in three far groups: beside the ring
+pins of ``u_ingress_0``, in the channel below the switch and along the east
+side. The tree builder drove some of them from buffers up to 209 um away,
+and run 007 read 113.1 ps of clock slew at TT at 95 of them (limit 60 ps).
+After the tree is built, every sink of the ``ring_clk`` tree that lies more
+than 45 um from its driver is grouped with its neighbours in squares of 30
+um, and each group gets a chain of BUFx8 buffers from the driver, one every
+45 um, the last at the group's centre (a partition pin gets a chain of its
+own, ending 3 um off the partition's edge). ``ring_clk`` allows 250 ps of
+skew at its ports, and hold inside the ring is repaired after the tree. The
+tree builder's repair of the clock root also put a chain of long-wire
+buffers between the ``clk`` port and the tree's root, up to 115 um apart;
+the ``clk`` trunk is built as a branch with a buffer every 60 um, so that
+chain is taken out and the branch ends at the tree's root buffer. On the
+placement of run 007, no ``ring_clk`` net then reached further than 55 um
+from its driver, and the longest ``clk`` tree net 76 um (run 008, tree stage
+only).
+
 Port delays count from the mean clock arrival at the block's port registers,
 which is 550 ps at the slow corner by these budgets. The clusters and slices
 must therefore clock their own port registers at that arrival, measured from
@@ -575,11 +593,24 @@ given below.
 ========
 
 The power grid uses M1 and M2 rails with M5 and M6 straps at every level, and
-M7 to M9 over the die at the top. The straps of each rail pair repeat every
-2.7 um in the ingress and every 5.4 um in the switch and the top; the ingress
-dropped 0.78% at 5.4 um (run 005), worst in its top row, and its routing
-uses under a third of the tracks, while the switch's M4 and M5 are over 60%
-used. The static IR-drop limit of 3% per rail is
+M7 to M9 over the die at the top. The M5 straps of each rail pair repeat
+every 2.7 um in both partitions and every 5.4 um at the top; the M6 straps
+every 2.7 um in the ingress and every 5.4 um in the switch and the top. The
+ingress dropped 0.78% with both at 5.4 um (run 005), worst in its top row,
+and the switch 0.51% (run 007), worst over its flit input registers. On one
+placement of the switch the flow's own drop analysis read 3.75 mV with M5
+every 5.4 um and 1.54 mV with M5 every 2.7 um, while M6 every 2.7 um gained
+a tenth (run 008), so the switch keeps its M6 tracks for routing.
+
+At the top, pdngen stops the M5 straps beside a partition's north and south
+edges at the first rail past its 1 um halo that a via fits, so the rails of
+the one row next to those edges meet no strap over the partition's width
+and are fed only from its ends: the row above the switch dropped 8.8% in
+run 007. The power grid stage therefore blocks placement on every row span
+beside a partition whose rails meet no strap of their own net at least every
+12 um (nine row spans: above and below each ingress, and above the switch).
+
+The static IR-drop limit of 3% per rail is
 shared as 0.4% inside a partition and 2.6% at the top, because the drops add.
 The top is fed at bump sites 50 um apart on each rail, each modelled as the
 points of the M9 straps under a 16 um pad. Each SRAM macro is taken at

@@ -107,6 +107,44 @@ foreach entry $sram_pins {
     fed like [$nearest getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
   incr sram_index
 }
+
+# ------------------------------------------------------------------------------
+# Clock port buffers
+# ------------------------------------------------------------------------------
+
+# The switch's clk pin sits in its south-east corner, and the tree's two
+# roots stood 104 and 135 um away, on a wire driven straight from the port.
+# The block's own constraints drive the port with a BUFx4 and the top drives
+# it with its branch buffer, so the switch read 244.3 ps of insertion alone
+# and 185.4 ps in flat timing (run 007), and the top balanced its pin to the
+# wrong figure. Each clock port therefore drives one strong buffer beside
+# its pin, which drives the tree's roots.
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 3000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+  set port_net [$block findNet $port]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend loads $iterm
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clkbuf_port_$port]
+  set net [odb::dbNet_create $block clknet_port_$port]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::report "$port: [llength $loads] loads behind a port buffer at\
+    [ord::dbu_to_microns $x], [ord::dbu_to_microns $y] um"
+}
+
 global_connect
 detailed_placement
 

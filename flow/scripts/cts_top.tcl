@@ -8,6 +8,7 @@ source $::env(FLOW_SCRIPTS)/report.tcl
 load_stage 3_place.odb
 set block [ord::get_db_block]
 
+
 # Arrival of clk at the top flops and at every partition's own registers,
 # at the slow corner (ps). The branch to u_ingress_0 runs about 400 um from
 # the east clock pin and takes some 320 ps through buffers every 60 um, so
@@ -121,6 +122,186 @@ utl::report "[dict size $groups] groups of ungated flops get branches of their o
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 50 \
   -repair_clock_nets -dont_use_dummy_load
+
+# The tree builder's repair of the clock root put a chain of long-wire
+# buffers between the clk port and the tree's root, 115 um apart (run 007,
+# three of them over the clock slew limit). The clk trunk is built below as
+# a branch with a buffer every branch_spacing um, so that chain is taken out
+# and the branch ends at the tree's own root buffer.
+proc root_wire_chain {port_name} {
+  set chain {}
+  set net [[ord::get_db_block] findNet $port_name]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+set root_wires [root_wire_chain clk]
+# remove_buffers with no argument would strip every buffer in the design.
+if {[llength $root_wires]} {
+  remove_buffers {*}$root_wires
+}
+utl::report "long-wire buffers taken off the clk root: [llength $root_wires] ([join $root_wires {, }])"
+
+# ------------------------------------------------------------------------------
+# Long ring_clk nets
+# ------------------------------------------------------------------------------
+
+# The top's ring_clk flops stand in three far groups (beside u_ingress_0's
+# ring pins, in the channel below the switch and along the east side), and
+# the tree builder still drove sinks up to 209 um from a buffer, whose routed
+# slew reached 113 ps at TT (run 007, limit 60), even with the clusters
+# bounded. Each sink further than leaf_reach from its driver is therefore
+# grouped with its neighbours in squares of leaf_square um, and each group
+# gets a chain of buffers from the driver, one every leaf_reach um, the last
+# at the group's centre. ring_clk's port skew limit is 250 ps, and hold
+# inside the ring is repaired below.
+set leaf_reach  45.0
+set leaf_square 30.0
+set leaf_buffer BUFx8_ASAP7_75t_L
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# A point moved out of any partition that it lies in, 3 um past the nearest
+# edge, so that the legalizer does not carry a buffer far away.
+proc outside_partitions {x y} {
+  set margin 3000
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin
+        || $y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} {
+      continue
+    }
+    set moves [list [list [expr {[$box xMin] - $margin}] $y] [list [expr {[$box xMax] + $margin}] $y] \
+                 [list $x [expr {[$box yMin] - $margin}]] [list $x [expr {[$box yMax] + $margin}]]]
+    set best [lindex $moves 0]
+    foreach move $moves {
+      lassign $move mx my
+      lassign $best bx by
+      if {abs($mx - $x) + abs($my - $y) < abs($bx - $x) + abs($by - $y)} {
+        set best $move
+      }
+    }
+    return $best
+  }
+  return [list $x $y]
+}
+
+proc split_long_clock_net {net} {
+  global leaf_reach leaf_square leaf_buffer
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [iterm_xy $driver] dx dy
+  set reach [ord::microns_to_dbu $leaf_reach]
+  set square [ord::microns_to_dbu $leaf_square]
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+      continue
+    }
+    # A partition pin gets a chain of its own, ending just off its edge.
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend groups "pin[$iterm getId]" $iterm
+    } else {
+      dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" $iterm
+    }
+  }
+  set added 0
+  dict for {key iterms} $groups {
+    set cx 0
+    set cy 0
+    foreach iterm $iterms {
+      lassign [iterm_xy $iterm] x y
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {$cx / [llength $iterms]}]
+    set cy [expr {$cy / [llength $iterms]}]
+    if {[string match pin* $key]} {
+      lassign [approach_point [lindex $iterms 0]] cx cy
+    }
+    set hops [expr {int(ceil((abs($cx - $dx) + abs($cy - $dy)) / double($reach)))}]
+    set source $net
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      lassign [outside_partitions [expr {$dx + ($cx - $dx) * $hop / $hops}] \
+                 [expr {$dy + ($cy - $dy) * $hop / $hops}]] x y
+      set name "clkleaf_[$net getId]_[string map {{ } _} $key]_$hop"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] $name]
+      set out [odb::dbNet_create $block net_$name]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $out
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set source $out
+      incr added
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  return $added
+}
+
+# Every net of the ring_clk tree, found from the port through its buffers
+proc clock_tree_nets {port_name} {
+  set nets {}
+  set pending [list [[ord::get_db_block] findNet $port_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set leaf_buffers 0
+foreach net [clock_tree_nets ring_clk] {
+  incr leaf_buffers [split_long_clock_net $net]
+}
+utl::report "buffers added on long ring_clk nets: $leaf_buffers"
 detailed_placement
 
 set_propagated_clock [all_clocks]

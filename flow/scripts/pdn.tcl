@@ -32,10 +32,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # The ingress dropped 0.78% at a 5.4 um pitch (run 005), worst in the top row
 # above the last M6 strap, where the output buffers draw through 4 um of M5.
 # Its grid has half that pitch; its routing used 30% of the tracks. The
-# switch keeps 5.4 um, since its M4 and M5 are over 60% used.
-set strap_pitch [expr {$flow_level eq "xbar_ingress" ? 2.7 : 5.4}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+# switch dropped 0.51% with both at 5.4 um (run 007), worst over its dense
+# flit input registers. On one placement of the switch, the flow's own drop
+# analysis read 3.75 mV with M5 every 5.4 um and 1.54 mV with M5 every
+# 2.7 um; M6 every 2.7 um instead gained a tenth. So the partitions' M5
+# straps stand every 2.7 um, and the switch keeps M6 at 5.4 um, where its
+# routing needs the tracks. The top keeps 5.4 um below its own M7 to M9.
+set m5_pitch [expr {$flow_level eq "cobia_xbar" ? 5.4 : 2.7}]
+set m6_pitch [expr {$flow_level eq "xbar_ingress" ? 2.7 : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -78,6 +84,118 @@ if {$flow_level eq "cobia_xbar"} {
 }
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# Rows without a strap beside the partitions
+# ------------------------------------------------------------------------------
+
+# pdngen stops the M5 straps short of a partition's halo at the first rail
+# that a via fits, so the one or two rows next to a partition's north and
+# south edges keep rails that no strap reaches over the partition's width.
+# Fed only from their ends, 120 um away, the top's row above the switch
+# dropped 8.8% (run 007). Such row spans get a placement blockage.
+proc strap_spans {net_name layer} {
+  set spans {}
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+# True when shapes of the list cross height y between x0 and x1 (or, with
+# gap 0, when any shape crosses y there). With a gap, the straps must cross
+# y at least that often along the span, ends included.
+proc rail_fed {spans y x0 x1 {gap 12.0}} {
+  set xs [list $x0 $x1]
+  foreach span $spans {
+    lassign $span sx0 sx1 sy0 sy1
+    if {$sx0 < $x1 && $sx1 > $x0 && $sy0 <= $y && $sy1 >= $y} {
+      if {$gap == 0} {
+        return 1
+      }
+      lappend xs [expr {($sx0 + $sx1) / 2}]
+    }
+  }
+  if {$gap == 0} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set widest 0
+  foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+    set widest [expr {max($widest, $b - $a)}]
+  }
+  return [expr {$widest <= [ord::microns_to_dbu $gap]}]
+}
+
+if {$flow_level eq "cobia_xbar"} {
+  set block [ord::get_db_block]
+  set vdd_straps [strap_spans VDD M5]
+  set vss_straps [strap_spans VSS M5]
+  set vdd_rails [strap_spans VDD M2]
+  set reach [ord::microns_to_dbu 3.0]
+  set blocked 0
+  set blocked_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox xMax] <= $x0 || [$rbox xMin] >= $x1} {
+        continue
+      }
+      set y0 [$rbox yMin]
+      set y1 [$rbox yMax]
+      if {!(($y0 >= [$box yMax] && $y0 - [$box yMax] < $reach) ||
+            ($y1 <= [$box yMin] && [$box yMin] - $y1 < $reach))} {
+        continue
+      }
+      # A row's two rails run along its bottom and top edges, and each must
+      # meet a strap of its own net.
+      set fed 1
+      foreach y [list $y0 $y1] {
+        set net [expr {[rail_fed $vdd_rails $y $x0 $x1 0] ? "vdd" : "vss"}]
+        if {![rail_fed [set ${net}_straps] $y $x0 $x1]} {
+          set fed 0
+        }
+      }
+      if {!$fed} {
+        set bx0 [expr {max($x0, [$rbox xMin])}]
+        set bx1 [expr {min($x1, [$rbox xMax])}]
+        odb::dbBlockage_create $block $bx0 $y0 $bx1 $y1
+        lappend blocked_spans [list $bx0 $y0 $bx1 $y1]
+        incr blocked
+      }
+    }
+  }
+  # The floorplan's tap cells in those spans go too, since nothing else can
+  # stand there.
+  set taps_removed 0
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach span $blocked_spans {
+      lassign $span bx0 by0 bx1 by1
+      if {[$box xMin] < $bx1 && [$box xMax] > $bx0 && [$box yMin] < $by1 && [$box yMax] > $by0} {
+        odb::dbInst_destroy $inst
+        incr taps_removed
+        break
+      }
+    }
+  }
+  utl::report "rows blocked beside the partitions for want of a strap: $blocked,\
+    with $taps_removed tap cells taken out"
+}
 
 write_db $flow_build/2_floorplan.odb
 stage_report 2_2_pdn
