@@ -97,7 +97,12 @@ The first review found the faults below.
        grid (run 006). Run 007: the switch drops 0.51% on both rails with
        its 5.4 um grid, and the top 8.84% on VDD and 3.81% on VSS, worst in
        the north strip above the switch, so the split fails (9.35% and
-       4.32% against 3%) and the fault is open
+       4.32% against 3%). Run 008: the row above the switch had no strap
+       over the switch's width; such rows are left empty, and the top then
+       reads 3.12% and 3.81%, at the ingress supply pins that its M7
+       partition straps feed; the switch's M5 straps now repeat every
+       4.05 um (0.33% in the flow's own analysis of one placement), but no
+       switch with them has been routed. The fault is open
    * - DR-7
      - At 8 VCs and 24,000 cells, four VCs came nearer 20,000 and would
        have been chosen, dropping every class 1 flit. At 12 VCs the 16-entry
@@ -122,7 +127,11 @@ The first review found the faults below.
        edges.
      - global route of the top with no overflow at 9% of the tracks
        (run 005, per-layer table in its record; run 007, 9.12%, with its
-       congestion map in the record)
+       congestion map in the record; run 008, 9.25%). Run 008 also tried
+       the switch's side slice outputs at the south ends of its side edges:
+       the switch's own global route then did not converge (612 overflows
+       after 100 rounds, against none after 32 with the outputs high), so
+       they stay high
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.

@@ -593,14 +593,32 @@ given below.
 ========
 
 The power grid uses M1 and M2 rails with M5 and M6 straps at every level, and
-M7 to M9 over the die at the top. The M5 straps of each rail pair repeat
-every 2.7 um in both partitions and every 5.4 um at the top; the M6 straps
-every 2.7 um in the ingress and every 5.4 um in the switch and the top. The
-ingress dropped 0.78% with both at 5.4 um (run 005), worst in its top row,
-and the switch 0.51% (run 007), worst over its flit input registers. On one
-placement of the switch the flow's own drop analysis read 3.75 mV with M5
-every 5.4 um and 1.54 mV with M5 every 2.7 um, while M6 every 2.7 um gained
-a tenth (run 008), so the switch keeps its M6 tracks for routing.
+M7 to M9 over the die at the top. The straps of each rail pair repeat as
+below.
+
+.. list-table:: Strap pitch of each rail pair
+   :header-rows: 1
+
+   * - Level
+     - M5
+     - M6
+   * - ``xbar_ingress``
+     - 2.7 um
+     - 2.7 um
+   * - ``xbar_switch``
+     - 4.05 um
+     - 5.4 um
+   * - ``cobia_xbar``
+     - 5.4 um
+     - 5.4 um
+
+The ingress dropped 0.78% with both at 5.4 um (run 005), worst in its top
+row, and the switch 0.51% (run 007), worst over its flit input registers.
+On one placement of the switch the flow's own drop analysis read 2.99 mV
+with M5 every 5.4 um, 2.30 mV (0.33%) every 4.05 um, and 2.71 mV with M6
+every 2.7 um instead (run 008). M5 every 2.7 um read 1.54 mV on another
+placement, but took 5% of the switch's M3 and M5 tracks, and its global
+route then needed 32 congestion rounds where 4.05 um needed 17.
 
 At the top, pdngen stops the M5 straps beside a partition's north and south
 edges at the first rail past its 1 um halo that a via fits, so the rails of

@@ -175,12 +175,33 @@ standard-cell area without macros.
      - 0 router violations; 8 DRC errors, all in the switch
      - 2,265 own (sign-off)
 
+   * - 008
+     - ``xbar_switch``
+     - global route; after repair not converged at 50% utilization (M5 every 2.7 and 4.05 um), trials at 47% and 45%
+     - +20.1 (global route, after repair, M5 every 4.05 um)
+     - 0
+     - +8.6 (fast, global route)
+     - 0 before repair, not converged after it
+     - not run
+     - 6,073 (tree, 4.05 um)
+   * - 008
+     - ``cobia_xbar``
+     - final on the switch views of run 007, partial sign-off (ir, clocks, slack, electrical)
+     - +95.6 (sign-off)
+     - 0
+     - -3.9 (TT, sign-off)
+     - 0
+     - 0 router violations; not run
+     - 2,320 own (final)
+
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
 ``005_switch_outline_and_top_clock.rst``,
-``006_switch_route_and_signoff.rst`` and
-``007_switch_gds_and_top_rebuild.rst``, with sign-off excerpts in
+``006_switch_route_and_signoff.rst``,
+``007_switch_gds_and_top_rebuild.rst`` and
+``008_switch_grid_and_top_fixes.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
-and the global-route congestion maps of the switch and the top of run 007.
+and the global-route congestion maps of the switch and the top of run 007;
+``cobia_xbar_final.png`` now shows the top of run 008.

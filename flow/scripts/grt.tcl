@@ -36,28 +36,29 @@ report_worst_slack -min -digits 1
 # Repair
 # ------------------------------------------------------------------------------
 
-# The switch routes globally at 68% of its tracks. After repair its route did
-# not converge, neither incrementally (run 005, 1,632 buffers) nor from
-# scratch (run 006, 1,041 buffers, 50 rounds), so it goes to detailed routing
-# on its first route and is repaired on extracted parasitics in the ECO
-# stage.
-if {$flow_level ne "xbar_switch"} {
-  # A 20% slew margin here gave the switch 1,382 buffers (+6.7% area, run
-  # 005), and the placement estimate already repairs at 10%. The ECO stage
-  # repairs slew again on extracted parasitics.
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  # The top's cross-level inputs all land on port registers and the top has
-  # few cells of its own, so it gets a larger share of new buffers.
-  set hold_buffer_share [expr {$flow_level eq "cobia_xbar" ? 30 : 10}]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+# The switch went to detailed routing unrepaired in run 007, since its
+# global route after repair had not converged in runs 005 and 006; it then
+# missed setup by 212 ps and slew at 5,531 pins, and the repair of its ECO
+# stage broke its routing (98,551 markers after the first pass). Every level
+# is therefore repaired here, ahead of its only detailed route. At 50%
+# utilization the switch's route after this repair did not converge in run
+# 008 (M5 every 2.7 or 4.05 um, from scratch or incrementally), so the
+# switch's global route stops here until its floorplan changes.
+# A 20% slew margin here gave the switch 1,382 buffers (+6.7% area, run
+# 005), and the placement estimate already repairs at 10%. The ECO stage
+# repairs slew again on extracted parasitics.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The top's cross-level inputs all land on port registers and the top has
+# few cells of its own, so it gets a larger share of new buffers.
+set hold_buffer_share [expr {$flow_level eq "cobia_xbar" ? 30 : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 
-  # Every net is routed again from scratch on the legalized cells.
-  detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
-  check_placement -verbose
-  estimate_parasitics -global_routing
-}
+# Every net is routed again from scratch on the legalized cells.
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+check_placement -verbose
+estimate_parasitics -global_routing
 
 write_db $flow_build/5_1_grt.odb
 stage_report 5_1_grt 20

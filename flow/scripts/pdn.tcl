@@ -34,11 +34,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Its grid has half that pitch; its routing used 30% of the tracks. The
 # switch dropped 0.51% with both at 5.4 um (run 007), worst over its dense
 # flit input registers. On one placement of the switch, the flow's own drop
-# analysis read 3.75 mV with M5 every 5.4 um and 1.54 mV with M5 every
-# 2.7 um; M6 every 2.7 um instead gained a tenth. So the partitions' M5
-# straps stand every 2.7 um, and the switch keeps M6 at 5.4 um, where its
-# routing needs the tracks. The top keeps 5.4 um below its own M7 to M9.
-set m5_pitch [expr {$flow_level eq "cobia_xbar" ? 5.4 : 2.7}]
+# analysis read 2.99 mV with M5 every 5.4 um and 2.30 mV every 4.05 um, and
+# M6 every 2.7 um instead gained a tenth (run 008). M5 every 2.7 um took 5%
+# of the switch's M3 and M5 tracks, and its global route then needed 32
+# rounds where 4.05 um needed 17, so the switch's M5 straps stand every
+# 4.05 um and its M6 straps every 5.4 um. The top keeps 5.4 um below its
+# own M7 to M9.
+set m5_pitch [dict get {xbar_ingress 2.7 xbar_switch 4.05 cobia_xbar 5.4} $flow_level]
 set m6_pitch [expr {$flow_level eq "xbar_ingress" ? 2.7 : 5.4}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
