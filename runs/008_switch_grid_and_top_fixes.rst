@@ -153,7 +153,25 @@ committed grid and repair:
      - 57.76%
      - 224 buffers
 
-SECOND_ROUTE_RESULTS
+At 45% the repair added 224 buffers for 119 slew violations, 26 buffers
+and 231 resized cells for setup (-71.5 to +20.1 ps on global-route
+parasitics) and 409 hold buffers (-12.0 to +6.5 ps), and the second global
+route converged in 6 rounds at 58.50% of the tracks with no overflow. The
+stage's report then reads setup -1.3 ps (TNS -1.4 ps) at the slow corner
+and hold +5.3 ps at the fast corner, 52.7% of the core in cells, and a clk
+spread of 24.8 ps after the tree stage. At 47% the second route was still
+in its congestion rounds after 10 of them when it was stopped, to free the
+cores for the detailed route of the 45% switch (section 4.1).
+
+The 50% target of the specification is taken at the floorplan, from the
+synthesized cells with scan (``sizes.tcl``, checked by ``make
+design-checks``). Sizing the switch at 45% would change the outline of the
+ingress as well, since the ingress width is found so that the die keeps its
+aspect ratio with the switch's height in it, and the ingress, signed off in
+run 006, would then have to be built again. The utilization of the switch
+is therefore left at 50% in this run, and the choice between a larger
+switch core (45%, with the ingress outline held and the die about 4.6 um
+taller) and a change of the switch's logic is open.
 
 5 Partition clock ports
 =======================
@@ -247,3 +265,37 @@ top's sinks.
 The design checks on this top: the top's own hold buffers are 23.0% of its
 cell area (533.6 of 2,319.9 um2) against 10%; SLVT 1.0% of its own cells;
 channels 11.892 to 12.000 um.
+
+9 Top drop at the partition feeds
+=================================
+
+After the rows beside the partitions were emptied, the top's worst drop
+lies at the supply pins of the ingress copies. Two grids were tried on the
+routed top of section 8 with sign-off's own drop script (the ``ir``
+check's ``VDD.tcl`` and ``VSS.tcl``, with the same per-cell power and feed
+points, the database path changed), the straps added by ``pdngen`` in a
+session of their own:
+
+.. list-table:: Top drop with straps added to the routed top
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - as built (M7 over partitions, M8, M9 every 21.6 / 10.8 um)
+     - 21.9 mV (3.12%)
+     - 26.7 mV (3.81%)
+   * - M7 over the partitions every 5.4 um
+     - 20.8 mV (2.97%)
+     - 25.0 mV (3.57%)
+   * - and M8, M9 every 10.8 um
+     - 13.9 mV (1.99%)
+     - 16.7 mV (2.39%)
+
+M8 and M9 carry no signal, so the top's M8 and M9 straps now repeat every
+10.8 um (``pdn.tcl``), and the feed points were written again from the new
+grid (``make power-sources``: 224 VDD and 200 VSS points, ``make
+feed-model`` passes). The M7 straps over the partitions stay every 10.8 um,
+since the top's vertical wires cross the partitions on M7 and the denser
+M7 gained only a twentieth. No top has been routed with the new grid, so
+the row ``cobia_xbar:ir`` stays open.

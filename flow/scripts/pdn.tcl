@@ -50,8 +50,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 if {$flow_level eq "cobia_xbar"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+  # With M8 and M9 every 21.6 um the top dropped 3.12% (VDD) and 3.81%
+  # (VSS) at the ingress supply pins (run 008). With straps added to the
+  # routed top by pdngen and sign-off's own drop script on the same feed
+  # points, M7 over the partitions every 5.4 um read 2.97% and 3.57%, and
+  # M8 and M9 every 10.8 um on top of that 1.99% and 2.39%. M8 and M9 carry
+  # no signal, so they stand every 10.8 um; M7 over the partitions, where
+  # the top's vertical wires cross them, stays at 10.8 um.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
   # pdngen places M6 to M7 and M8 to M9 cuts closer than the deck allows.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
