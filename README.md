@@ -31,8 +31,10 @@ the rows beside the partitions that no strap reached left empty, long
 builder's long-wire buffers. A partial sign-off run (ir, clocks, slack,
 electrical) passes clocks and electrical, fails slack by 3.9 ps of hold on
 2 scan endpoints, and reads 3.12% (VDD) and 3.81% (VSS) of drop against
-2.6%, now at the ingress supply pins that the top feeds through its M7
-partition straps (the north strip, 8.8% in run 007, reads 0.9%). Flat
+2.6%, now at the ingress supply pins (the north strip, 8.8% in run 007,
+reads 0.9%); with M8 and M9 straps every 10.8 um added to that top,
+sign-off's own drop script read 1.99% and 2.39%, so the grid now has them,
+but no top has been routed with it. Flat
 timing of run 007: setup -212.2 ps inside the switch, hold -3.2 ps (SS)
 and -11.2 ps (FF) at the cluster inputs, insertion up to 612.6 ps against
 600 ps, skew 89.5 ps. The open items stand in `signoff/pending`. The
