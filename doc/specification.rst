@@ -530,8 +530,9 @@ buffers between the ``clk`` port and the tree's root, up to 115 um apart;
 the ``clk`` trunk is built as a branch with a buffer every 60 um, so that
 chain is taken out and the branch ends at the tree's root buffer. On the
 placement of run 007, no ``ring_clk`` net then reached further than 55 um
-from its driver, and the longest ``clk`` tree net 76 um (run 008, tree stage
-only).
+from its driver, and the longest ``clk`` tree net 76 um; the top routed
+with this tree in run 008 passes sign-off's clock checks, slew at TT
+included.
 
 Port delays count from the mean clock arrival at the block's port registers,
 which is 550 ps at the slow corner by these budgets. The clusters and slices
