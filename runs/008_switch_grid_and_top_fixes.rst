@@ -163,6 +163,46 @@ spread of 24.8 ps after the tree stage. At 47% the second route was still
 in its congestion rounds after 10 of them when it was stopped, to free the
 cores for the detailed route of the 45% switch (section 4.1).
 
+4.1 Detailed route of the 45% switch
+------------------------------------
+
+The 45% switch went to detailed routing in its scratch folder with twelve
+threads and ``ROUTE_END_ITER = 30`` (``route.tcl``), beside a CI dry run.
+Markers after each pass (its log):
+
+.. list-table:: 45% switch, markers after each pass
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Pass
+     - Markers
+   * - 0
+     - 31,444
+     - 10
+     - 110
+   * - 1
+     - 13,728
+     - 15
+     - 37
+   * - 2
+     - 12,909
+     - 18
+     - 3
+   * - 3
+     - 1,903
+     - 22
+     - 2
+   * - 5
+     - 511
+     - 26
+     - 2
+
+Run 007's switch at 50% had 38,785 markers after pass 0 and 157 after pass
+14 (1 h 51 min); this one had 37 after pass 15 and 2 from pass 22 on, in
+about 1 h 20 min. The route ended after pass 28 (1 h 17 min) with 2 markers, both metal spacing to VDD at the south-west corner (M3 at (5.56, 6.19) um and M4 at (5.57, 3.48) um), which an ECO round would have to clear. The routed 45% switch was not extracted
+or signed off, and its stages are not in ``build/``.
+
 The 50% target of the specification is taken at the floorplan, from the
 synthesized cells with scan (``sizes.tcl``, checked by ``make
 design-checks``). Sizing the switch at 45% would change the outline of the

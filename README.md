@@ -25,8 +25,9 @@ repair at global route, but at 50% utilization its global route after the
 repair did not converge, neither from scratch nor on the changed nets
 alone, with M5 every 2.7 or 4.05 um. With its core sized at 45% of the
 synthesized cells instead, the repaired switch routed globally without
-overflow (setup -1.3 ps, hold +5.3 ps on global-route parasitics), which
-would change the ingress outline too; the choice is open
+overflow (setup -1.3 ps, hold +5.3 ps on global-route parasitics) and in
+detail with 2 markers left after 28 passes (not extracted or signed off);
+that size would change the ingress outline too, and the choice is open
 (`runs/008_switch_grid_and_top_fixes.rst`).
 The top was built again in run 008 on the switch's views of run 007, with
 the rows beside the partitions that no strap reached left empty, long
