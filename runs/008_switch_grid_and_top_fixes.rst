@@ -200,7 +200,10 @@ Markers after each pass (its log):
 
 Run 007's switch at 50% had 38,785 markers after pass 0 and 157 after pass
 14 (1 h 51 min); this one had 37 after pass 15 and 2 from pass 22 on, in
-about 1 h 20 min. The route ended after pass 28 (1 h 17 min) with 2 markers, both metal spacing to VDD at the south-west corner (M3 at (5.56, 6.19) um and M4 at (5.57, 3.48) um), which an ECO round would have to clear. The routed 45% switch was not extracted
+about 1 h 20 min. The route ended after pass 28 (1 h 17 min) with 2 markers, both metal spacing to VDD at the south-west corner (M3 at (5.56, 6.19) um and M4 at (5.57, 3.48) um), which an ECO round would have to clear. Its global-route congestion map (``make congestion-map``'s script on
+the trial's database) is ``images/xbar_switch_45pct_grt_congestion.png``:
+the north half still fills most of its tracks, without overflow. The routed
+45% switch was not extracted
 or signed off, and its stages are not in ``build/``.
 
 The 50% target of the specification is taken at the floorplan, from the

@@ -204,4 +204,6 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
 and the global-route congestion maps of the switch and the top of run 007;
-``cobia_xbar_final.png`` now shows the top of run 008.
+``cobia_xbar_final.png`` now shows the top of run 008, and
+``xbar_switch_45pct_grt_congestion.png`` the global-route congestion of the
+switch trial sized at 45% in run 008.
