@@ -421,8 +421,18 @@ ingress width ``W`` is then chosen so that the die, 4W + 3 x 12 + 2 x 5.4 um
 wide, is 1.5 times its height, which is the ingress and switch heights plus a
 12 um channel, a 5.4 um south strip and a 20 um north strip. Widths are
 rounded to 0.432 um, the site width and the M5 pitch, and heights to whole
-rows. The switch is sized at the same utilization, 1.3 times as wide as it
-is high. The outlines of run 005 follow.
+rows. In this plan the switch is sized at the same utilization, 1.3 times
+as wide as it is high.
+
+The switch as built departs from the plan: its core is sized at 45% of the
+synthesized cells with scan, 125.712 x 96.660 um. At 50% its global route
+converged before the repair at global route but not after it (run 008, with
+M5 straps every 2.7 or 4.05 um, routed again from scratch or on the changed
+nets alone), at 47% the second route did not converge either, and at 45% it
+converged in 6 rounds. The ingress outline and the die stay those of the 50%
+plan, and the switch's extra 4.59 um of height comes out of the north strip.
+The utilization check holds the switch to 50% all the same and fails on it
+(``signoff/pending``). The outlines of run 009 follow.
 
 .. list-table:: Outlines
    :header-rows: 1

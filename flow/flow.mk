@@ -168,11 +168,10 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # The switch's detailed route fell from 33,025 markers to 112 in 21
 # iterations and then hardly moved (run 006, 2.5 hours on eight threads),
 # and from 38,785 to 157 in 14 (run 007, 1 h 51 min on twelve). It is now
-# repaired at global route and stops after 30 iterations. A full ECO route
-# (every wire again) would take as long again, so the switch gets no repair
-# round in its ECO stage; its misses stand in signoff/pending.
+# repaired at global route and stops after 30 iterations. Its ECO round
+# routes again only the nets that the repair touched (eco.tcl).
 route_end_iter_xbar_switch := 30
-eco_rounds_xbar_switch     := 0
+eco_rounds_xbar_switch     := 1
 
 define route_rule
 grt-$(1): cts-$(1)

@@ -14,6 +14,17 @@ set block [ord::get_db_block]
 # the east clock pin and takes some 320 ps through buffers every 60 um, so
 # every sink is balanced to that branch at 550 ps rather than 500.
 set sink_budget     550
+# The top's own flops are clocked top_flop_lead ps ahead of that at the slow
+# corner. Balanced with the partitions at 550 ps there, the slice station
+# registers were clocked 37 ps after the switch's output registers at the
+# fast corner, where the top's long clock wires shrink less than the
+# partitions' buffered trees, and 3,175 hold buffers delayed the switch's
+# flit outputs (run 008, 23.0% of the top's own cell area against 10%). The
+# top's worst setup paths run from its port registers to the slice outputs
+# (+82.3 ps in run 008), and the lead adds to them. The ECO stage keeps the
+# same lead when it rebalances the partition pins.
+set top_flop_lead   40
+set top_flop_target [expr {$sink_budget - $top_flop_lead}]
 set sink_tolerance  20
 set branch_tolerance 10
 
@@ -107,7 +118,7 @@ dict for {square iterms} $groups {
     $iterm disconnect
   }
   set count [llength $iterms]
-  lappend branches [list "[llength $iterms] flops in square [join $square ,]" $iterms $sink_budget \
+  lappend branches [list "[llength $iterms] flops in square [join $square ,]" $iterms $top_flop_target \
                       [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
 }
 utl::report "[dict size $groups] groups of ungated flops get branches of their own"
@@ -393,7 +404,7 @@ proc branch_points {end_x end_y} {
 }
 
 # The trunk is timed by the mean arrival at the top's flops.
-set trunk [list "register tree" [list $tree_root] $sink_budget [list $root_x $root_y]]
+set trunk [list "register tree" [list $tree_root] $top_flop_target [list $root_x $root_y]]
 set branches [linsert $branches 0 $trunk]
 
 proc branch_arrival {name iterms} {

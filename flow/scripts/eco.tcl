@@ -22,6 +22,10 @@ if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
 }
 set top_layer    [expr {$flow_level eq "cobia_xbar" ? "M7" : "M6"}]
+# Every wire is routed again in a repair round, except in the switch, whose
+# full route takes over an hour (1 h 17 min on twelve threads, run 008):
+# there only the nets that the repair touched lose their wires.
+set reroute_all  [expr {$flow_level ne "xbar_switch"}]
 set end_iter     64
 if {[info exists ::env(ROUTE_END_ITER)]} {
   set end_iter $::env(ROUTE_END_ITER)
@@ -49,6 +53,55 @@ proc extracted_slack {spef} {
 # A cell's master, location and orientation, to find what a repair changed
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Each signal net's pins, as a dict from net name to its sorted pin names
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Nets that are new, whose pins changed, or that reach a cell that is new
+# or was resized or moved since the states in before were taken
+proc touched_nets {pins_before before} {
+  set touched {}
+  set pins_after [net_pins]
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set hit [expr {![dict exists $pins_before $name]
+                   || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    if {!$hit} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {![dict exists $before $inst_name] || [dict get $before $inst_name] ne [cell_state $inst]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend touched $net
+    }
+  }
+  return $touched
 }
 
 # Clock buffers whose sinks see more slew than this at the slow corner (ps)
@@ -104,11 +157,13 @@ proc upsize_clock_drivers {drivers} {
 
 # The tree stage pads each partition branch against placement estimates, and
 # after routing the pins of run 006 were 22 ps early to 49 ps late. Each pin
-# is brought to the top flops' extracted mean less its partition's routed
-# latency, by delay buffers added beside the pin or pads of the tree stage
-# removed.
+# is brought to the top flops' extracted mean, plus the lead by which the
+# tree stage clocks the top's flops ahead of the partitions' registers
+# (cts_top.tcl), less its partition's routed latency, by delay buffers added
+# beside the pin or pads of the tree stage removed.
 set pin_tolerance 10
 set pad_step      20.0
+set top_flop_lead 40
 
 proc partition_latency {partition} {
   global build_dir
@@ -140,7 +195,8 @@ proc clock_pin_arrival {iterm} {
 
 # Errors of every partition clk pin against its target, as {iterm error}
 proc partition_pin_errors {} {
-  set mean [top_flop_mean]
+  global top_flop_lead
+  set mean [expr {[top_flop_mean] + $top_flop_lead}]
   set errors {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -236,6 +292,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
+  if {!$reroute_all} {
+    set net_pins_before [net_pins]
+  }
 
   for {set step 0} {$step < 4 && [llength $slow_clocks]} {incr step} {
     utl::report "round $round: [upsize_clock_drivers $slow_clocks] clock drivers upsized"
@@ -271,13 +330,26 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   global_route -end_incremental
 
-  # Detailed routing on top of the old wires rerouted every net over them
-  # (1.4 million markers in a trial), so every wire is removed and the router
-  # follows the kept guides, which repeat the old route where nothing changed.
-  utl::report "round $round: $changed cells new, resized or moved, every net routed again on its guides"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {$reroute_all} {
+    # Detailed routing on top of the old wires rerouted every net over them
+    # (1.4 million markers in a trial), so every wire is removed and the
+    # router follows the kept guides, which repeat the old route where
+    # nothing changed.
+    utl::report "round $round: $changed cells new, resized or moved, every net routed again on its guides"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  } else {
+    # Only the nets that the repair touched lose their wires: those whose
+    # pins changed, and those on a new, resized or moved cell.
+    set touched [touched_nets $net_pins_before $before]
+    utl::report "round $round: $changed cells new, resized or moved, [llength $touched] nets routed again"
+    foreach net $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   detailed_route -output_drc $flow_build/reports/5_3_eco_drc.rpt \

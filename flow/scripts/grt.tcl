@@ -32,6 +32,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The switch's route after repair did not converge from scratch at 50%
+# utilization, with M5 straps every 2.7 or 4.05 um (run 008: 100 rounds
+# each, about 1,000 new buffers), while its first route did. At 45% its
+# repair is routed incrementally, on the nets that the repair changed, and
+# converged in 6 rounds (run 008). The other levels are routed again in
+# full.
+set incremental [expr {$flow_level eq "xbar_switch"}]
+if {$incremental} {
+  global_route -start_incremental
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -40,10 +51,7 @@ report_worst_slack -min -digits 1
 # global route after repair had not converged in runs 005 and 006; it then
 # missed setup by 212 ps and slew at 5,531 pins, and the repair of its ECO
 # stage broke its routing (98,551 markers after the first pass). Every level
-# is therefore repaired here, ahead of its only detailed route. At 50%
-# utilization the switch's route after this repair did not converge in run
-# 008 (M5 every 2.7 or 4.05 um, from scratch or incrementally), so the
-# switch's global route stops here until its floorplan changes.
+# is therefore repaired here, ahead of its only detailed route.
 # A 20% slew margin here gave the switch 1,382 buffers (+6.7% area, run
 # 005), and the placement estimate already repairs at 10%. The ECO stage
 # repairs slew again on extracted parasitics.
@@ -54,9 +62,14 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set hold_buffer_share [expr {$flow_level eq "cobia_xbar" ? 30 : 10}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 
-# Every net is routed again from scratch on the legalized cells.
+# Every net is routed again from scratch on the legalized cells, except in
+# the switch.
 detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $congestion_report -verbose
+} else {
+  global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 

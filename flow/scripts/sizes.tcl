@@ -7,6 +7,14 @@
 # ------------------------------------------------------------------------------
 
 set target_utilization 0.50
+# The switch's core is sized at 45%. At 50% its global route converged
+# before repair, but not again after the repair that its detailed route
+# needs (run 008: about 1,000 new buffers, 100 rounds, with M5 straps every
+# 2.7 or 4.05 um); at 47% the second route did not converge either, and at
+# 45% it converged in 6 rounds. The ingress outline and the die are sized
+# as if the switch stood at 50%, so only the north strip gives up the
+# switch's extra height.
+set switch_utilization 0.45
 set die_aspect         1.5
 set channel            12.0
 set die_margin         5.4
@@ -27,8 +35,8 @@ set height_grid 0.27
 
 # Cell area comes from the synthesis report. Each flop grows by the difference
 # between DFFHQNx1 and SDFHx1, and each macro counts with its LEF outline.
-proc partition_core_area {partition} {
-  global build_dir target_utilization sram_master
+proc partition_core_area {partition utilization} {
+  global build_dir sram_master
 
   set stat [open $build_dir/$partition/reports/synth_stat.txt]
   set text [read $stat]
@@ -56,9 +64,9 @@ proc partition_core_area {partition} {
                           * [ord::dbu_to_microns [$master getHeight]]}]
 
   set cell_area [expr {$chip_area - $macros * $lib_area + $flops * ($scan_area - $flop_area)}]
-  set needed [expr {($cell_area + $macros * $macro_area) / $target_utilization}]
+  set needed [expr {($cell_area + $macros * $macro_area) / $utilization}]
   utl::report "$partition: cells [format %.1f $cell_area] um2 with scan, $macros macros,\
-    $flops flops, core [format %.1f $needed] um2 at $target_utilization"
+    $flops flops, core [format %.1f $needed] um2 at $utilization"
   return $needed
 }
 
@@ -74,17 +82,29 @@ proc snap {value grid} {
 # above the middle two. The crossbar's broadcast wires run east to west, so
 # the switch is kept near square (switch_aspect, width over height) to give
 # them horizontal tracks. The ingress width is found by bisection so that the
-# die comes out at the aspect ratio, with the north strip at its budget.
+# die comes out at the aspect ratio, with the north strip at its budget and
+# the switch at the target utilization.
+proc switch_outline {switch_area} {
+  global partition_margin width_grid height_grid switch_aspect
+  set margin2 [expr {2 * $partition_margin}]
+  set width [expr {$width_grid * ceil((sqrt($switch_area * $switch_aspect) + $margin2) / $width_grid)}]
+  set height [snap [expr {$switch_area / ($width - $margin2) + $margin2}] $height_grid]
+  return [list $width $height]
+}
+
 proc partition_sizes {} {
   global die_aspect channel die_margin south_strip north_strip partition_margin
-  global width_grid height_grid switch_aspect
+  global width_grid height_grid target_utilization switch_utilization
 
-  set ingress_area [partition_core_area xbar_ingress]
-  set switch_area  [partition_core_area xbar_switch]
+  set ingress_area [partition_core_area xbar_ingress $target_utilization]
   set margin2 [expr {2 * $partition_margin}]
 
-  set switch_width [expr {$width_grid * ceil((sqrt($switch_area * $switch_aspect) + $margin2) / $width_grid)}]
-  set switch_height [snap [expr {$switch_area / ($switch_width - $margin2) + $margin2}] $height_grid]
+  # The die plan's switch, at the target utilization
+  lassign [switch_outline [partition_core_area xbar_switch $target_utilization]] \
+    plan_width switch_height
+  # The switch as built
+  lassign [switch_outline [partition_core_area xbar_switch $switch_utilization]] \
+    switch_width built_height
 
   set low 30.0
   set high 200.0
@@ -105,5 +125,5 @@ proc partition_sizes {} {
 
   return [dict create \
     xbar_ingress [list $ingress_width $ingress_height] \
-    xbar_switch  [list $switch_width $switch_height]]
+    xbar_switch  [list $switch_width $built_height]]
 }
