@@ -47,7 +47,7 @@ stage_env = env FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) \
   BUILD_DIR=$(BUILD_DIR) SIGNOFF_MODE=func QT_QPA_PLATFORM=offscreen
 
 .PHONY: flow $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) pdn-$(l) place-$(l)) \
-        $(foreach l,$(LEVELS),cts-$(l) grt-$(l) route-$(l) eco-$(l) finish-$(l)) \
+        $(foreach l,$(LEVELS),cts-$(l) grt-$(l) route-$(l) eco-$(l) swap-$(l) finish-$(l)) \
         $(foreach p,$(PARTITIONS),abstract-$(p))
 
 flow: finish-cobia_xbar
@@ -168,10 +168,12 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # The switch's detailed route fell from 33,025 markers to 112 in 21
 # iterations and then hardly moved (run 006, 2.5 hours on eight threads),
 # and from 38,785 to 157 in 14 (run 007, 1 h 51 min on twelve). It is now
-# repaired at global route and stops after 30 iterations. Its ECO round
-# routes again only the nets that the repair touched (eco.tcl).
+# repaired at global route and stops after 30 iterations. A full ECO route
+# (every wire again) would take as long again, so the switch gets no repair
+# round in its ECO stage, and its setup misses after routing are taken by
+# the Vt swaps of the swap stage, which need no new route (swap.tcl).
 route_end_iter_xbar_switch := 30
-eco_rounds_xbar_switch     := 1
+eco_rounds_xbar_switch     := 0
 
 define route_rule
 grt-$(1): cts-$(1)
@@ -197,6 +199,14 @@ eco-$(1): route-$(1)
 	  $(call stage_env,$(1)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS),$(if $(eco_rounds_$(1)),ECO_ROUNDS=$(eco_rounds_$(1)))) \
 	  $(if $(route_end_iter_$(1)),ROUTE_END_ITER=$(route_end_iter_$(1))) \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
+
+swap-$(1): eco-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/swap $(BUILD_DIR)/$(1)/5_4_swap.odb \
+	  $(BUILD_DIR)/$(1)/logs/5_4_swap.log \
+	  $(BUILD_DIR)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(FLOW_SCRIPTS)/swap.tcl $(FLOW_SCRIPTS)/swap_apply.tcl -- \
+	  $(call stage_env,$(1)) bash -c '$(OPENROAD) $(FLOW_SCRIPTS)/swap.tcl && \
+	    $(OPENROAD) $(FLOW_SCRIPTS)/swap_apply.tcl'
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call route_rule,$(l))))
@@ -216,10 +226,10 @@ block_gds_cobia_xbar  := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/6_final.gds
 
 # The register file has no layout in the kit, so its cell stays empty.
 define finish_rule
-finish-$(1): eco-$(1)
+finish-$(1): swap-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/finish $(BUILD_DIR)/$(1)/6_final.odb \
 	  $(BUILD_DIR)/$(1)/logs/6_final.log \
-	  $(BUILD_DIR)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(BUILD_DIR)/$(1)/5_4_swap.odb $(call sdc_file,$(1)) $(common_scripts) \
 	  $(FLOW_SCRIPTS)/finish.tcl -- \
 	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/gds $(BUILD_DIR)/$(1)/6_final.gds \

@@ -22,10 +22,6 @@ if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
 }
 set top_layer    [expr {$flow_level eq "cobia_xbar" ? "M7" : "M6"}]
-# Every wire is routed again in a repair round, except in the switch, whose
-# full route takes over an hour (1 h 17 min on twelve threads, run 008):
-# there only the nets that the repair touched lose their wires.
-set reroute_all  [expr {$flow_level ne "xbar_switch"}]
 set end_iter     64
 if {[info exists ::env(ROUTE_END_ITER)]} {
   set end_iter $::env(ROUTE_END_ITER)
@@ -53,55 +49,6 @@ proc extracted_slack {spef} {
 # A cell's master, location and orientation, to find what a repair changed
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Each signal net's pins, as a dict from net name to its sorted pin names
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# Nets that are new, whose pins changed, or that reach a cell that is new
-# or was resized or moved since the states in before were taken
-proc touched_nets {pins_before before} {
-  set touched {}
-  set pins_after [net_pins]
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set hit [expr {![dict exists $pins_before $name]
-                   || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-    if {!$hit} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set inst_name [$inst getName]
-        if {![dict exists $before $inst_name] || [dict get $before $inst_name] ne [cell_state $inst]} {
-          set hit 1
-          break
-        }
-      }
-    }
-    if {$hit} {
-      lappend touched $net
-    }
-  }
-  return $touched
 }
 
 # Clock buffers whose sinks see more slew than this at the slow corner (ps)
@@ -292,9 +239,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
-  if {!$reroute_all} {
-    set net_pins_before [net_pins]
-  }
 
   for {set step 0} {$step < 4 && [llength $slow_clocks]} {incr step} {
     utl::report "round $round: [upsize_clock_drivers $slow_clocks] clock drivers upsized"
@@ -330,26 +274,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   global_route -end_incremental
 
-  if {$reroute_all} {
-    # Detailed routing on top of the old wires rerouted every net over them
-    # (1.4 million markers in a trial), so every wire is removed and the
-    # router follows the kept guides, which repeat the old route where
-    # nothing changed.
-    utl::report "round $round: $changed cells new, resized or moved, every net routed again on its guides"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  } else {
-    # Only the nets that the repair touched lose their wires: those whose
-    # pins changed, and those on a new, resized or moved cell.
-    set touched [touched_nets $net_pins_before $before]
-    utl::report "round $round: $changed cells new, resized or moved, [llength $touched] nets routed again"
-    foreach net $touched {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  # Detailed routing on top of the old wires rerouted every net over them
+  # (1.4 million markers in a trial), so every wire is removed and the router
+  # follows the kept guides, which repeat the old route where nothing changed.
+  utl::report "round $round: $changed cells new, resized or moved, every net routed again on its guides"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   detailed_route -output_drc $flow_build/reports/5_3_eco_drc.rpt \
