@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     if {[string map {_SL _ _L _ _R _} [dict get $before $name]] ne [string map {_SL _ _L _ _R _} $master]} {
       error "$name changed from [dict get $before $name] to $master, which is not a Vt swap"
     }
-    puts $list "$name $master"
+    puts $list [list $name $master]
     incr count
   } elseif {![dict exists $before $name]} {
     error "the swaps added $name"
