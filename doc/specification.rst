@@ -447,8 +447,8 @@ The utilization check holds the switch to 50% all the same and fails on it
      - 94.176 x 152.820 each
      - x = 5.376, 111.552, 217.704 (MY), 323.880 (MY), y = 5.4
    * - ``u_switch``
-     - 119.232 x 92.070
-     - (152.064, 170.112)
+     - 125.712 x 96.660 (45%; 119.232 x 92.070 at 50% in run 007)
+     - (148.896, 170.112)
    * - channels between ingresses
      - 12.000, 11.976, 12.000
      - 
@@ -456,10 +456,10 @@ The utilization check holds the switch to 50% all the same and fails on it
      - 11.892
      - 
    * - top regions beside the switch
-     - 152.1 wide (west, the keep-out in its north-west corner), 152.2 wide (east)
+     - 148.9 wide each (west, with the keep-out in its north-west corner, and east)
      - 
    * - north strip
-     - 20.2 high
+     - 15.6 high (20.2 with the switch at 50%)
      - 
    * - keep-out, north-west corner
      - 42.4 x 70.6

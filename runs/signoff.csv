@@ -22,34 +22,34 @@ xbar_ingress,bench_isolation_change_pct,0.05
 xbar_ingress,bench_permutation_flits_per_port,1
 xbar_ingress,bench_uniform_flits_per_port,0.6227
 xbar_ingress,bench_workload_flits_per_port,0.8715
-xbar_ingress,cell_area_um2,5704.57
+xbar_ingress,cell_area_um2,5719.31
 xbar_ingress,core_area_um2,13863.1
 xbar_ingress,die_area_um2,14392
 xbar_ingress,excepted_endpoints,1624
 xbar_ingress,exceptions,9
-xbar_ingress,hold_slack_ns,0.00289
+xbar_ingress,hold_slack_ns,0.004024
 xbar_ingress,max_delays_ns,1
 xbar_ingress,period_ns,1
-xbar_ingress,power_mw,56.4052
-xbar_ingress,setup_slack_ns,0.003656
+xbar_ingress,power_mw,56.4342
+xbar_ingress,setup_slack_ns,0.019561
 xbar_ingress,synth_cells,38456
 xbar_ingress,timed_endpoints,24160
-xbar_ingress,wire_length_um,294329
+xbar_ingress,wire_length_um,295361
 xbar_switch,bench_empty_vc_latency_cycles,12
 xbar_switch,bench_isolation_change_pct,0.05
 xbar_switch,bench_permutation_flits_per_port,1
 xbar_switch,bench_uniform_flits_per_port,0.6227
 xbar_switch,bench_workload_flits_per_port,0.8715
-xbar_switch,cell_area_um2,6017.75
-xbar_switch,core_area_um2,10525.9
-xbar_switch,die_area_um2,10977.7
+xbar_switch,cell_area_um2,6117.14
+xbar_switch,core_area_um2,11675.7
+xbar_switch,die_area_um2,12151.3
 xbar_switch,excepted_endpoints,728
 xbar_switch,exceptions,9
-xbar_switch,hold_slack_ns,-0.006082
+xbar_switch,hold_slack_ns,0.005116
 xbar_switch,max_delays_ns,1
 xbar_switch,period_ns,1
-xbar_switch,power_mw,26.0308
-xbar_switch,setup_slack_ns,-0.212179
+xbar_switch,power_mw,25.553
+xbar_switch,setup_slack_ns,0.011189
 xbar_switch,synth_cells,37265
 xbar_switch,timed_endpoints,26530
-xbar_switch,wire_length_um,606232
+xbar_switch,wire_length_um,573836
