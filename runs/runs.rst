@@ -193,17 +193,46 @@ standard-cell area without macros.
      - 0
      - 0 router violations; not run
      - 2,320 own (final)
+   * - 009
+     - ``xbar_ingress``
+     - GDS and full sign-off: SIGNOFF PASS
+     - +19.6 (sign-off)
+     - 0
+     - +4.0 (fast, sign-off)
+     - 0
+     - 0
+     - 5,719 (final)
+   * - 009
+     - ``xbar_switch``
+     - GDS and full sign-off at 45% utilization: SIGNOFF OPEN (routing, drc, electrical)
+     - +11.2 (sign-off, after 296 Vt swaps)
+     - 0
+     - +5.1 (fast, sign-off)
+     - 0
+     - 2 router markers; 2 DRC errors
+     - 6,117 (final)
+   * - 009
+     - ``cobia_xbar``
+     - GDS and full sign-off: SIGNOFF FAIL, since rows for electrical and clocks came after it; a run of those checks with the rows reads OPEN
+     - setup met (sign-off); +68.3 (final report)
+     - 0
+     - -16.7 (fast, sign-off, 14 endpoints)
+     - 0
+     - 0 router violations; 2 DRC errors, the switch's
+     - 2,108 own (final)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
 ``005_switch_outline_and_top_clock.rst``,
 ``006_switch_route_and_signoff.rst``,
-``007_switch_gds_and_top_rebuild.rst`` and
-``008_switch_grid_and_top_fixes.rst``, with sign-off excerpts in
+``007_switch_gds_and_top_rebuild.rst``,
+``008_switch_grid_and_top_fixes.rst`` and
+``009_switch_45pct_and_full_rebuild.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
 and the global-route congestion maps of the switch and the top of run 007;
-``cobia_xbar_final.png`` now shows the top of run 008, and
-``xbar_switch_45pct_grt_congestion.png`` the global-route congestion of the
-switch trial sized at 45% in run 008.
+``xbar_switch_45pct_grt_congestion.png`` shows the global-route congestion
+of the switch sized at 45% (run 008 trial, adopted in run 009). Run 009
+replaced ``cobia_xbar_final.png``, ``cobia_xbar_grt_congestion.png``,
+``xbar_ingress_final.png`` and ``xbar_switch_final.png`` with its own.

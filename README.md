@@ -10,48 +10,43 @@ one-iteration iSLIP allocator, slice credit counters and the 8x8 crossbar)
 and the top (`cobia_xbar`, slice stations, credit return, the configuration
 ring and both clock trees).
 
-![Routed top, run 008](runs/images/cobia_xbar_final.png)
+![Routed top, run 009](runs/images/cobia_xbar_final.png)
 
-The design is **not signed off**. Every level has a GDS and a full
-`signoff run` from run 007. The ingress partition is signed off (run 006:
-SIGNOFF PASS, 27 checks; setup +3.7 ps, hold +2.9 ps, drop 0.22% and
-0.23%). The switch's last routed build is that of run 007, with its
-detailed route capped at 14 iterations and no repair after placement's:
-its sign-off is open on routing, drc and lvs (157 router markers, 22
-shorts), slack (setup -212.2 ps, hold -6.1 ps), electrical (slew) and ir
-(0.51% against 0.4%). Run 008 gave the switch M5 straps every 4.05 um
-(the flow's own analysis: 0.33% against 0.43% on one placement) and
-repair at global route, but at 50% utilization its global route after the
-repair did not converge, neither from scratch nor on the changed nets
-alone, with M5 every 2.7 or 4.05 um. With its core sized at 45% of the
-synthesized cells instead, the repaired switch routed globally without
-overflow (setup -1.3 ps, hold +5.3 ps on global-route parasitics) and in
-detail with 2 markers left after 28 passes (not extracted or signed off);
-that size would change the ingress outline too, and the choice is open
-(`runs/008_switch_grid_and_top_fixes.rst`).
-The top was built again in run 008 on the switch's views of run 007, with
-the rows beside the partitions that no strap reached left empty, long
-`ring_clk` sinks on buffer chains and the clk root without the tree
-builder's long-wire buffers. A partial sign-off run (ir, clocks, slack,
-electrical) passes clocks and electrical, fails slack by 3.9 ps of hold on
-2 scan endpoints, and reads 3.12% (VDD) and 3.81% (VSS) of drop against
-2.6%, now at the ingress supply pins (the north strip, 8.8% in run 007,
-reads 0.9%); with M8 and M9 straps every 10.8 um added to that top,
-sign-off's own drop script read 1.99% and 2.39%, so the grid now has them,
-but no top has been routed with it. Flat
-timing of run 007: setup -212.2 ps inside the switch, hold -3.2 ps (SS)
-and -11.2 ps (FF) at the cluster inputs, insertion up to 612.6 ps against
-600 ps, skew 89.5 ps. The open items stand in `signoff/pending`. The
-figures below come from commit 2cf3edf (ingress), from the commit that
-adds `runs/007_switch_gds_and_top_rebuild.rst` (switch, flat timing) and
-from the commit that adds `runs/008_switch_grid_and_top_fixes.rst` (top,
-run 008).
+The design is **not signed off**. Run 009 rebuilt every level from the
+committed scripts, to GDS, and ran `signoff run` on each
+(`runs/009_switch_45pct_and_full_rebuild.rst`).
 
-RTL freeze is not declared. The switch's credit unit misses setup by up to
-212 ps without repair; the repair at global route closes it on
-global-route parasitics (+20.1 ps in run 008), but no repaired switch has
-been routed yet. `rtl/` last changed in commit 5c912e1, and coverage runs
-in CI at every level.
+- The ingress partition is signed off: SIGNOFF PASS, 27 checks (setup
+  +19.6 ps, hold +4.0 ps at FF, drop 0.22% and 0.23%).
+- The switch is built with its core at 45% of its synthesized cells, not
+  the specified 50%: at 50% its global route after the repair did not
+  converge (run 008). The ingress outline and the die keep the 50% plan,
+  and the switch takes 4.59 um of the north strip. Its sign-off passes
+  lvs, slack (setup +11.2 ps after 296 Vt swaps, hold +4.9 ps), ir and
+  clocks, and stays open on routing and drc (2 router markers, 2 M4
+  spacing errors at its south-west corner) and electrical (1,397 pins over
+  the 320 ps slew limit at SS, up to 418 ps, whose drivers are SLVT
+  already and whose buffers would need a new route).
+- The top was built again on these partitions. Its sign-off passes
+  setup, lvs, routing and ir (2.17% and 2.43% against 2.6%, with M8 and M9
+  straps every 10.8 um; the split with the partitions passes, 2.43% and
+  2.74% against 3%), and fails hold by 16.7 ps at FF on 14 scan endpoints
+  between top flops, slew on 4 pins (377 ps at worst), clk port skew by
+  2.6 ps (52.6 ps against 50 ps), and drc on the switch's 2 M4 spacing errors. Its own flops were
+  set 40 ps ahead of the partitions against run 008's hold buffers in
+  front of the slice stations: those went, but the port budgets moved with
+  the top flops, so the cluster inputs took the hold buffers (15.0% of
+  the top's own cell area against 10%), and flat timing misses the
+  boundary skew (132.0 ps against 100 ps), insertion (24,939 sinks over
+  600 ps with the derate) and hold at FF (-19.1 ps, 33 endpoints). The
+  next top run drops that lead.
+
+RTL freeze is declared at commit 5c912e1, the last change to `rtl/`: the
+routed partitions meet setup and hold after their Vt swaps, and no miss
+of run 009 calls for an RTL change. Coverage runs in CI at every level.
+The figures below come from the commit that adds
+`runs/009_switch_45pct_and_full_rebuild.rst` unless a row names an earlier
+run. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -62,24 +57,24 @@ timing that passes through a register file is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +3.7 ps; switch sign-off -212.2 ps (no repair after global route); top sign-off +88.1 ps (run 007), +95.6 ps (run 008, slack only); flat -212.2 ps, inside the switch | 006, 007, 008 |
-| Hold at SS and FF | closed flat | ingress sign-off +2.9 ps; switch -6.1 ps (FF); top sign-off +2.4 ps (FF, run 007), -3.9 ps (TT) and -3.1 ps (FF) on 2 scan endpoints (run 008, slack only); flat -3.2 ps at SS (3 endpoints) and -11.2 ps at FF (664 endpoints, cluster inputs into the ingresses) | 006, 007, 008 |
-| DRC and LVS | no class beyond a stock block's | ingress: DRC and LVS pass; switch: 10 M4 spacing errors, 22 shorts; top: LVS passes (partitions traced to their pins), DRC has only the switch's errors (8 of them in the sampled windows) | 006, 007 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +19.6 ps; switch sign-off +11.2 ps (after 296 Vt swaps); top sign-off +102.8 ps; flat +11.2 ps, inside the switch | 009 |
+| Hold at SS and FF | closed flat | ingress sign-off +4.0 ps (FF); switch +5.1 ps (FF); top sign-off -16.7 ps at FF on 14 scan endpoints between top flops and -1.0 ps at TT on 1; flat +13.1 ps at SS, -19.1 ps at FF (33 endpoints, top flops into the switch's credit inputs and the ingresses' cluster inputs) | 009 |
+| DRC and LVS | no class beyond a stock block's | ingress: DRC and LVS pass; switch: LVS passes, 2 M4 spacing errors at its south-west corner (2 router markers); top: LVS passes (partitions traced to their pins), DRC holds only the switch's 2 errors (in the 250 sampled windows of 1,247) | 009 |
 | Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
 | Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
 | Isolation, change under a flooding instance | under 5% | 0.05% | bench `isolation` |
 | Empty-VC latency | at most 14 cycles | 12 | bench `latency` |
-| Outline | about 1.5:1, long edges north and south | 423.504 x 282.420 um (1.4996:1), 119,605 um2 | 005 |
-| Utilization in the partitions | 50% | 50.0% (ingress) and 49.9% (switch) of the core by the synthesized cells with scan; 53.7% and 57.2% final | 006, 007 |
-| Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 007 |
-| SLVT share | at most 32% of cells | ingress 19.0%, switch 18.9%, top's own 1.0%, whole design 17.7% (final) | 007 |
-| Insertion delay | at most 600 ps | flat: 612.6 ps at the register-file clock pins of `u_ingress_0`, 2,440 of 27,698 sinks over 600 ps; top flops 517 to 555 ps | 007 |
-| Skew across partition boundaries | at most 100 ps | flat: 89.5 ps, switch register to a register file of `u_ingress_0` | 007 |
-| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 230.7 ps in its own report and 227.4 to 229.0 ps in all four copies flat, spread 21.8 ps; switch 244.3 ps in its own report but 185.4 ps flat (not explained), spread 26.7 ps | 007 |
-| Top balance to each partition pin | within 10 ps | after the ECO rebalance: `u_ingress_0` +17.9 ps, `u_ingress_1` -7.2, `u_ingress_2` -0.4, `u_ingress_3` +5.8, switch -6.3, against the top flops' mean of 543.4 ps (run 007); run 008: pins 331.0 to 341.0 ps against targets of 324.5 ps (ingress) and 310.9 ps (switch) | 007, 008 |
-| Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.22% VDD, 0.23% VSS; switch 0.51% and 0.51% (over its share, 5.4 um straps); top 3.12% VDD, 3.81% VSS (over its share, at the ingress supply pins; 8.84% in run 007, in the row above the switch); split of run 007 9.35% and 4.32% against 3% | 006, 007, 008 |
-| Workload power | reported | ingress 56.4 mW, switch 26.0 mW at 1.0 GHz (bench `workload`, typical corner); whole design 264.4 mW with each ingress at its own 56.4 mW (top run, typical corner) | 006, 007 |
-| Hold buffers | at most 10% of cell area | ingress 2.8%, switch 3.6%, top's own 23.0% (over), whole design 4.5% | 007, 008 |
+| Outline | about 1.5:1, long edges north and south | 423.504 x 282.420 um (1.4996:1), 119,605 um2, from the 50% plan; north strip 15.6 um with the switch at 45% | 009 |
+| Utilization in the partitions | 50% | ingress 50.0% of the core by the synthesized cells with scan; switch 45.0% (as built, against 50%: its repaired global route did not converge at 50% or 47%); 53.4% and 52.4% final | 008, 009 |
+| Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 009 |
+| SLVT share | at most 32% of cells | ingress 19.4%, switch 19.3%, top's own 1.2%, whole design 18.2% (final) | 009 |
+| Insertion delay | at most 600 ps | flat, late arrival with the 5% derate: 661.8 ps at a switch register, 24,939 of 27,698 sinks over 600 ps; midpoints: top flops 482.9 to 558.5 ps (mean 535.5), ingresses 558.9 to 592.5 ps, switch 570.7 to 614.9 ps | 009 |
+| Skew across partition boundaries | at most 100 ps | flat: 132.0 ps, from a top flop (`clu_ready[0]`) to a switch register, since the top's flops are clocked 40 ps ahead of the partitions | 009 |
+| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 241.8 ps in its own report and 238.6 to 239.9 ps in all four copies flat, spread 21.1 ps; switch 265.9 ps in its own report and 263.7 ps flat, spread 44.2 ps | 009 |
+| Top balance to each partition pin | within 10 ps | flat, against the top flops' mean of 535.5 ps plus the 40 ps lead: `u_ingress_0` -7.0 ps, `u_ingress_1` +5.4, `u_ingress_2` +3.5, `u_ingress_3` -6.7, switch +9.8 (each copy's register mean) | 009 |
+| Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.224% VDD, 0.229% VSS; switch 0.265% and 0.315% (M5 every 4.05 um); top 2.17% and 2.43% with M8 and M9 every 10.8 um (3.12% and 3.81% in run 008); split 2.43% (VDD) and 2.74% (VSS) against 3% | 009 |
+| Workload power | reported | ingress 56.4 mW, switch 25.6 mW at 1.0 GHz (bench `workload`, typical corner); whole design 237.9 mW with each ingress at its own 56.4 mW (top run, typical corner) | 009 |
+| Hold buffers | at most 10% of cell area | ingress 3.0%, switch 4.9%, top's own 15.0% (over; 23.0% in run 008), whole design 4.2% | 009 |
 | Synthesized cells, ingress at 8 VCs | planned 20,000, corrected | 38,234 | 001 |
 
 ## Repository
