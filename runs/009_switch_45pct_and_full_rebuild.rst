@@ -1,6 +1,6 @@
-=====================================================================
+=========================================================================
 Run 009: switch at 45%, Vt swap stage, every level rebuilt and signed off
-=====================================================================
+=========================================================================
 
 1 Purpose
 =========
@@ -226,7 +226,8 @@ read setup +68.3 ps and hold -16.7 ps and swapped nothing, since setup was
 met.
 
 The final report reads setup +68.3 ps, hold -1.6 ps at SS and -16.7 ps at
-FF (TNS -3,887 ps). At FF the misses are 264 ``clu_in_flit`` inputs of
+FF (TNS -3,887 ps). In the flow's own timing of the final database at FF
+the misses are 264 ``clu_in_flit`` inputs of
 ``u_ingress_2``, 124 of ``u_ingress_1``, their two ``clu_in_valid`` pins,
 three ``slc_credit_vc`` inputs of the switch and seven scan inputs of slice
 registers: the ECO's delay buffers made the pins of ``u_ingress_1`` and

@@ -22,7 +22,7 @@ committed scripts, to GDS, and ran `signoff run` on each
   the specified 50%: at 50% its global route after the repair did not
   converge (run 008). The ingress outline and the die keep the 50% plan,
   and the switch takes 4.59 um of the north strip. Its sign-off passes
-  lvs, slack (setup +11.2 ps after 296 Vt swaps, hold +4.9 ps), ir and
+  lvs, slack (setup +11.2 ps after 296 Vt swaps, hold +5.1 ps), ir and
   clocks, and stays open on routing and drc (2 router markers, 2 M4
   spacing errors at its south-west corner) and electrical (1,397 pins over
   the 320 ps slew limit at SS, up to 418 ps, whose drivers are SLVT
@@ -32,8 +32,12 @@ committed scripts, to GDS, and ran `signoff run` on each
   straps every 10.8 um; the split with the partitions passes, 2.43% and
   2.74% against 3%), and fails hold by 16.7 ps at FF on 14 scan endpoints
   between top flops, slew on 4 pins (377 ps at worst), clk port skew by
-  2.6 ps (52.6 ps against 50 ps), and drc on the switch's 2 M4 spacing errors. Its own flops were
-  set 40 ps ahead of the partitions against run 008's hold buffers in
+  2.6 ps (52.6 ps against 50 ps), and drc on the switch's 2 M4 spacing
+  errors. Its full run read SIGNOFF FAIL, because the rows for slew and
+  port skew were written after it; run again with them, those checks are
+  open, so every miss of the top stands in `signoff/pending`. Its own
+  flops were set 40 ps ahead of the partitions against run 008's hold
+  buffers in
   front of the slice stations: those went, but the port budgets moved with
   the top flops, so the cluster inputs took the hold buffers (15.0% of
   the top's own cell area against 10%), and flat timing misses the
@@ -44,9 +48,9 @@ committed scripts, to GDS, and ran `signoff run` on each
 RTL freeze is declared at commit 5c912e1, the last change to `rtl/`: the
 routed partitions meet setup and hold after their Vt swaps, and no miss
 of run 009 calls for an RTL change. Coverage runs in CI at every level.
-The figures below come from the commit that adds
-`runs/009_switch_45pct_and_full_rebuild.rst` unless a row names an earlier
-run. The open items stand in `signoff/pending`.
+The figures below come from run 009, built with the flow scripts of
+commit f68957f and recorded in commit ea185dd, unless a row names an
+earlier run. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
