@@ -168,12 +168,15 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # The switch's detailed route fell from 33,025 markers to 112 in 21
 # iterations and then hardly moved (run 006, 2.5 hours on eight threads),
 # and from 38,785 to 157 in 14 (run 007, 1 h 51 min on twelve). It is now
-# repaired at global route and stops after 30 iterations. A full ECO route
-# (every wire again) would take as long again, so the switch gets no repair
-# round in its ECO stage, and its setup misses after routing are taken by
-# the Vt swaps of the swap stage, which need no new route (swap.tcl).
+# repaired at global route and stops after 30 iterations. Its ECO stage has
+# one round, a full route again (about as long as the first), for the slew
+# misses of its routed nets (1,397 pins in run 009, where it had none); its
+# setup misses after that are taken by the Vt swaps of the swap stage, which
+# need no new route (swap.tcl). The top gets up to two ECO rounds, since the
+# hold repair of one round reaches its cap of new buffers.
 route_end_iter_xbar_switch := 30
-eco_rounds_xbar_switch     := 0
+eco_rounds_xbar_switch     := 1
+eco_rounds_cobia_xbar      := 2
 
 define route_rule
 grt-$(1): cts-$(1)

@@ -14,16 +14,18 @@ set block [ord::get_db_block]
 # the east clock pin and takes some 320 ps through buffers every 60 um, so
 # every sink is balanced to that branch at 550 ps rather than 500.
 set sink_budget     550
-# The top's own flops are clocked top_flop_lead ps ahead of that at the slow
-# corner. Balanced with the partitions at 550 ps there, the slice station
+# The top's own flops could be clocked top_flop_lead ps ahead of that at the
+# slow corner. Balanced with the partitions at 550 ps, the slice station
 # registers were clocked 37 ps after the switch's output registers at the
 # fast corner, where the top's long clock wires shrink less than the
 # partitions' buffered trees, and 3,175 hold buffers delayed the switch's
-# flit outputs (run 008, 23.0% of the top's own cell area against 10%). The
-# top's worst setup paths run from its port registers to the slice outputs
-# (+82.3 ps in run 008), and the lead adds to them. The ECO stage keeps the
-# same lead when it rebalances the partition pins.
-set top_flop_lead   40
+# flit outputs (run 008, 23.0% of the top's own cell area against 10%). A
+# lead of 40 ps (run 009) cut those to 99 chain ends, but the port budgets,
+# taken at the mean arrival of the top's sinks, moved with the top's flops:
+# the cluster inputs took the hold buffers instead, the top's port skew
+# reached 52.6 ps and the skew across the boundaries 132 ps. The lead is 0
+# again. The ECO stage keeps the same lead when it rebalances the pins.
+set top_flop_lead   0
 set top_flop_target [expr {$sink_budget - $top_flop_lead}]
 set sink_tolerance  20
 set branch_tolerance 10

@@ -107,10 +107,11 @@ proc upsize_clock_drivers {drivers} {
 # is brought to the top flops' extracted mean, plus the lead by which the
 # tree stage clocks the top's flops ahead of the partitions' registers
 # (cts_top.tcl), less its partition's routed latency, by delay buffers added
-# beside the pin or pads of the tree stage removed.
+# beside the pin or pads of the tree stage removed. The lead is 0 since run
+# 010: the 40 ps of run 009 moved the port budgets with the top's flops.
 set pin_tolerance 10
 set pad_step      20.0
-set top_flop_lead 40
+set top_flop_lead 0
 
 proc partition_latency {partition} {
   global build_dir
