@@ -168,14 +168,16 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # The switch's detailed route fell from 33,025 markers to 112 in 21
 # iterations and then hardly moved (run 006, 2.5 hours on eight threads),
 # and from 38,785 to 157 in 14 (run 007, 1 h 51 min on twelve). It is now
-# repaired at global route and stops after 30 iterations. Its ECO stage has
-# one round, a full route again (about as long as the first), for the slew
-# misses of its routed nets (1,397 pins in run 009, where it had none); its
-# setup misses after that are taken by the Vt swaps of the swap stage, which
-# need no new route (swap.tcl). The top gets up to two ECO rounds, since the
-# hold repair of one round reaches its cap of new buffers.
+# repaired at global route and stops after 30 iterations. A full ECO route
+# (every wire again) takes as long again and more: in run 010, after 609
+# slew buffers and 906 resized cells, the router still had 29,403 markers
+# after four passes, where the first route had 1,903 after three, and it
+# was stopped. So the switch gets no repair round in its ECO stage, and its
+# setup misses after routing are taken by the Vt swaps of the swap stage,
+# which need no new route (swap.tcl). The top gets up to two ECO rounds,
+# since the hold repair of one round reaches its cap of new buffers.
 route_end_iter_xbar_switch := 30
-eco_rounds_xbar_switch     := 1
+eco_rounds_xbar_switch     := 0
 eco_rounds_cobia_xbar      := 2
 
 define route_rule
