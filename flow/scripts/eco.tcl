@@ -109,7 +109,14 @@ proc upsize_clock_drivers {drivers} {
 # (cts_top.tcl), less its partition's routed latency, by delay buffers added
 # beside the pin or pads of the tree stage removed. The lead is 0 since run
 # 010: the 40 ps of run 009 moved the port budgets with the top's flops.
-set pin_tolerance 10
+# Only a pin more than 40 ps off is moved. In run 010 the routed pins came
+# 20 to 37 ps early (the top's register tree gains more delay in routing
+# than the branches of strong buffers), with hold at -11.9 ps; bringing
+# them to within 10 ps added 40 ps of delay buffers at the pins and left
+# 1,113 cluster inputs of the ingresses missing hold by up to 47.6 ps at
+# FF, more than the repair's cap of new buffers could mend. The skew
+# across the boundaries stays well inside its 100 ps.
+set pin_tolerance 40
 set pad_step      20.0
 set top_flop_lead 0
 
@@ -250,7 +257,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+  # A repair that reaches its cap of new buffers stops with RSZ-0060; the
+  # misses it leaves stand in the stage report and in sign-off.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share} message]} {
+    utl::warn FLOW 3 "round $round: hold repair stopped: $message"
+  }
 
   # Unchanged cells are locked, so that only new and resized cells move.
   set locked {}
