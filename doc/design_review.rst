@@ -88,7 +88,11 @@ The first review found the faults below.
        within -7.0 and +9.8 ps of the top flops' mean plus that lead, but
        the skew across the boundaries grows to 132.0 ps and 24,939 of
        27,698 sinks are over 600 ps late (the tree ends about 25 ps later
-       than its targets), so the fault stays open
+       than its targets). Run 010 took the lead out: the skew across the
+       boundaries is 112.2 ps (a top port register at 505.1 ps to a
+       switch register at 617.3 ps), insertion reaches 664.3 ps with the
+       derate (14,957 sinks over 600 ps), and each copy's budget holds
+       within 25 ps, so the fault stays open
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
@@ -142,7 +146,8 @@ The first review found the faults below.
        the switch's own global route then did not converge (612 overflows
        after 100 rounds, against none after 32 with the outputs high), so
        they stay high. Run 009: 9.11% after repair, no overflow, with the
-       switch at 45% (congestion map in the record)
+       switch at 45% (congestion map in the record). Run 010: 9.07%
+       before and 9.11% after repair, no overflow (map replaced)
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.

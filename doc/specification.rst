@@ -493,7 +493,7 @@ before its tree is built, and is measured at the slow corner.
    * - ``clk`` pin to the switch clock pin
      - 300 ps, balanced the same way
    * - ``clk`` pin to the top's own flops
-     - 510 ps within 20 ps (550 ps less a lead of 40 ps, run 009)
+     - 550 ps within 20 ps (no lead since run 010; 510 ps with a lead of 40 ps in run 009)
 
 Every sink then sees about 550 ps, and at most 575 ps, against the limit of
 600 ps. The skew across a partition boundary is the sum of the two spreads and
@@ -511,14 +511,14 @@ Buffers every 90 um also left 100 ps of clock slew after routing (limit 60
 ps). Every sink is therefore balanced to that branch at 550 ps. After
 routing, the ECO stage reads each partition pin's extracted arrival against
 the mean of the top's flops less that partition's routed latency, and adds
-delay buffers beside a pin that is more than 10 ps early or takes out pads
-of the tree stage ahead of one that is late. Flat timing of run 007 read
+delay buffers beside a pin that is more than 40 ps early (10 ps until run
+009) or takes out pads of the tree stage ahead of one that is late. Flat timing of run 007 read
 612.6 ps at the register-file clock pins of ``u_ingress_0``, whose clock
 pin stayed 17.9 ps late and whose register files are clocked about 40 ps
 after its flops, so the 550 ps aim does not yet hold the 600 ps limit. A
 faster branch to ``u_ingress_0`` would let every sink return to 500 ps.
 
-Since run 009 the top's own flops aim 40 ps ahead of the partitions'
+In run 009 the top's own flops aimed 40 ps ahead of the partitions'
 registers (``top_flop_lead`` in the tree and ECO stages), because at the
 fast corner the slice station registers were clocked 37 ps after the
 switch's output registers and took 3,175 hold buffers in run 008. The
@@ -526,8 +526,14 @@ stations then needed few, but the port budgets are taken at the mean
 arrival of the top's sinks and moved with the lead: the cluster inputs
 took the hold buffers instead, and flat timing read 132.0 ps of skew
 across the boundaries and most sinks over 600 ps with the derate (the
-tree ended about 25 ps later than its targets). The lead is to be taken
-out again.
+tree ended about 25 ps later than its targets). Run 010 took the lead out.
+Its routed partition pins then came 20 to 37 ps early against the top's
+flops, whose register tree gains more delay in routing than the branches
+of strong buffers; delay buffers that brought them within 10 ps left
+1,113 cluster inputs missing hold at FF, so the ECO stage now moves only a
+pin more than 40 ps off. The top's own flops spread from 505.1 to 612.4 ps
+after routing, which fails the port skew of 50 ps at the top's port
+registers (82.0 ps, run 010).
 
 The switch budget was first 180 ps, with 320 ps in the top ahead of it. The
 switch tree of run 004 came out at 267.8 ps, because the tree builder
