@@ -42,8 +42,8 @@ pass:
      - 29,403
      - 1,903
 
-Each pass took about ten minutes, and the first route had reached 739
-markers after its fifth. The run was stopped during the fifth pass, 55
+The passes took 11.8, 9.8, 9.3 and 17.0 minutes, and the first route had reached 739
+markers after its fifth. The run was stopped during the fifth pass, about 55
 minutes into the route. ``eco_rounds_xbar_switch`` is back at 0, and the
 switch's ECO stage, run again with it, wrote a database byte for byte equal
 to that of run 009, so the switch's later stages, views and sign-off of
@@ -131,9 +131,95 @@ after the switch's flit outputs at FF, as in run 008.
 5 Sign-off and own scripts
 ==========================
 
-TOP_SIGNOFF
+``signoff run -j 8`` on the top (``excerpts/010_cobia_xbar_signoff.txt``)
+read SIGNOFF OPEN, 24 checks passed, open on drc, slack, clocks,
+electrical and levels. A first run with the rows of run 009 was stopped
+after its clocks check failed without a row (port skew); the rows were
+written from its figures and the run started again. Two rows were reworded
+after the second run (the slack row now names the two kinds of hold
+endpoint), which changes no verdict.
+
+.. list-table:: Top sign-off, run 010
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -17.6 ps at SS on 1 of 9,796 endpoints, the input ``slc_credit_valid[7]`` into its port register; hold -4.4 ps at FF on 4 of 9,794 endpoints (two scan paths between top flops, worst ``g_slice[1].port_valid_q`` to ``g_slice[0].port_flit_q[28]``; two slice credit inputs of the switch at -0.4 and -0.2 ps); output hold -0.2 ps at ``slc_ready[2]``
+   * - clocks
+     - clk port skew 82.0 ps at SS against 50 ps (68.1 ps at TT, 60.3 ps at FF), 29 of 1,432 port registers, worst ``g_slice[3].port_valid_q`` at 505.1 ps against their mean of 587.1 ps; every other item passes
+   * - electrical
+     - 3 pins over the 320 ps slew limit at every corner, worst 437.8 ps at ``wire3184/A`` (section 4)
+   * - ir
+     - passes: 2.14% on VDD and 2.44% on VSS against the top's 2.6%
+   * - lvs, routing, placement, grid, power, exceptions, crossings and the rest
+     - pass
+   * - drc
+     - 2 M4.S.1 errors at (154.52, 173.59 and 173.61) um, the switch's own at its south-west corner (the deck ran on 250 of the 1,247 windows)
+   * - levels
+     - the switch's own run is OPEN
+   * - workload power
+     - 264.1 mW with each ingress at its own 56.43 mW (typical corner; 237.9 mW in run 009)
+
+Own scripts on this top with the partitions of run 009
+(``excerpts/010_own_checks.txt``):
+
+* Flat timing (``make flat-timing``): setup +2.9 ps at SS (a ``ring_clk``
+  to ``clk`` path inside the switch) and +191.7 ps at FF; hold +14.0 ps at
+  SS and -10.2 ps at FF on 17 endpoints (TNS -68.1 ps): 8 from the top's
+  slice credit registers into the switch's credit return registers, 6
+  from ingress credit registers into the top's cluster credit registers,
+  2 scan paths between top flops and 1 ingress flit register into the
+  switch. clk insertion with the 5% late derate reaches 664.3 ps at a
+  switch register (14,957 of 27,698 sinks over 600 ps; 24,939 in run 009);
+  the boundary skew is 112.2 ps (132.0 ps in run 009), from the top port
+  register ``g_slice[3].port_valid_q`` at 505.1 ps to a switch register at
+  617.3 ps. Arrivals at SS: top flops 505.1 to 612.4 ps, ``u_ingress_0``
+  547.5 to 568.6, ``u_ingress_1`` 537.7 to 558.8, ``u_ingress_2`` 538.5 to
+  559.6, ``u_ingress_3`` 583.6 to 604.7, switch 573.1 to 617.3 ps. Each
+  copy's budget holds: 238.6 to 240.0 ps from the ingress pins, 263.7 ps
+  from the switch's.
+* Design checks: the top's own hold buffers are 22.1% of its cell area
+  (508.2 of 2,300.4 um2) against 10% (fails), 4.8% of the whole design;
+  SLVT 1.1% own, 18.1% of the design; the switch's utilization 45.0%
+  fails as listed; everything else passes.
+* IR split: 2.14% and 0.26% (switch) give 2.40% on VDD, 2.44% and 0.31%
+  give 2.75% on VSS, both within 3%; the feed model matches the top's
+  grid.
+* Scan shift through every chain of the final top (five chains of 3,417
+  to 6,913 flops) and of each partition passes; the four-state reset
+  simulation passes (0 unknown control outputs).
+* CI from a clean clone of commit 25f7cdf with an empty HOME: 13 passed,
+  0 failed.
 
 6 Diagnosis and next steps
 ==========================
 
-NEXT_STEPS
+* Without the lead the top's hold repair is back to the size of run 008
+  (6,971 buffers added, 22.1% of the top's own area), and the port skew
+  now fails: the top's own flops spread over 107 ps after routing, and
+  their mean moves 26 ps later between the tree stage and the final
+  database, while the partition branches do not. The top's tree needs
+  its ungated groups and the register tree to end together after
+  routing: the ECO stage should measure the top's own port registers as
+  it does the partition pins, and move the early groups (delay buffers on
+  their branch, as at the pins), before its hold repair.
+* The lead helped the stations and hurt the cluster inputs; neither
+  setting meets the hold-buffer target. Delaying the switch's flit
+  outputs inside the switch (its output hold budget), so that the
+  station hold is mended where the paths start, is the next thing to
+  try, and needs the switch built again.
+* The three slow ``ring_out_data`` nets need their buffers placed along
+  the route round the switch (or the ring's output registers placed near
+  the east edge), which the repair cannot do by itself.
+* The switch's slew misses come from 316 synthesis buffers with eight
+  loads each. Removing synthesis buffers before placement, or sizing up
+  every buffer whose estimated slew at global route is within 25% of the
+  limit, needs a new switch route (about 1.5 h on twelve threads) and a
+  new top; the ECO route is no way round it (section 2).
+* Flat insertion cannot meet 600 ps with the derate while the branch to
+  ``u_ingress_0`` takes 320 ps (its plan is 250 ps): it runs 373 um along
+  the channel under the switch, mostly on M4 (20 ohm/um in the platform's
+  layer table, against 12 on M6); on M6, or with a double-width rule,
+  its wire resistance falls by 40 to 50%, which is to be tried at the
+  top's tree stage.

@@ -220,14 +220,33 @@ standard-cell area without macros.
      - 0
      - 0 router violations; 2 DRC errors, the switch's
      - 2,108 own (final)
+   * - 010
+     - ``xbar_switch``
+     - ECO round with a full route tried, stopped after four passes (29,403 markers); the build of run 009 stands
+     - +24.3 (ECO repair, parasitics of the unchanged nets)
+     - 0
+     - +4.9 (fast, extracted)
+     - 0
+     - 29,403 router markers when stopped
+     - not kept
+   * - 010
+     - ``cobia_xbar``
+     - GDS and full sign-off without the lead, two ECO rounds: SIGNOFF OPEN (drc, slack, clocks, electrical, levels)
+     - -17.6 (sign-off, one input path); +30.6 (final report)
+     - -17.6
+     - -4.4 (fast, sign-off, 4 endpoints)
+     - 0
+     - 0 router violations; 2 DRC errors, the switch's
+     - 2,589 own (final)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
 ``005_switch_outline_and_top_clock.rst``,
 ``006_switch_route_and_signoff.rst``,
 ``007_switch_gds_and_top_rebuild.rst``,
-``008_switch_grid_and_top_fixes.rst`` and
-``009_switch_45pct_and_full_rebuild.rst``, with sign-off excerpts in
+``008_switch_grid_and_top_fixes.rst``,
+``009_switch_45pct_and_full_rebuild.rst`` and
+``010_top_lead_removed.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -235,4 +254,6 @@ and the global-route congestion maps of the switch and the top of run 007;
 ``xbar_switch_45pct_grt_congestion.png`` shows the global-route congestion
 of the switch sized at 45% (run 008 trial, adopted in run 009). Run 009
 replaced ``cobia_xbar_final.png``, ``cobia_xbar_grt_congestion.png``,
-``xbar_ingress_final.png`` and ``xbar_switch_final.png`` with its own.
+``xbar_ingress_final.png`` and ``xbar_switch_final.png`` with its own, and
+run 010 replaced ``cobia_xbar_final.png`` and
+``cobia_xbar_grt_congestion.png`` again.
