@@ -199,11 +199,19 @@ Own scripts on this top with the partitions of run 009
   (6,971 buffers added, 22.1% of the top's own area), and the port skew
   now fails: the top's own flops spread over 107 ps after routing, and
   their mean moves 26 ps later between the tree stage and the final
-  database, while the partition branches do not. The top's tree needs
-  its ungated groups and the register tree to end together after
-  routing: the ECO stage should measure the top's own port registers as
-  it does the partition pins, and move the early groups (delay buffers on
-  their branch, as at the pins), before its hold repair.
+  database, while the partition branches do not. The early flops are
+  the ungated groups, each on a branch of its own. A trial in a scratch
+  folder, not part of the build, took the swap stage's database and
+  parasitics, found every top register whose clock came more than 30 ps
+  before the mean of the top's registers (2,787, mean 587.1 ps, 505.1 to
+  612.4 ps, 34 more than 50 ps from the mean), and put one to four
+  ``BUFx4`` delay buffers (20 ps each) in front of them on their group's
+  clock net: 32 buffers on 16 groups. Every wire routed again (ten
+  threads, 0 markers after six passes), and extracted: 556.9 to 615.8 ps
+  (mean 589.0 ps), none more than 50 ps from the mean; setup +37.3 ps and
+  hold -13.9 ps at FF before any hold repair; the three slew pins stay.
+  The ECO stage is to balance the ungated groups in this way, before its
+  hold repair, in the next top run.
 * The lead helped the stations and hurt the cluster inputs; neither
   setting meets the hold-buffer target. Delaying the switch's flit
   outputs inside the switch (its output hold budget), so that the
