@@ -52,10 +52,11 @@ run 009 stand.
 The slew misses were traced on the final database with its SPEF (slow
 corner, ``get_property slew_max`` on every input pin): 322 nets have an
 input over 320 ps, and 316 of them are driven by a ``BUFx2_ASAP7_75t_SL``
-with eight loads. These buffers come from synthesis (``1_synth.v`` holds
-3,970 ``BUFx2`` cells); the repair at global route, with its 10% slew
-margin, left them, and the detailed route's wires then took them over the
-limit. They call for the buffers to be resized or removed ahead of the
+with eight loads. All 316 stand in the synthesized netlist under the same
+names and master (``1_synth.v`` holds 3,970 ``BUFx2`` cells); the repairs
+at placement and global route, with their 10% slew margin, left them as
+they were, and on the detailed route's extracted wires their loads are
+over the limit. They call for the buffers to be resized or removed ahead of the
 route, not for an ECO route (section 6).
 
 3 Ingress
