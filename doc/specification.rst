@@ -432,7 +432,16 @@ nets alone), at 47% the second route did not converge either, and at 45% it
 converged in 6 rounds. The ingress outline and the die stay those of the 50%
 plan, and the switch's extra 4.59 um of height comes out of the north strip.
 The utilization check holds the switch to 50% all the same and fails on it
-(``signoff/pending``). The outlines of run 009 follow.
+(``signoff/pending``).
+
+The synthesized switch takes each input's flit bits to the eight slice
+multiplexers through ``BUFx2`` buffers with seven to nine loads. Those nets
+span the switch, and after detailed routing in run 009, 316 of them were
+over the 320 ps slew limit at SS, where the repairs at placement and global
+route, on estimated wires, had left them within it. Since run 011 the
+switch's floorplan stage gives these 1,820 buffers the ``BUFx4f`` of the
+same threshold voltage, and the 99 scan flops with seven or more loads the
+x2 drive, before placement. The outlines of run 009 follow.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -534,6 +543,23 @@ of strong buffers; delay buffers that brought them within 10 ps left
 pin more than 40 ps off. The top's own flops spread from 505.1 to 612.4 ps
 after routing, which fails the port skew of 50 ps at the top's port
 registers (82.0 ps, run 010).
+
+Since run 011 the ECO stage also balances the top's port registers, the
+1,432 registers that a data port reaches, or that reach one, through logic
+alone. After routing they came early in whole groups under one ungated leaf
+net of the register tree. In each ECO round, after the slow clock drivers
+are upsized, every group more than 30 ps before the registers' mean gets one
+BUFx4 delay buffer per 20 ps ahead of its registers, on a leaf net of its
+own (``eco_top.tcl``).
+
+A two-pin net of the top whose straight line crosses a partition is routed
+round it, and the repair, whose buffers follow the straight line, cannot
+buffer it. In run 010 three ``ring_out_data`` nets, from the ring's last
+node beside ``u_ingress_0`` to the east edge, ran 129 um from the switch's
+west side to its east side and read up to 437.8 ps of slew at SS. The ECO
+stage now puts a buffer beside the partition edge that such a net's
+shortest L-shaped detour passes, halfway across it, when the net's load
+reads more than 90% of the 320 ps limit.
 
 The switch budget was first 180 ps, with 320 ps in the top ahead of it. The
 switch tree of run 004 came out at 267.8 ps, because the tree builder

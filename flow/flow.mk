@@ -175,10 +175,15 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # was stopped. So the switch gets no repair round in its ECO stage, and its
 # setup misses after routing are taken by the Vt swaps of the swap stage,
 # which need no new route (swap.tcl). The top gets up to two ECO rounds,
-# since the hold repair of one round reaches its cap of new buffers.
+# since the hold repair of the first reaches its cap of new buffers; on the
+# routed top of run 010 (a trial outside the flow, with the port register
+# balancing and the detour buffers of eco_top.tcl) two rounds ended at
+# setup +98.2 ps, hold +1.7 ps at FF and its port registers within 40 ps of
+# their mean.
 route_end_iter_xbar_switch := 30
 eco_rounds_xbar_switch     := 0
 eco_rounds_cobia_xbar      := 2
+eco_inputs_cobia_xbar      := $(FLOW_SCRIPTS)/eco_top.tcl
 
 define route_rule
 grt-$(1): cts-$(1)
@@ -200,7 +205,7 @@ eco-$(1): route-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/eco $(BUILD_DIR)/$(1)/5_3_eco.odb \
 	  $(BUILD_DIR)/$(1)/logs/5_3_eco.log \
 	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/eco.tcl $(cts_inputs_$(1)) -- \
+	  $(FLOW_SCRIPTS)/eco.tcl $(cts_inputs_$(1)) $(eco_inputs_$(1)) -- \
 	  $(call stage_env,$(1)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS),$(if $(eco_rounds_$(1)),ECO_ROUNDS=$(eco_rounds_$(1)))) \
 	  $(if $(route_end_iter_$(1)),ROUTE_END_ITER=$(route_end_iter_$(1))) \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl

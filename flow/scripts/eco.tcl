@@ -219,13 +219,21 @@ proc balance_partition_pins {round} {
   }
 }
 
+# The top's own steps, its port registers and wires round the partitions
+if {$flow_level eq "cobia_xbar"} {
+  source $::env(FLOW_SCRIPTS)/eco_top.tcl
+  set top_registers [port_registers]
+}
+
 for {set round 1} {$round <= $max_rounds} {incr round} {
   lassign [extracted_slack $flow_build/objects/5_3_eco_$round.spef] setup hold
   set slow_clocks [slow_clock_drivers $clock_slew_limit]
   utl::report "round $round, extracted: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps,\
     [llength $slow_clocks] clock drivers over $clock_slew_limit ps of slew"
   set pins_off 0
+  set groups {}
   if {$flow_level eq "cobia_xbar"} {
+    set groups [early_register_groups $top_registers]
     foreach entry [partition_pin_errors] {
       lassign $entry iterm error
       utl::report "round $round: [[$iterm getInst] getName] clk pin [format %+.1f $error] ps from its target"
@@ -234,7 +242,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       }
     }
   }
-  if {$setup >= 0 && $hold >= 0 && [llength $slow_clocks] == 0 && $pins_off == 0} {
+  if {$setup >= 0 && $hold >= 0 && [llength $slow_clocks] == 0 && $pins_off == 0
+      && [llength $groups] == 0} {
     break
   }
 
@@ -254,6 +263,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   if {$pins_off} {
     balance_partition_pins $round
+  }
+  if {[llength $groups]} {
+    utl::report "round $round: [delay_register_groups $round $groups] delay buffers at early port registers"
+  }
+  if {$flow_level eq "cobia_xbar"} {
+    utl::report "round $round: [detour_buffers $round $detour_limit] buffers on wires round the partitions"
   }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap

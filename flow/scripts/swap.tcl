@@ -43,14 +43,22 @@ if {$setup < 0} {
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -match_cell_footprint
 }
 
+# With the footprint matched, the repair may also size a cell up to a twin
+# of the same width (24 cells of the switch in run 011, AND3x1 to AND3x2),
+# whose pins are drawn differently, so the routed wires would miss them.
+# Such a change is taken back and reported.
 set list [open $flow_build/objects/5_4_swaps.txt w]
 set count 0
+set reverted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[dict exists $before $name] && [dict get $before $name] ne $master} {
     if {[string map {_SL _ _L _ _R _} [dict get $before $name]] ne [string map {_SL _ _L _ _R _} $master]} {
-      error "$name changed from [dict get $before $name] to $master, which is not a Vt swap"
+      utl::warn FLOW 4 "$name changed from [dict get $before $name] to $master, which is not a Vt swap; taken back"
+      $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+      incr reverted
+      continue
     }
     puts $list [list $name $master]
     incr count
@@ -64,5 +72,5 @@ foreach inst_name [dict keys $before] {
     error "the swaps removed $inst_name"
   }
 }
-utl::report "$count cells swapped: setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
+utl::report "$count cells swapped, $reverted size changes taken back: setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
   hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps on the same parasitics"
