@@ -94,6 +94,11 @@ floorplan_inputs_xbar_switch  := $(size_inputs)
 floorplan_inputs_cobia_xbar   := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/$(p).lef \
                                    $(BUILD_DIR)/$(p)/$(p)_slow.lib $(BUILD_DIR)/$(p)/$(p)_fast.lib)
 
+# The stages of the top that time its paths read the partitions' timing
+# views, so a new view redoes them even where the database before is equal.
+timing_views_cobia_xbar := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/$(p)_slow.lib \
+                             $(BUILD_DIR)/$(p)/$(p)_fast.lib)
+
 floorplan-xbar_ingress floorplan-xbar_switch: synth-xbar_ingress synth-xbar_switch
 floorplan-cobia_xbar: synth-cobia_xbar $(foreach p,$(PARTITIONS),abstract-$(p))
 
@@ -133,7 +138,7 @@ place-$(1): pdn-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/place $(BUILD_DIR)/$(1)/3_place.odb \
 	  $(BUILD_DIR)/$(1)/logs/3_place.log \
 	  $(BUILD_DIR)/$(1)/2_floorplan.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl -- \
+	  $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(timing_views_$(1)) -- \
 	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/place.tcl
 endef
 
@@ -155,7 +160,7 @@ cts-$(1): place-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/cts $(BUILD_DIR)/$(1)/4_cts.odb \
 	  $(BUILD_DIR)/$(1)/logs/4_cts.log \
 	  $(BUILD_DIR)/$(1)/3_place.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/$(cts_script_$(1)) $(cts_inputs_$(1)) -- \
+	  $(FLOW_SCRIPTS)/$(cts_script_$(1)) $(cts_inputs_$(1)) $(timing_views_$(1)) -- \
 	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/$(cts_script_$(1))
 endef
 
@@ -190,7 +195,7 @@ grt-$(1): cts-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/grt $(BUILD_DIR)/$(1)/5_1_grt.odb \
 	  $(BUILD_DIR)/$(1)/logs/5_1_grt.log \
 	  $(BUILD_DIR)/$(1)/4_cts.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/grt.tcl -- \
+	  $(FLOW_SCRIPTS)/grt.tcl $(timing_views_$(1)) -- \
 	  $(call stage_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl
 
 route-$(1): grt-$(1)
@@ -205,7 +210,7 @@ eco-$(1): route-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/eco $(BUILD_DIR)/$(1)/5_3_eco.odb \
 	  $(BUILD_DIR)/$(1)/logs/5_3_eco.log \
 	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/eco.tcl $(cts_inputs_$(1)) $(eco_inputs_$(1)) -- \
+	  $(FLOW_SCRIPTS)/eco.tcl $(cts_inputs_$(1)) $(eco_inputs_$(1)) $(timing_views_$(1)) -- \
 	  $(call stage_env,$(1)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS),$(if $(eco_rounds_$(1)),ECO_ROUNDS=$(eco_rounds_$(1)))) \
 	  $(if $(route_end_iter_$(1)),ROUTE_END_ITER=$(route_end_iter_$(1))) \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
@@ -214,7 +219,7 @@ swap-$(1): eco-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/swap $(BUILD_DIR)/$(1)/5_4_swap.odb \
 	  $(BUILD_DIR)/$(1)/logs/5_4_swap.log \
 	  $(BUILD_DIR)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/swap.tcl $(FLOW_SCRIPTS)/swap_apply.tcl -- \
+	  $(FLOW_SCRIPTS)/swap.tcl $(FLOW_SCRIPTS)/swap_apply.tcl $(timing_views_$(1)) -- \
 	  $(call stage_env,$(1)) bash -c '$(OPENROAD) $(FLOW_SCRIPTS)/swap.tcl && \
 	    $(OPENROAD) $(FLOW_SCRIPTS)/swap_apply.tcl'
 endef

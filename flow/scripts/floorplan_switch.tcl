@@ -90,44 +90,6 @@ spread_on_edge right $die_height [list $control [input_pins 6] [input_pins 7] [s
 
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 
-# ------------------------------------------------------------------------------
-# Drive of the long crossbar nets
-# ------------------------------------------------------------------------------
-
-# The synthesized netlist takes each input's flit bits to the eight slice
-# multiplexers through BUFx2 buffers with seven to nine loads. Those nets span
-# the switch: after detailed routing 316 of them were over the 320 ps slew
-# limit at SS (run 010), where the placement and global-route repairs, on
-# estimated wires, had left them within it. They get the BUFx4f of the same
-# threshold voltage here, before placement, and scan flops with seven or more
-# loads get the x2 drive, for the same reason (two such nets in run 010).
-proc net_loads {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-}
-
-set upsized_buffers 0
-set upsized_flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^BUFx2_ASAP7_75t_(\w+)$} $name -> vt]} {
-    set loads [net_loads [$inst findITerm Y]]
-    if {$loads >= 7 && $loads <= 9} {
-      $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt]
-      incr upsized_buffers
-    }
-  } elseif {[regexp {^SDFHx1_ASAP7_75t_(\w+)$} $name -> vt]} {
-    if {[net_loads [$inst findITerm QN]] >= 7} {
-      $inst swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_$vt]
-      incr upsized_flops
-    }
-  }
-}
-puts "FLOW: $upsized_buffers buffers to BUFx4f, $upsized_flops scan flops to SDFHx2"
-
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 write_db $flow_build/2_1_floorplan.odb
