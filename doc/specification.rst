@@ -438,10 +438,14 @@ The synthesized switch takes each input's flit bits to the eight slice
 multiplexers through ``BUFx2`` buffers with seven to nine loads. Those nets
 span the switch, and after detailed routing in run 009, 316 of them were
 over the 320 ps slew limit at SS, where the repairs at placement and global
-route, on estimated wires, had left them within it. Since run 011 the
-switch's floorplan stage gives these 1,820 buffers the ``BUFx4f`` of the
-same threshold voltage, and the 99 scan flops with seven or more loads the
-x2 drive, before placement. The outlines of run 009 follow.
+route, on estimated wires, had left them within it. Run 011 gave these
+1,820 buffers the ``BUFx4f`` of the same threshold voltage before
+placement: 789 pins stayed over the limit, up to 466 ps, and setup fell to
+-18.6 ps after the Vt swaps. On such a net (40.6 fF of wire over about 90
+by 16 um) the driver's own slew is 129 to 142 ps and the far loads read 320
+to 390 ps, so the wire, not the driver, makes the slew: the net has to be
+split into a buffer tree before routing. The switch stays as built in run
+009. The outlines of run 009 follow.
 
 .. list-table:: Outlines
    :header-rows: 1
