@@ -10,42 +10,29 @@ one-iteration iSLIP allocator, slice credit counters and the 8x8 crossbar)
 and the top (`cobia_xbar`, slice stations, credit return, the configuration
 ring and both clock trees).
 
-![Routed top, run 010](runs/images/cobia_xbar_final.png)
+![Routed top, run 011](runs/images/cobia_xbar_final.png)
 
 The design is **not signed off**. Every level has a GDS and a full
-`signoff run`. Run 010 (`runs/010_top_lead_removed.rst`) tried a full ECO
-route on the switch, which did not converge and was stopped, and rebuilt
-the top without the 40 ps flop lead of run 009; the partitions' builds and
-sign-off runs are those of run 009 (`runs/009_switch_45pct_and_full_rebuild.rst`).
+`signoff run`. In run 011 (`runs/011_switch_drive_and_top_port_balance.rst`)
+every level was built again with `make` from an empty build folder:
 
 - The ingress partition is signed off: SIGNOFF PASS, 27 checks (setup
-  +19.6 ps, hold +4.0 ps at FF, drop 0.22% and 0.23%; run 009). Its ECO
-  stage, run again twice in run 010, wrote a byte-equal database.
+  +19.6 ps, hold +4.0 ps at FF); its databases equal those of run 009.
 - The switch is built with its core at 45% of its synthesized cells, not
   the specified 50%: at 50% its global route after the repair did not
-  converge (run 008). The ingress outline and the die keep the 50% plan,
-  and the switch takes 4.59 um of the north strip. Its sign-off (run 009)
-  passes lvs, slack (setup +11.2 ps after 296 Vt swaps, hold +5.1 ps), ir
-  and clocks, and stays open on routing and drc (2 router markers, 2 M4
-  spacing errors at its south-west corner) and electrical (1,397 pins
-  over the 320 ps slew limit at SS, up to 418 ps). 316 of the 322 nets
-  with a slow input are driven by a `BUFx2` from synthesis with eight
-  loads. A full ECO route after 609 slew buffers still had 29,403
-  markers after four passes (run 010), so these buffers have to be sized
-  or removed before the switch's only route.
-- The top, rebuilt in run 010, reads SIGNOFF OPEN, 24 checks passed. It
-  passes lvs, routing and ir (2.14% and 2.44% against 2.6%; the split
-  with the partitions 2.40% and 2.75% against 3%); its drc finds only
-  the switch's 2 M4 spacing errors. It is open on slack (setup -17.6 ps
-  on one input, `slc_credit_valid[7]`; hold -4.4 ps at FF on 4
-  endpoints), clocks (port skew 82.0 ps against 50 ps: its own flops
-  spread from 505.1 to 612.4 ps after routing), electrical (3
-  `ring_out_data` nets whose wires run round the switch, 437.8 ps at
-  worst) and levels. Its hold repair added 6,971 buffers, 22.1% of its
-  own cell area against 10%. Flat timing: setup +2.9 ps at SS, hold
-  +14.0 ps at SS and -10.2 ps at FF (17 endpoints, 8 of them the
-  top's slice credit registers into the switch), boundary skew 112.2 ps
-  against 100 ps, insertion 664.3 ps with the derate against 600 ps.
+  converge (run 008). It reads SIGNOFF OPEN, 24 passed (setup +8.9 ps
+  after 302 Vt swaps, hold +4.8 ps, drc passes), open on routing (3 M3
+  spacing markers at its south-west corner) and electrical (1,421 pins
+  over the 320 ps slew limit at SS, up to 478.9 ps): its eight-load
+  synthesis nets need buffer trees before placement.
+- The top reads SIGNOFF OPEN, 28 passed: slack (setup +99.2 ps, hold
+  +2.1 ps), clocks, electrical, drc, routing, lvs and ir pass; only
+  levels is open, on the switch's verdict.
+
+The own scripts (flat timing, design checks, scan shift, four-state, IR
+split) were not run on the run 011 builds; their figures below, and the
+flat rows in `signoff/pending`, are those of run 010 and must be measured
+again.
 
 RTL freeze is declared at commit 5c912e1, the last change to `rtl/`: the
 routed partitions meet setup and hold after their Vt swaps, and no miss
