@@ -52,8 +52,8 @@ timing that passes through a register file is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +19.6 ps; switch sign-off +11.2 ps (after 296 Vt swaps); top sign-off -17.6 ps on one input path (`slc_credit_valid[7]` into its port register), every other path met, +30.6 ps in the flow's final report; flat +2.9 ps, a `ring_clk` to `clk` path inside the switch | 009, 010 |
-| Hold at SS and FF | closed flat | ingress sign-off +4.0 ps (FF); switch +5.1 ps (FF); top sign-off -4.4 ps at FF on 4 of 9,794 endpoints (two scan paths between top flops, two slice credit inputs of the switch at -0.4 ps) and -0.2 ps of output hold at `slc_ready[2]`; flat +14.0 ps at SS, -10.2 ps at FF (8 endpoints from the top's slice credit registers into the switch's credit return, 6 from ingress credit registers into the top's cluster credit registers, 2 scan paths between top flops, 1 ingress flit register into the switch) | 009, 010 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +19.6 ps; switch sign-off +8.9 ps (after 302 Vt swaps, run 011); top sign-off +99.2 ps (run 011); flat +2.9 ps, a `ring_clk` to `clk` path inside the switch | 009, 010 |
+| Hold at SS and FF | closed flat | ingress sign-off +4.0 ps (FF); switch +4.8 ps (FF, run 011); top sign-off +2.1 ps (run 011); flat +14.0 ps at SS, -10.2 ps at FF (8 endpoints from the top's slice credit registers into the switch's credit return, 6 from ingress credit registers into the top's cluster credit registers, 2 scan paths between top flops, 1 ingress flit register into the switch) | 009, 010 |
 | DRC and LVS | no class beyond a stock block's | ingress: DRC and LVS pass; switch: LVS passes, 2 M4 spacing errors at its south-west corner (2 router markers); top: LVS passes (partitions traced to their pins), DRC holds only the switch's 2 errors (in the 250 sampled windows of 1,247) | 009, 010 |
 | Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
 | Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
