@@ -238,6 +238,33 @@ standard-cell area without macros.
      - 0
      - 0 router violations; 2 DRC errors, the switch's
      - 2,589 own (final)
+   * - 011
+     - ``xbar_ingress``
+     - every stage from an empty build folder, GDS and full sign-off: SIGNOFF PASS, 27 checks
+     - +19.6 (sign-off)
+     - 0
+     - +4.0 (fast, sign-off)
+     - 0
+     - drc and routing pass
+     - 5,719 (sign-off)
+   * - 011
+     - ``xbar_switch``
+     - every stage from an empty build folder, 302 Vt swaps, GDS and full sign-off: SIGNOFF OPEN (routing, electrical)
+     - +8.9 (sign-off)
+     - 0
+     - +4.8 (fast, sign-off)
+     - 0
+     - 3 router markers (M3 spacing, south-west corner); drc passes
+     - 6,117 (sign-off)
+   * - 011
+     - ``cobia_xbar``
+     - every stage on the run 011 partitions, two ECO rounds, GDS and full sign-off: SIGNOFF OPEN (levels)
+     - +99.2 (sign-off)
+     - 0
+     - +2.1 (fast, sign-off)
+     - 0
+     - drc and routing pass
+     - 2,138 own (sign-off)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -245,8 +272,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``006_switch_route_and_signoff.rst``,
 ``007_switch_gds_and_top_rebuild.rst``,
 ``008_switch_grid_and_top_fixes.rst``,
-``009_switch_45pct_and_full_rebuild.rst`` and
-``010_top_lead_removed.rst``, with sign-off excerpts in
+``009_switch_45pct_and_full_rebuild.rst``,
+``010_top_lead_removed.rst`` and
+``011_switch_drive_and_top_port_balance.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
