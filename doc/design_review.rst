@@ -92,7 +92,16 @@ The first review found the faults below.
        boundaries is 112.2 ps (a top port register at 505.1 ps to a
        switch register at 617.3 ps), insertion reaches 664.3 ps with the
        derate (14,957 sinks over 600 ps), and each copy's budget holds
-       within 25 ps, so the fault stays open
+       within 25 ps. Run 012 (every level rebuilt, the top with the port
+       register and detour steps of run 011): the skew is 106.9 ps, from
+       the top's ``g_slice[4].station_valid_q`` to its
+       ``g_slice[3].port_flit_q[7]``, insertion reaches 651.0 ps there
+       with the derate (4,960 of 27,698 sinks over 600 ps), each copy's
+       budget holds within 25 ps (ingress copies 238.6 to 240.0 ps,
+       switch 265.2 ps), and each partition pin plus its partition's
+       routed latency ends 21.5 to 39.5 ps before the top's sink mean of
+       581.6 ps at SS, against the 10 ps aim (the ECO stage moves a pin
+       only when it is more than 40 ps off), so the fault stays open
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
@@ -147,7 +156,8 @@ The first review found the faults below.
        after 100 rounds, against none after 32 with the outputs high), so
        they stay high. Run 009: 9.11% after repair, no overflow, with the
        switch at 45% (congestion map in the record). Run 010: 9.07%
-       before and 9.11% after repair, no overflow (map replaced)
+       before and 9.11% after repair, no overflow (map replaced). Run
+       012: 9.07% before and 9.10% after repair, no overflow
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.
