@@ -158,7 +158,8 @@ two ECO rounds.
 
 The own scripts (flat timing, design checks, scan shift of every level,
 four-state simulation, IR split) were not run on the run 011 builds: the
-session ended first. The rows ``flat_hold``, ``flat_skew``,
+session ended first. They ran in run 012 on a rebuild of these builds
+(``012_rebuild_and_own_checks.rst``). The rows ``flat_hold``, ``flat_skew``,
 ``flat_insertion`` and ``top_hold_buffers`` still carry run 010 figures
 and must be measured again. The switch's slew needs its eight-load
 synthesis nets split into buffer trees before placement, then a new

@@ -265,6 +265,33 @@ standard-cell area without macros.
      - 0
      - drc and routing pass
      - 2,138 own (sign-off)
+   * - 012
+     - ``xbar_ingress``
+     - rebuilt from an empty build folder, byte-equal to run 011; SIGNOFF PASS, 27 checks
+     - +19.6 (sign-off)
+     - 0
+     - +4.0 (fast, sign-off)
+     - 0
+     - drc and routing pass
+     - 5,719 (sign-off)
+   * - 012
+     - ``xbar_switch``
+     - rebuilt from an empty build folder, as run 011; SIGNOFF OPEN (routing, electrical)
+     - +8.9 (sign-off)
+     - 0
+     - +4.8 (fast, sign-off)
+     - 0
+     - 3 router markers; drc passes
+     - 6,117 (sign-off)
+   * - 012
+     - ``cobia_xbar``
+     - rebuilt, picture byte-equal to run 011; SIGNOFF OPEN (levels); own checks: flat hold -17.5 ps at FF on 1,346 endpoints
+     - +99.2 (sign-off); +8.9 (flat)
+     - 0
+     - +2.1 (fast, sign-off); -17.5 (fast, flat)
+     - 0
+     - drc and routing pass
+     - 2,138 own (sign-off)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -273,8 +300,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``007_switch_gds_and_top_rebuild.rst``,
 ``008_switch_grid_and_top_fixes.rst``,
 ``009_switch_45pct_and_full_rebuild.rst``,
-``010_top_lead_removed.rst`` and
-``011_switch_drive_and_top_port_balance.rst``, with sign-off excerpts in
+``010_top_lead_removed.rst``,
+``011_switch_drive_and_top_port_balance.rst`` and
+``012_rebuild_and_own_checks.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top

@@ -10,14 +10,16 @@ one-iteration iSLIP allocator, slice credit counters and the 8x8 crossbar)
 and the top (`cobia_xbar`, slice stations, credit return, the configuration
 ring and both clock trees).
 
-![Routed top, run 011](runs/images/cobia_xbar_final.png)
+![Routed top, runs 011 and 012](runs/images/cobia_xbar_final.png)
 
 The design is **not signed off**. Every level has a GDS and a full
-`signoff run`. In run 011 (`runs/011_switch_drive_and_top_port_balance.rst`)
-every level was built again with `make` from an empty build folder:
+`signoff run`. In run 012 (`runs/012_rebuild_and_own_checks.rst`) every
+level was built again with `make` from an empty build folder on a new
+machine and repeated run 011 (ingress databases byte-equal, switch route
+and clock figures equal, top picture byte-equal):
 
 - The ingress partition is signed off: SIGNOFF PASS, 27 checks (setup
-  +19.6 ps, hold +4.0 ps at FF); its databases equal those of run 009.
+  +19.6 ps, hold +4.0 ps at FF).
 - The switch is built with its core at 45% of its synthesized cells, not
   the specified 50%: at 50% its global route after the repair did not
   converge (run 008). It reads SIGNOFF OPEN, 24 passed (setup +8.9 ps
@@ -29,19 +31,21 @@ every level was built again with `make` from an empty build folder:
   +2.1 ps), clocks, electrical, drc, routing, lvs and ir pass; only
   levels is open, on the switch's verdict.
 
-The own scripts (flat timing, design checks, scan shift, four-state, IR
-split) were not run on the run 011 builds; their figures below, and the
-flat rows in `signoff/pending`, are those of run 010 and must be measured
-again.
+The own scripts ran on the run 012 builds. Scan shift passes through
+every chain of every level and the four-state simulation passes. Design
+checks fail on the switch's utilization (45.0%) and the top's own hold
+buffers (16.1%). Flat timing fails on hold (-17.5 ps at FF on 1,346
+endpoints, led by the switch's crossbar outputs into the top's slice
+stations, which the top's timing with the switch's fast view reads as
+met), on insertion (651.0 ps) and on skew (106.9 ps). The IR split
+passes (2.40% on VDD and 2.74% on VSS against 3%).
 
 RTL freeze is declared at commit 5c912e1, the last change to `rtl/`: the
 routed partitions meet setup and hold after their Vt swaps, and no miss
-of runs 009 and 010 calls for an RTL change. Coverage runs in CI at every
-level. The partitions' figures below come from run 009, built with the
-flow scripts of commit f68957f and recorded in commit ea185dd; the top's
-and flat timing's come from run 010, built with the flow scripts of
-commit a9990c4, unless a row names an earlier run. The open items stand
-in `signoff/pending`.
+of runs 009 to 012 calls for an RTL change. Coverage runs in CI at every
+level. The figures below come from run 012, built with the flow scripts
+and constraints of commit f3c930b, unless a row names an earlier run. The
+open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -52,9 +56,9 @@ timing that passes through a register file is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +19.6 ps; switch sign-off +8.9 ps (after 302 Vt swaps, run 011); top sign-off +99.2 ps (run 011); flat +2.9 ps, a `ring_clk` to `clk` path inside the switch | 009, 010 |
-| Hold at SS and FF | closed flat | ingress sign-off +4.0 ps (FF); switch +4.8 ps (FF, run 011); top sign-off +2.1 ps (run 011); flat +14.0 ps at SS, -10.2 ps at FF (8 endpoints from the top's slice credit registers into the switch's credit return, 6 from ingress credit registers into the top's cluster credit registers, 2 scan paths between top flops, 1 ingress flit register into the switch) | 009, 010 |
-| DRC and LVS | no class beyond a stock block's | ingress: DRC and LVS pass; switch: LVS passes, 2 M4 spacing errors at its south-west corner (2 router markers); top: LVS passes (partitions traced to their pins), DRC holds only the switch's 2 errors (in the 250 sampled windows of 1,247) | 009, 010 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +19.6 ps; switch sign-off +8.9 ps (after 302 Vt swaps); top sign-off +99.2 ps; flat +8.9 ps, a credit path inside the switch (`u_credit.credit_avail_q[47]` to `port_avail_q[13]`) | 012 |
+| Hold at SS and FF | closed flat | ingress sign-off +4.0 ps (FF); switch +4.8 ps (FF); top sign-off +2.1 ps; flat -18.2 ps at SS (2 endpoints, the input `slc_credit_valid[7]` into its port register first) and -17.5 ps at FF on 1,346 endpoints (TNS -12,735.2 ps), led by the switch's crossbar output registers into the top's slice stations (49 of the worst 100): the switch's fast view gives each output the delay of its latest path, about 22 ps more than the earliest, so the top's hold repair left them short | 012 |
+| DRC and LVS | no class beyond a stock block's | ingress and top: drc, routing and lvs pass (the top traces the partitions to their pins); switch: lvs and drc pass, routing open on 3 M3 spacing markers at its south-west corner | 012 |
 | Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
 | Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
 | Isolation, change under a flooding instance | under 5% | 0.05% | bench `isolation` |
@@ -62,14 +66,14 @@ timing that passes through a register file is an estimate.
 | Outline | about 1.5:1, long edges north and south | 423.504 x 282.420 um (1.4996:1), 119,605 um2, from the 50% plan; north strip 15.6 um with the switch at 45% | 009 |
 | Utilization in the partitions | 50% | ingress 50.0% of the core by the synthesized cells with scan; switch 45.0% (as built, against 50%: its repaired global route did not converge at 50% or 47%); 53.4% and 52.4% final | 008, 009 |
 | Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 009 |
-| SLVT share | at most 32% of cells | ingress 19.4%, switch 19.3% (run 009), top's own 1.1%, whole design 18.1% (final) | 009, 010 |
-| Insertion delay | at most 600 ps | flat, late arrival with the 5% derate: 664.3 ps at a switch register, 14,957 of 27,698 sinks over 600 ps; arrivals at SS: top flops 505.1 to 612.4 ps, ingress copies 537.7 to 604.7 ps, switch 573.1 to 617.3 ps | 010 |
-| Skew across partition boundaries | at most 100 ps | flat: 112.2 ps, from a top port register (`g_slice[3].port_valid_q`, 505.1 ps) to a switch register (617.3 ps) | 010 |
-| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 241.8 ps in its own report and 238.6 to 240.0 ps in all four copies flat, spread 21.1 ps; switch 265.9 ps in its own report and 263.7 ps flat, spread 44.2 ps | 009, 010 |
-| Top balance to each partition pin | within 10 ps | pin arrival plus the partition's routed latency against the top's sink mean of 586.6 ps (final report, SS): `u_ingress_0` -26.4 ps, `u_ingress_1` -37.5, `u_ingress_2` -35.5, `u_ingress_3` +8.6, switch +3.3; the ECO stage moves only a pin more than 40 ps off, since moving them within 10 ps left 1,113 cluster inputs missing hold | 010 |
-| Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.224% VDD, 0.229% VSS; switch 0.265% and 0.315% (M5 every 4.05 um) (run 009); top 2.14% and 2.44% with M8 and M9 every 10.8 um; split 2.40% (VDD) and 2.75% (VSS) against 3% | 009, 010 |
-| Workload power | reported | ingress 56.4 mW, switch 25.6 mW at 1.0 GHz (bench `workload`, typical corner, run 009); whole design 264.1 mW with each ingress at its own 56.4 mW (top run, typical corner; 237.9 mW in run 009) | 009, 010 |
-| Hold buffers | at most 10% of cell area | ingress 3.0%, switch 4.9% (run 009), top's own 22.1% (over; 15.0% in run 009 with the lead, 23.0% in run 008), whole design 4.8% | 010 |
+| SLVT share | at most 32% of cells | ingress 19.4%, switch 19.4%, top's own 1.1%, whole design 18.2% (final) | 012 |
+| Insertion delay | at most 600 ps | flat, late arrival with the 5% derate: 651.0 ps at the top's `g_slice[3].port_flit_q[7]`, 4,960 of 27,698 sinks over 600 ps; arrivals at SS: top flops 498.3 to 605.2 ps, ingress copies 534.8 to 568.4 ps, switch 525.9 to 571.0 ps | 012 |
+| Skew across partition boundaries | at most 100 ps | flat: 106.9 ps, from the top's `g_slice[4].station_valid_q` to its `g_slice[3].port_flit_q[7]` | 012 |
+| Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 241.8 ps in its own report and 238.6 to 240.0 ps in all four copies flat, spread 21.1 ps; switch 267.2 ps in its own report and 265.2 ps flat, spread 45.1 ps | 012 |
+| Top balance to each partition pin | within 10 ps | pin arrival plus the partition's routed latency against the top's sink mean of 581.6 ps (final report, SS): `u_ingress_0` -21.5 ps, `u_ingress_1` -32.2, `u_ingress_2` -30.5, `u_ingress_3` -34.0, switch -39.5; the ECO stage moves only a pin more than 40 ps off, since moving them within 10 ps left 1,113 cluster inputs missing hold (run 010) | 012 |
+| Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.22% VDD, 0.23% VSS; switch 0.26% and 0.31% (M5 every 4.05 um); top 2.14% and 2.43% with M8 and M9 every 10.8 um; split 2.40% (VDD) and 2.74% (VSS) against 3% | 012 |
+| Workload power | reported | ingress 56.4 mW, switch 25.6 mW at 1.0 GHz (bench `workload`, typical corner); whole design 263.7 mW with each ingress at its own 56.4 mW (top run, typical corner) | 012 |
+| Hold buffers | at most 10% of cell area | ingress 3.0%, switch 4.9%, top's own 16.1% (over; 22.1% in run 010), whole design 4.3% | 012 |
 | Synthesized cells, ingress at 8 VCs | planned 20,000, corrected | 38,234 | 001 |
 
 ## Repository
