@@ -47,6 +47,14 @@ With the neighbours clocked at that arrival, a cluster has 400 ps of its
 cycle for its own part of each cluster port, and a slice has 550 ps for its
 part of each slice port. The ring has 2.5 ns each way.
 
+A Liberty view written by OpenSTA's ``write_timing_model``, as this
+project writes its partition views, holds one delay per arc, that of the
+latest path to the output. A neighbour's hold check against such a view
+is optimistic by the spread between the latest and earliest paths of each
+output; on the switch's crossbar outputs this is about 22 ps at the fast
+corner (run 012). Hold across the block's ports is to be checked with the
+block's netlist and parasitics, or with a margin of that size.
+
 3 Resets
 ========
 
