@@ -163,12 +163,20 @@ switch's setup misses. The change is not in the flow.
      - 604 slew violations found; 617 buffers inserted on 604 nets, 7
        cells resized, 1 hold buffer; 628 cells new, resized or moved
    * - every net routed again on its guides (30 passes at most)
-     - 52,892, 37,475 and 38,584 markers after passes 1 to 3 (the
-       build's own route: 31,481, 13,522 and 12,855); the route was still running when this record was written
+     - 52,892, 37,475, 38,584, 26,633 and 23,452 markers after passes 1
+       to 5, where the build's own route had 31,481, 13,522, 12,855, 1,831
+       and 728; stopped after pass 5 as not converging, so no slew figure
+       after the route was taken
 
 The first attempt ran at four threads under a lower priority beside the
 top's build and was stopped after three passes; the second ran at twelve
-threads and repeated its marker counts pass for pass.
+threads and repeated its marker counts pass for pass. Removing every wire
+and routing 604 changed nets among about 48,000 on the old guides
+does not settle the way the switch's first route does, so the slew of
+these nets is better mended before the switch's only detailed route: a
+buffer tree on each eight-load net at placement, or a slew margin at
+global route sized from the gap between the estimated and extracted
+slews.
 
 6 Not run and next steps
 ========================
