@@ -52,6 +52,19 @@ if {[llength $regfile]} {
   set_timing_derate -late  -cell_check 1.10 $regfile
 }
 
+# A partition's timing view (write_timing_model) gives each output arc one
+# delay, that of its latest path, and the early derate above then leaves it
+# too late for hold. Against flat timing at FF on the final databases of
+# run 012, the top read every partition output from 18 to 24 ps later than
+# the netlists did, 7.6 to 10.0% of the derated arc (1,148 top loads, run
+# 013), and the top's hold repair left 1,346 flat endpoints short. The views'
+# early cell delay is therefore 0.95 x 0.90. The cells are found only where
+# the views are loaded: flat timing reads the partitions' netlists instead.
+set partition_views [get_lib_cells -quiet {*/xbar_ingress */xbar_switch}]
+if {[llength $partition_views]} {
+  set_timing_derate -early -cell_delay 0.855 $partition_views
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
