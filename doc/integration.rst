@@ -51,9 +51,12 @@ A Liberty view written by OpenSTA's ``write_timing_model``, as this
 project writes its partition views, holds one delay per arc, that of the
 latest path to the output. A neighbour's hold check against such a view
 is optimistic by the spread between the latest and earliest paths of each
-output; on the switch's crossbar outputs this is about 22 ps at the fast
-corner (run 012). Hold across the block's ports is to be checked with the
-block's netlist and parasitics, or with a margin of that size.
+output; against flat timing at the fast corner, the top read every
+partition output 18.4 to 23.6 ps late, 7.6 to 10.0% of the derated arc
+(run 013, on the final databases of run 012). Hold across the block's
+ports is to be checked with the block's netlist and parasitics, or with an
+early derate on the view: this project's top derates the views' early
+cell delays by 0.855 (0.95 x 0.90) in ``constraints/cobia_xbar.sdc``.
 
 3 Resets
 ========

@@ -32,52 +32,6 @@ global_placement -incremental -density $place_density {*}$placement_mode -timing
 # Repair
 # ------------------------------------------------------------------------------
 
-# The switch's 335 nets over the slew limit after extraction (1,421 pins,
-# run 012) are BUFx2 nets with eight loads spread across the crossbar
-# (bounding boxes of 60 to 105 by 20 to 36 um). The placement estimate gave
-# them 0.57 of their extracted wire capacitance and 0.61 of their extracted
-# slew; with the signal wires 1.7 times as resistive and capacitive the
-# capacitance matched (0.97 at the median). Repaired at that scale, every
-# net of the switch took 3,035 buffers (+16.5% area, run 013), most of them
-# BUFx16f on long wires. So only nets with at least eight loads over at
-# least 60 um of half perimeter get the repair at that scale, with buffers
-# up to BUFx8, and then every net gets the usual one.
-if {$flow_level eq "xbar_switch"} {
-  set wide_loads 8
-  set wide_span  [ord::microns_to_dbu 60.0]
-  set wide_count 0
-  set held_nets  {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-      continue
-    }
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    set box [$net getTermBBox]
-    if {$loads >= $wide_loads && [$box dx] + [$box dy] >= $wide_span} {
-      incr wide_count
-    } else {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-  utl::report "wide nets repaired at 1.7 times the wire estimate: $wide_count"
-  set large_buffers [get_lib_cells {*/BUFx10* */BUFx12* */BUFx16* */BUFx24*}]
-  set_dont_use $large_buffers
-  set_wire_rc -signal -resistance [expr {3.23151e-2 * 1.7}] -capacitance [expr {1.73323e-1 * 1.7}]
-  estimate_parasitics -placement
-  repair_design -slew_margin 10 -cap_margin 10
-  unset_dont_use $large_buffers
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-}
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
