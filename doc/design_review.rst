@@ -101,7 +101,13 @@ The first review found the faults below.
        switch 265.2 ps), and each partition pin plus its partition's
        routed latency ends 21.5 to 39.5 ps before the top's sink mean of
        581.6 ps at SS, against the 10 ps aim (the ECO stage moves a pin
-       only when it is more than 40 ps off), so the fault stays open
+       only when it is more than 40 ps off). Run 013 (the top rebuilt with
+       an early derate on the partition views): the ECO's second round
+       found the switch's pin 50.2 ps and ``u_ingress_3``'s 44.7 ps early
+       against a port-register mean of 592.3 ps and moved them 72.7 and
+       47.9 ps later; the skew is 147.9 ps, insertion reaches 692.1 ps at
+       the switch (19,794 sinks over 600 ps), each copy's budget still
+       holds within 25 ps, so the fault stays open
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
@@ -157,7 +163,10 @@ The first review found the faults below.
        they stay high. Run 009: 9.11% after repair, no overflow, with the
        switch at 45% (congestion map in the record). Run 010: 9.07%
        before and 9.11% after repair, no overflow (map replaced). Run
-       012: 9.07% before and 9.10% after repair, no overflow
+       012: 9.07% before and 9.10% after repair, no overflow. Run 013
+       (the top with 4,197 hold buffers at global route): 9.08% before
+       and 9.18% after repair, no overflow, worst gcell share 1.03 in the
+       channel under the switch (map replaced)
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.

@@ -292,6 +292,24 @@ standard-cell area without macros.
      - 0
      - drc and routing pass
      - 2,138 own (sign-off)
+   * - 013
+     - ``xbar_switch``
+     - trial: slew repair at placement on wide nets at 1.7 times the wire estimate; detailed route stopped after pass 9 at 3,292 markers (212 in run 012); not kept
+     - -2.3 (global route)
+     - -2.3 (global route)
+     - +8.2 (fast, global route)
+     - 0
+     - 3,292 router markers at pass 9
+     - 6,431 (global route)
+   * - 013
+     - ``cobia_xbar``
+     - rebuilt from its floorplan with the views' early delays derated by 0.855; SIGNOFF OPEN (levels), sign-off setup +88.9 ps and hold +0.1 ps; own checks: flat hold -1.9 ps at FF on 14 endpoints, insertion 692.1 ps, skew 147.9 ps, top hold buffers 26.6%
+     - +88.9 (sign-off); +8.9 (flat)
+     - 0
+     - +0.1 (fast, sign-off); -1.9 (fast, flat)
+     - 0
+     - drc and routing pass
+     - 2,446 own (sign-off)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -301,8 +319,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``008_switch_grid_and_top_fixes.rst``,
 ``009_switch_45pct_and_full_rebuild.rst``,
 ``010_top_lead_removed.rst``,
-``011_switch_drive_and_top_port_balance.rst`` and
-``012_rebuild_and_own_checks.rst``, with sign-off excerpts in
+``011_switch_drive_and_top_port_balance.rst``,
+``012_rebuild_and_own_checks.rst`` and
+``013_view_derate_and_switch_slew.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -311,5 +330,5 @@ and the global-route congestion maps of the switch and the top of run 007;
 of the switch sized at 45% (run 008 trial, adopted in run 009). Run 009
 replaced ``cobia_xbar_final.png``, ``cobia_xbar_grt_congestion.png``,
 ``xbar_ingress_final.png`` and ``xbar_switch_final.png`` with its own, and
-run 010 replaced ``cobia_xbar_final.png`` and
+run 010 and run 013 replaced ``cobia_xbar_final.png`` and
 ``cobia_xbar_grt_congestion.png`` again.

@@ -4,19 +4,19 @@ cobia_xbar,bench_isolation_change_pct,0.05
 cobia_xbar,bench_permutation_flits_per_port,1
 cobia_xbar,bench_uniform_flits_per_port,0.6227
 cobia_xbar,bench_workload_flits_per_port,0.8715
-cobia_xbar,cell_area_um2,2137.76
+cobia_xbar,cell_area_um2,2445.85
 cobia_xbar,core_area_um2,118076
 cobia_xbar,die_area_um2,119606
 cobia_xbar,excepted_endpoints,8
 cobia_xbar,exceptions,3
-cobia_xbar,hold_slack_ns,0.002058
+cobia_xbar,hold_slack_ns,0.000117
 cobia_xbar,max_delays_ns,1
 cobia_xbar,period_ns,1
-cobia_xbar,power_mw,263.739
-cobia_xbar,setup_slack_ns,0.099167
+cobia_xbar,power_mw,264.742
+cobia_xbar,setup_slack_ns,0.08886
 cobia_xbar,synth_cells,6178
 cobia_xbar,timed_endpoints,22502
-cobia_xbar,wire_length_um,399702
+cobia_xbar,wire_length_um,411480
 xbar_ingress,bench_empty_vc_latency_cycles,12
 xbar_ingress,bench_isolation_change_pct,0.05
 xbar_ingress,bench_permutation_flits_per_port,1
