@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Run 013: early derate on the partition views, switch slew at placement
-=====================================================================
+======================================================================
 
 1 Purpose
 =========
@@ -152,9 +152,12 @@ Trials in ``flow/scripts/place.tcl`` (switch only), neither kept:
 
 The global route was as full as run 012's, so the extra cells (utilization
 55.1% against 52.7%) crowd the detailed router's pin access rather than
-the tracks. At about 6 minutes a pass the route would have ended near the
-30-pass cap well over run 012's 3 markers, and the top could not then be
-rebuilt on it within the session, so the route was stopped after pass 9,
+the tracks. Passes 5 to 9 removed 34, 24, 21, 15 and 10% of the markers, about 6
+minutes each, the share falling pass by pass; on that trend (an estimate,
+not a measurement) the route would have ended at the 30-pass cap with
+hundreds of markers, well over run 012's 3, and the
+top would have needed another rebuild on the new views after it. The
+route was therefore stopped after pass 9,
 ``place.tcl`` went back to run 012's and the switch's run 012 databases
 were restored. No slew figure after extraction was taken. The global
 route's 3 slew misses (119 in run 012) show that the repair reaches the
