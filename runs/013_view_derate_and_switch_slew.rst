@@ -73,8 +73,8 @@ cell delays by 0.855 (0.95 x 0.90), which covers the worst share (10.0%).
 The views are loaded only in the top's flow and sign-off; flat timing
 reads the netlists and does not find those cells. On the top's final
 database of run 012 the change moved the early arrival at
-``hold7778/A`` (driven by ``u_switch/slc_flit_data[299]``) from 407.4 to
-383.0 ps, where flat timing reads 384.0 ps, and the top's worst hold
+``hold7778/A`` (driven by ``u_switch/slc_flit_data[299]``) from 407.6 to
+382.9 ps, where flat timing reads 384.0 ps, and the top's worst hold
 slack at FF to -20.4 ps before any new repair.
 
 3 The switch's slew against its estimate
