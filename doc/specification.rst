@@ -444,8 +444,15 @@ placement: 789 pins stayed over the limit, up to 466 ps, and setup fell to
 -18.6 ps after the Vt swaps. On such a net (40.6 fF of wire over about 90
 by 16 um) the driver's own slew is 129 to 142 ps and the far loads read 320
 to 390 ps, so the wire, not the driver, makes the slew: the net has to be
-split into a buffer tree before routing. The switch stays as built in run
-009. The outlines of run 009 follow.
+split into a buffer tree before routing. Against the extracted wires of
+run 012, the global route's estimate gave these nets a median 0.76 of their
+wire capacitance and slew, and 0.99 and 1.02 with every layer's resistance
+and capacitance scaled by 1.3. Since run 014 the switch's repair at global
+route first mends slew on the scaled wires, without margin (1,053 buffers
+on 557 nets, utilization 55.0% after the repair against 52.7%), and the
+detailed route stays clean; 54 such nets, which read under the limit on the
+scaled estimate, are still over it after extraction (229 pins, up to 491.5
+ps). The outlines of run 009 follow.
 
 .. list-table:: Outlines
    :header-rows: 1

@@ -55,6 +55,42 @@ if {$incremental} {
 # A 20% slew margin here gave the switch 1,382 buffers (+6.7% area, run
 # 005), and the placement estimate already repairs at 10%. The ECO stage
 # repairs slew again on extracted parasitics.
+# The switch's extracted wires carry more capacitance than this estimate
+# gives them. On the final database of run 012, the 335 switch nets over the
+# slew limit in sign-off (1,421 pins) read a median 0.761 of their extracted
+# wire capacitance and 0.764 of their extracted slew here, so they passed
+# this repair. With every layer's resistance and capacitance scaled by 1.3,
+# the same nets read 0.989 of the wire capacitance and 1.022 of the slew
+# (0.884 at the least). The switch's slew is therefore repaired first on
+# that scaled estimate, without margin, and the rest of the repair works on
+# the platform's values. The other levels pass the slew check on extracted
+# wires with the platform's values (run 012).
+proc scale_wire_rc {scale} {
+  global platform_dir
+  set file [open $platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (M[0-9]+) -resistance (\S+) -capacitance (\S+)} $text] {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] \
+      -capacitance [expr {$capacitance * $scale}]
+    incr count
+  }
+  if {$count < 6} {
+    error "scale_wire_rc: $count layer values found in the platform's setRC.tcl"
+  }
+}
+set wire_scale [expr {$flow_level eq "xbar_switch" ? 1.3 : 1.0}]
+if {$wire_scale != 1.0} {
+  scale_wire_rc $wire_scale
+  estimate_parasitics -global_routing
+  utl::report "slew violators on wires scaled by $wire_scale: [sta::max_slew_violation_count]"
+  repair_design -slew_margin 0 -cap_margin 0
+  scale_wire_rc 1.0
+  estimate_parasitics -global_routing
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # The top's cross-level inputs all land on port registers and the top has
