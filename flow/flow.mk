@@ -179,15 +179,16 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # after four passes, where the first route had 1,903 after three, and it
 # was stopped. So the switch gets no repair round in its ECO stage, and its
 # setup misses after routing are taken by the Vt swaps of the swap stage,
-# which need no new route (swap.tcl). The top gets up to two ECO rounds,
+# which need no new route (swap.tcl). The top gets up to three ECO rounds,
 # since the hold repair of the first reaches its cap of new buffers; on the
 # routed top of run 010 (a trial outside the flow, with the port register
 # balancing and the detour buffers of eco_top.tcl) two rounds ended at
 # setup +98.2 ps, hold +1.7 ps at FF and its port registers within 40 ps of
-# their mean.
+# their mean, but in run 014 the second round's new route left hold at
+# -0.9 ps at FF. A round runs only while a miss is left.
 route_end_iter_xbar_switch := 30
 eco_rounds_xbar_switch     := 0
-eco_rounds_cobia_xbar      := 2
+eco_rounds_cobia_xbar      := 3
 eco_inputs_cobia_xbar      := $(FLOW_SCRIPTS)/eco_top.tcl
 
 define route_rule

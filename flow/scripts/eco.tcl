@@ -104,21 +104,21 @@ proc upsize_clock_drivers {drivers} {
 
 # The tree stage pads each partition branch against placement estimates, and
 # after routing the pins of run 006 were 22 ps early to 49 ps late. Each pin
-# is brought to the top flops' extracted mean, plus the lead by which the
-# tree stage clocks the top's flops ahead of the partitions' registers
-# (cts_top.tcl), less its partition's routed latency, by delay buffers added
-# beside the pin or pads of the tree stage removed. The lead is 0 since run
-# 010: the 40 ps of run 009 moved the port budgets with the top's flops.
-# Only a pin more than 40 ps off is moved. In run 010 the routed pins came
-# 20 to 37 ps early (the top's register tree gains more delay in routing
-# than the branches of strong buffers), with hold at -11.9 ps; bringing
-# them to within 10 ps added 40 ps of delay buffers at the pins and left
-# 1,113 cluster inputs of the ingresses missing hold by up to 47.6 ps at
-# FF, more than the repair's cap of new buffers could mend. The skew
-# across the boundaries stays well inside its 100 ps.
+# whose register arrival (pin arrival plus its partition's routed latency)
+# is more than 40 ps off the tree stage's sink budget of 550 ps is brought
+# back to it, by delay buffers added beside the pin or pads of the tree
+# stage removed. Up to run 013 the target was the extracted mean of the
+# top's flops instead, which routing moves later than the budget: in run
+# 013 that mean reached 592.3 ps in the second round and the switch's pin,
+# 8.8 ps from the budget, was moved 72.7 ps later for a gap of 50.2 ps to
+# the mean. Flat timing then read insertion at 692.1 ps, skew across the
+# boundaries at 147.9 ps and 14 hold misses at FF from the ingress copies
+# into the switch. In run 010 the routed pins came 20 to 37 ps early
+# against the mean, and bringing them to within 10 ps of it left 1,113
+# cluster inputs of the ingresses missing hold by up to 47.6 ps at FF.
 set pin_tolerance 40
 set pad_step      20.0
-set top_flop_lead 0
+set sink_budget   550
 
 proc partition_latency {partition} {
   global build_dir
@@ -131,16 +131,6 @@ proc partition_latency {partition} {
   return $mean
 }
 
-proc top_flop_mean {} {
-  set times {}
-  foreach entry [clock_arrivals clk slow] {
-    if {![regexp {/(clk|ring_clk)$} [lindex $entry 0]]} {
-      lappend times [lindex $entry 1]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
 proc clock_pin_arrival {iterm} {
   sta::worst_slack_cmd max
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -150,15 +140,14 @@ proc clock_pin_arrival {iterm} {
 
 # Errors of every partition clk pin against its target, as {iterm error}
 proc partition_pin_errors {} {
-  global top_flop_lead
-  set mean [expr {[top_flop_mean] + $top_flop_lead}]
+  global sink_budget
   set errors {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set iterm [$inst findITerm clk]
-    set target [expr {$mean - [partition_latency [[$inst getMaster] getName]]}]
+    set target [expr {$sink_budget - [partition_latency [[$inst getMaster] getName]]}]
     lappend errors [list $iterm [expr {[clock_pin_arrival $iterm] - $target}]]
   }
   return $errors
@@ -219,10 +208,10 @@ proc balance_partition_pins {round} {
   }
 }
 
-# The top's own steps, its port registers and wires round the partitions
+# The top's own steps, its registers and wires round the partitions
 if {$flow_level eq "cobia_xbar"} {
   source $::env(FLOW_SCRIPTS)/eco_top.tcl
-  set top_registers [port_registers]
+  set top_registers [clk_registers]
 }
 
 for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -265,7 +254,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     balance_partition_pins $round
   }
   if {[llength $groups]} {
-    utl::report "round $round: [delay_register_groups $round $groups] delay buffers at early port registers"
+    utl::report "round $round: [delay_register_groups $round $groups] delay buffers at early registers"
   }
   if {$flow_level eq "cobia_xbar"} {
     utl::report "round $round: [detour_buffers $round $detour_limit] buffers on wires round the partitions"

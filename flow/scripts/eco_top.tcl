@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Port registers of the top
+# Registers of the top
 # ------------------------------------------------------------------------------
 
 # Sign-off holds the clk arrival at the top's registers on port paths within
@@ -14,7 +14,13 @@
 # one BUFx4 delay buffer per 20 ps ahead of its registers, on its own leaf
 # net. On the routed top of run 010 (a trial outside the flow), 32 buffers on
 # 16 leaf nets, routed again, brought every such register within 50 ps of
-# the mean (556.9 to 615.8 ps).
+# the mean (556.9 to 615.8 ps). Up to run 014 only the port registers were
+# balanced so, and flat timing then read the top's clk registers from 495.7
+# ps, at the ungated g_slice[3].station_valid_q, to 615.2 ps, a skew of
+# 119.6 ps against 100 ps between two registers that the switch's outputs
+# reach. The ungated flops hang on branches of strong buffers, which gain
+# less delay in routing than the register tree. Every register of the top on
+# clk is therefore balanced.
 set group_tolerance 30
 set group_step      20.0
 
@@ -26,20 +32,19 @@ proc top_instance {cell} {
   return $inst
 }
 
-# The top's own registers that a port reaches, or that reach a port, through
-# logic alone, as a dict of name and instance
-# (data ports only: reset and scan reach every register).
-proc port_registers {} {
+# The top's own flops clocked by clk, as a dict of name and instance
+# (clock gates left out)
+proc clk_registers {} {
   set registers [dict create]
-  set inputs [get_ports -filter {direction == input} {clu_* slc_* ring_in_*}]
-  set outputs [get_ports -filter {direction == output} {clu_* slc_* ring_out_*}]
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                 [get_fanin -to $outputs -startpoints_only -flat]] {
-    set cell [get_cells -of_objects $pin]
+  foreach cell [all_registers -clock clk -cells] {
     set inst [top_instance $cell]
-    if {$inst ne "" && [[$inst getMaster] isSequential]} {
+    if {$inst ne "" && [[$inst getMaster] isSequential]
+        && ![string match ICG* [[$inst getMaster] getName]]} {
       dict set registers [get_full_name $cell] $inst
     }
+  }
+  if {![dict size $registers]} {
+    error "no register of the top on clk"
   }
   return $registers
 }
@@ -55,11 +60,11 @@ proc early_register_groups {registers} {
     }
   }
   if {![dict size $arrivals]} {
-    error "no clk arrival at the top's port registers"
+    error "no clk arrival at the top's registers"
   }
   set times [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  utl::report "[dict size $arrivals] port registers: mean [format %.1f $mean] ps,\
+  utl::report "[dict size $arrivals] registers: mean [format %.1f $mean] ps,\
     [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps"
   set groups [dict create]
   dict for {name time} $arrivals {
@@ -93,7 +98,7 @@ proc delay_register_groups {round groups} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
         -buffer_name clk_eco_group_${round}_[incr count]
     }
-    utl::report "[llength $names] port registers on $net: $steps delay buffers"
+    utl::report "[llength $names] registers on $net: $steps delay buffers"
   }
   return $count
 }
