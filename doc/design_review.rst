@@ -107,7 +107,13 @@ The first review found the faults below.
        against a port-register mean of 592.3 ps and moved them 72.7 and
        47.9 ps later; the skew is 147.9 ps, insertion reaches 692.1 ps at
        the switch (19,794 sinks over 600 ps), each copy's budget still
-       holds within 25 ps, so the fault stays open
+       holds within 25 ps. Run 014 (the ECO stage balancing each pin to
+       the fixed 550 ps budget and every top register, the top rebuilt on
+       a new switch): no pin moved, each within +18.4 and -11.0 ps of its
+       target; the skew across the boundaries is 92.5 ps and passes, each
+       copy's budget holds within 25 ps, but insertion reaches 661.8 ps
+       with the derate (9,686 sinks over 600 ps), the top's own registers
+       ending at 565.2 to 615.8 ps at SS, so the fault stays open
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
@@ -166,7 +172,10 @@ The first review found the faults below.
        012: 9.07% before and 9.10% after repair, no overflow. Run 013
        (the top with 4,197 hold buffers at global route): 9.08% before
        and 9.18% after repair, no overflow, worst gcell share 1.03 in the
-       channel under the switch (map replaced)
+       channel under the switch (map replaced). Run 014 (the top on the
+       new switch, 3,792 hold buffers at global route): 9.08% and 9.17%,
+       no overflow, worst share 1.03 (map replaced); the switch's own
+       global route 58.41% after its repair, no overflow
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.

@@ -310,6 +310,24 @@ standard-cell area without macros.
      - 0
      - drc and routing pass
      - 2,446 own (sign-off)
+   * - 014
+     - ``xbar_switch``
+     - GDS and abstracts, slew repaired at global route on wires scaled by 1.3; detailed route clean after 22 passes; SIGNOFF OPEN (electrical: 229 pins over the slew limit at SS, 1,421 in run 012)
+     - +8.3 (sign-off, after 207 Vt swaps)
+     - 0
+     - +4.4 (fast, sign-off)
+     - 0
+     - drc and routing pass
+     - 6,376 (sign-off)
+   * - 014
+     - ``cobia_xbar``
+     - rebuilt on the run 014 switch, partition pins to the fixed 550 ps budget, every top register balanced, three ECO rounds; SIGNOFF OPEN (levels); own checks: skew 92.5 ps passes, insertion 661.8 ps, flat hold -0.5 ps at FF on 1 endpoint, top hold buffers 26.1% (step A on run 012's partitions: SIGNOFF FAIL on hold -0.9 ps)
+     - +70.4 (sign-off); +8.3 (flat)
+     - 0
+     - +0.4 (fast, sign-off); -0.5 (fast, flat)
+     - 0
+     - drc and routing pass
+     - 2,431 own (sign-off)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -320,8 +338,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``009_switch_45pct_and_full_rebuild.rst``,
 ``010_top_lead_removed.rst``,
 ``011_switch_drive_and_top_port_balance.rst``,
-``012_rebuild_and_own_checks.rst`` and
-``013_view_derate_and_switch_slew.rst``, with sign-off excerpts in
+``012_rebuild_and_own_checks.rst``,
+``013_view_derate_and_switch_slew.rst`` and
+``014_switch_slew_at_grt_and_pin_budget.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -331,4 +350,6 @@ of the switch sized at 45% (run 008 trial, adopted in run 009). Run 009
 replaced ``cobia_xbar_final.png``, ``cobia_xbar_grt_congestion.png``,
 ``xbar_ingress_final.png`` and ``xbar_switch_final.png`` with its own, and
 run 010 and run 013 replaced ``cobia_xbar_final.png`` and
-``cobia_xbar_grt_congestion.png`` again.
+``cobia_xbar_grt_congestion.png`` again. Run 014 replaced
+``xbar_switch_final.png``, ``xbar_switch_grt_congestion.png``,
+``cobia_xbar_final.png`` and ``cobia_xbar_grt_congestion.png``.

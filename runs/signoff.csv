@@ -4,19 +4,19 @@ cobia_xbar,bench_isolation_change_pct,0.05
 cobia_xbar,bench_permutation_flits_per_port,1
 cobia_xbar,bench_uniform_flits_per_port,0.6227
 cobia_xbar,bench_workload_flits_per_port,0.8715
-cobia_xbar,cell_area_um2,2445.85
+cobia_xbar,cell_area_um2,2431.04
 cobia_xbar,core_area_um2,118076
 cobia_xbar,die_area_um2,119606
 cobia_xbar,excepted_endpoints,8
 cobia_xbar,exceptions,3
-cobia_xbar,hold_slack_ns,0.000117
+cobia_xbar,hold_slack_ns,0.000435
 cobia_xbar,max_delays_ns,1
 cobia_xbar,period_ns,1
-cobia_xbar,power_mw,264.742
-cobia_xbar,setup_slack_ns,0.08886
+cobia_xbar,power_mw,265.6
+cobia_xbar,setup_slack_ns,0.070438
 cobia_xbar,synth_cells,6178
 cobia_xbar,timed_endpoints,22502
-cobia_xbar,wire_length_um,411480
+cobia_xbar,wire_length_um,411751
 xbar_ingress,bench_empty_vc_latency_cycles,12
 xbar_ingress,bench_isolation_change_pct,0.05
 xbar_ingress,bench_permutation_flits_per_port,1
@@ -40,16 +40,16 @@ xbar_switch,bench_isolation_change_pct,0.05
 xbar_switch,bench_permutation_flits_per_port,1
 xbar_switch,bench_uniform_flits_per_port,0.6227
 xbar_switch,bench_workload_flits_per_port,0.8715
-xbar_switch,cell_area_um2,6117.3
+xbar_switch,cell_area_um2,6376.05
 xbar_switch,core_area_um2,11675.7
 xbar_switch,die_area_um2,12151.3
 xbar_switch,excepted_endpoints,728
 xbar_switch,exceptions,9
-xbar_switch,hold_slack_ns,0.0048
+xbar_switch,hold_slack_ns,0.004424
 xbar_switch,max_delays_ns,1
 xbar_switch,period_ns,1
-xbar_switch,power_mw,25.5556
-xbar_switch,setup_slack_ns,0.008884
+xbar_switch,power_mw,26.4463
+xbar_switch,setup_slack_ns,0.008328
 xbar_switch,synth_cells,37265
 xbar_switch,timed_endpoints,26530
-xbar_switch,wire_length_um,573825
+xbar_switch,wire_length_um,573158
