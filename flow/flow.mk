@@ -177,18 +177,22 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # (every wire again) takes as long again and more: in run 010, after 609
 # slew buffers and 906 resized cells, the router still had 29,403 markers
 # after four passes, where the first route had 1,903 after three, and it
-# was stopped. So the switch gets no repair round in its ECO stage, and its
+# was stopped. So the switch gets no repair round of eco.tcl, and its
 # setup misses after routing are taken by the Vt swaps of the swap stage,
-# which need no new route (swap.tcl). The top gets up to three ECO rounds,
+# which need no new route (swap.tcl); its slew misses get the repair of
+# eco_slew.tcl below. The top gets up to four ECO rounds,
 # since the hold repair of the first reaches its cap of new buffers; on the
 # routed top of run 010 (a trial outside the flow, with the port register
 # balancing and the detour buffers of eco_top.tcl) two rounds ended at
 # setup +98.2 ps, hold +1.7 ps at FF and its port registers within 40 ps of
 # their mean, but in run 014 the second round's new route left hold at
-# -0.9 ps at FF. A round runs only while a miss is left.
+# -0.9 ps at FF. In run 014 each round repaired hold with 5 ps in hand, the
+# new routes of rounds 1 and 2 left -3.5 and -9.2 ps at FF, and the third
+# ended at +0.4 ps with no round left, so a fourth is allowed. A round runs
+# only while a miss is left.
 route_end_iter_xbar_switch := 30
 eco_rounds_xbar_switch     := 0
-eco_rounds_cobia_xbar      := 3
+eco_rounds_cobia_xbar      := 4
 eco_inputs_cobia_xbar      := $(FLOW_SCRIPTS)/eco_top.tcl
 # The switch's slew misses after routing (229 pins in run 014) are repaired
 # on extracted wires by eco_slew.tcl, after eco.tcl in the same stage, and
