@@ -179,8 +179,11 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # after four passes, where the first route had 1,903 after three, and it
 # was stopped. So the switch gets no repair round of eco.tcl, and its
 # setup misses after routing are taken by the Vt swaps of the swap stage,
-# which need no new route (swap.tcl); its slew misses get the repair of
-# eco_slew.tcl below. The top gets up to four ECO rounds,
+# which need no new route (swap.tcl). In run 015 a slew repair on its
+# extracted wires (215 buffers on 214 nets) was routed again in full on the
+# kept guides in this stage: 262 markers were left after 16 passes, against
+# 0 after 22 in its first route, and it was stopped, so the stage has no
+# slew step either. The top gets up to four ECO rounds,
 # since the hold repair of the first reaches its cap of new buffers; on the
 # routed top of run 010 (a trial outside the flow, with the port register
 # balancing and the detour buffers of eco_top.tcl) two rounds ended at
@@ -194,10 +197,6 @@ route_end_iter_xbar_switch := 30
 eco_rounds_xbar_switch     := 0
 eco_rounds_cobia_xbar      := 4
 eco_inputs_cobia_xbar      := $(FLOW_SCRIPTS)/eco_top.tcl
-# The switch's slew misses after routing (229 pins in run 014) are repaired
-# on extracted wires by eco_slew.tcl, after eco.tcl in the same stage, and
-# every net is routed again: about as long as its first detailed route.
-eco_slew_xbar_switch       := $(FLOW_SCRIPTS)/eco_slew.tcl
 
 define route_rule
 grt-$(1): cts-$(1)
@@ -219,10 +218,10 @@ eco-$(1): route-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/eco $(BUILD_DIR)/$(1)/5_3_eco.odb \
 	  $(BUILD_DIR)/$(1)/logs/5_3_eco.log \
 	  $(BUILD_DIR)/$(1)/5_route.odb $(call sdc_file,$(1)) $(common_scripts) \
-	  $(FLOW_SCRIPTS)/eco.tcl $(cts_inputs_$(1)) $(eco_inputs_$(1)) $(eco_slew_$(1)) $(timing_views_$(1)) -- \
+	  $(FLOW_SCRIPTS)/eco.tcl $(cts_inputs_$(1)) $(eco_inputs_$(1)) $(timing_views_$(1)) -- \
 	  $(call stage_env,$(1)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS),$(if $(eco_rounds_$(1)),ECO_ROUNDS=$(eco_rounds_$(1)))) \
 	  $(if $(route_end_iter_$(1)),ROUTE_END_ITER=$(route_end_iter_$(1))) \
-	  $(if $(eco_slew_$(1)),bash -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl && $(OPENROAD) $(eco_slew_$(1))',$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
+	  $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
 
 swap-$(1): eco-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/swap $(BUILD_DIR)/$(1)/5_4_swap.odb \
