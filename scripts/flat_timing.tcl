@@ -248,6 +248,14 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# The port budgets are taken at the register nearest the clock's mean
+# arrival (at_mean_arrival of the sign-off's SDC procedures). Here every
+# register of the hierarchy counts, the partitions' included, so the pin can
+# differ from the one that the top's own sign-off picks.
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  note "Budget reference" "[string map {, { }} $key]"
+}
+
 # The ring node's crossings between ring_clk and clk are bounded in each
 # partition's own constraints, which the top's do not repeat. The same
 # exceptions are applied here to every copy, with the partitions' patterns.
