@@ -61,10 +61,15 @@ if {$incremental} {
 # wire capacitance and 0.764 of their extracted slew here, so they passed
 # this repair. With every layer's resistance and capacitance scaled by 1.3,
 # the same nets read 0.989 of the wire capacitance and 1.022 of the slew
-# (0.884 at the least). The switch's slew is therefore repaired first on
-# that scaled estimate, without margin, and the rest of the repair works on
-# the platform's values. The other levels pass the slew check on extracted
-# wires with the platform's values (run 012).
+# (0.884 at the least), and at 1.5 they read 1.141 and 1.217 (1.037 at the
+# least). The switch's slew is therefore repaired first on a scaled
+# estimate, without margin, and the rest of the repair works on the
+# platform's values. At 1.3 (run 014: 1,053 buffers on 557 nets) 54 nets
+# still read over the limit after extraction (229 pins), none of which the
+# scaled estimate had shown, so the scale is 1.5 (run 015: 1,971 buffers on
+# 1,000 nets, utilization 57.4% after the repair, and the route ended clean
+# after 17 passes). The other levels pass the slew check on extracted wires
+# with the platform's values (run 012).
 proc scale_wire_rc {scale} {
   global platform_dir
   set file [open $platform_dir/setRC.tcl]
@@ -81,7 +86,7 @@ proc scale_wire_rc {scale} {
     error "scale_wire_rc: $count layer values found in the platform's setRC.tcl"
   }
 }
-set wire_scale [expr {$flow_level eq "xbar_switch" ? 1.3 : 1.0}]
+set wire_scale [expr {$flow_level eq "xbar_switch" ? 1.5 : 1.0}]
 if {$wire_scale != 1.0} {
   scale_wire_rc $wire_scale
   estimate_parasitics -global_routing
