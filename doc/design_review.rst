@@ -113,7 +113,13 @@ The first review found the faults below.
        target; the skew across the boundaries is 92.5 ps and passes, each
        copy's budget holds within 25 ps, but insertion reaches 661.8 ps
        with the derate (9,686 sinks over 600 ps), the top's own registers
-       ending at 565.2 to 615.8 ps at SS, so the fault stays open
+       ending at 565.2 to 615.8 ps at SS, so the fault stays open. Run 015
+       (a trace of run 014's top at SS): the branch to ``u_ingress_0``
+       reaches its pin at 326.6 ps (root buffer 41.4 ps, two buffers beside
+       the root to 97.0 ps, six 60 um stages of 35.5 ps), every other
+       branch and the top's registers carry delay pads to meet it, and a
+       tree-stage trial with no buffer beside the root reached 301.9 ps on
+       the placement estimate; the top was not built again
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
@@ -175,7 +181,9 @@ The first review found the faults below.
        channel under the switch (map replaced). Run 014 (the top on the
        new switch, 3,792 hold buffers at global route): 9.08% and 9.17%,
        no overflow, worst share 1.03 (map replaced); the switch's own
-       global route 58.41% after its repair, no overflow
+       global route 58.41% after its repair, no overflow. Run 015: the
+       switch's own global route 58.43% after its repair on wires scaled by
+       1.5, no overflow (its map replaced); the top was not built again
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.

@@ -448,11 +448,17 @@ split into a buffer tree before routing. Against the extracted wires of
 run 012, the global route's estimate gave these nets a median 0.76 of their
 wire capacitance and slew, and 0.99 and 1.02 with every layer's resistance
 and capacitance scaled by 1.3. Since run 014 the switch's repair at global
-route first mends slew on the scaled wires, without margin (1,053 buffers
-on 557 nets, utilization 55.0% after the repair against 52.7%), and the
-detailed route stays clean; 54 such nets, which read under the limit on the
-scaled estimate, are still over it after extraction (229 pins, up to 491.5
-ps). The outlines of run 009 follow.
+route first mends slew on the scaled wires, without margin, and the detailed
+route stays clean. At 1.3 (run 014: 1,053 buffers on 557 nets, utilization
+55.0% after the repair against 52.7%) 54 such nets were still over the
+limit after extraction (229 pins, up to 491.5 ps); at 1.5 (run 015: 1,971
+buffers on 1,000 nets, utilization 57.4%) 7 are (23 pins, up to 398.3 ps).
+These seven read over the limit on the scaled estimate of a global route of
+the final netlist, so their routes grew after the repair, in the
+incremental route that follows it. A repair after routing, on the extracted
+wires, needs the whole switch routed again, and that route did not
+converge (run 015: 262 markers after 16 passes). The outlines of run 009
+follow.
 
 .. list-table:: Outlines
    :header-rows: 1

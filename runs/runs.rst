@@ -328,6 +328,24 @@ standard-cell area without macros.
      - 0
      - drc and routing pass
      - 2,431 own (sign-off)
+   * - 015
+     - ``xbar_switch``
+     - ECO stage with a slew repair on extracted wires and a full new route stopped (262 markers after 16 passes); then rebuilt from global route with the slew repaired on wires scaled by 1.5; detailed route clean after 17 passes; SIGNOFF OPEN (electrical: 23 pins over the slew limit at SS on 7 nets)
+     - +10.1 (sign-off, after 248 Vt swaps)
+     - 0
+     - +6.0 (fast, sign-off)
+     - 0
+     - drc and routing pass
+     - 6,663 (sign-off)
+   * - 015
+     - ``xbar_ingress``
+     - ECO stage run again with the committed scripts: database byte-equal to run 012's, later stages up to date; run 012's SIGNOFF PASS stands
+     - +19.6 (sign-off, run 012)
+     - 0
+     - +4.0 (fast, sign-off, run 012)
+     - 0
+     - drc and routing pass (run 012)
+     - 5,719 (sign-off, run 012)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -339,8 +357,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``010_top_lead_removed.rst``,
 ``011_switch_drive_and_top_port_balance.rst``,
 ``012_rebuild_and_own_checks.rst``,
-``013_view_derate_and_switch_slew.rst`` and
-``014_switch_slew_at_grt_and_pin_budget.rst``, with sign-off excerpts in
+``013_view_derate_and_switch_slew.rst``,
+``014_switch_slew_at_grt_and_pin_budget.rst`` and
+``015_switch_slew_scale_and_flat_hold.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -352,4 +371,5 @@ replaced ``cobia_xbar_final.png``, ``cobia_xbar_grt_congestion.png``,
 run 010 and run 013 replaced ``cobia_xbar_final.png`` and
 ``cobia_xbar_grt_congestion.png`` again. Run 014 replaced
 ``xbar_switch_final.png``, ``xbar_switch_grt_congestion.png``,
-``cobia_xbar_final.png`` and ``cobia_xbar_grt_congestion.png``.
+``cobia_xbar_final.png`` and ``cobia_xbar_grt_congestion.png``, and run
+015 ``xbar_switch_final.png`` and ``xbar_switch_grt_congestion.png``.
