@@ -108,6 +108,28 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_s
 detailed_placement
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $congestion_report -verbose
+  # The incremental route after the repair lengthens some nets: in run 015,
+  # 23 pins on 7 nets read over the limit after extraction, and a global
+  # route of that final netlist read them at 1.11 times their extracted slew
+  # or more on the scaled wires. So slew is repaired once more on the scaled
+  # wires of this route (run 015 trial: 231 pins, 97 buffers on 51 nets, 24
+  # left after the second route; detailed route clean after 22 passes, 3
+  # pins over the limit after extraction, up to 321.1 ps, before the swaps).
+  if {$wire_scale != 1.0} {
+    scale_wire_rc $wire_scale
+    estimate_parasitics -global_routing
+    set left [sta::max_slew_violation_count]
+    utl::report "slew violators on scaled wires after the incremental route: $left"
+    if {$left} {
+      global_route -start_incremental
+      repair_design -slew_margin 0 -cap_margin 0
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $congestion_report -verbose
+      estimate_parasitics -global_routing
+      utl::report "slew violators on scaled wires after the second repair: [sta::max_slew_violation_count]"
+    }
+    scale_wire_rc 1.0
+  }
 } else {
   global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
 }
