@@ -237,7 +237,16 @@ a trunk on M7 with wider wires, which was not tried.
   scaled wires after the incremental route (231 pins over the limit
   there, the same count as the calibration of section 4; 97 buffers on 51
   nets; 24 pins over after the second incremental route; usage 58.44%, no
-  overflow). Both were still routing when this record was written.
+  overflow). The route at 1.7 had 50
+  markers after pass 21 (87 after pass 15) and was stopped. The route with
+  the second repair ended clean after 22 passes (5,274 s), and its
+  extracted wires left **3 pins over the limit at SS, up to 321.1 ps**,
+  before the swap stage (setup -21.8 ps there). That second repair is now
+  in ``grt.tcl`` (commit 24c19a0), and the trial's global and detailed
+  route databases were installed as the switch's stage outputs with the
+  stamps that ``stage.sh`` computes; the switch's later stages and its
+  sign-off were not run on them, so the switch's figures above stay those
+  of the scale-only route.
 * The top was not built again on run 015's switch in this run (its
   build takes about two hours at twelve threads and its sign-off most of
   an hour). Its figures, its sign-off and the flat timing

@@ -19,7 +19,10 @@ again with `make` from an empty build folder; in run 015 its ECO stage ran
 again with the current scripts and gave a byte-equal database, so every
 ingress stage is up to date. The switch comes from run 015
 (`runs/015_switch_slew_scale_and_flat_hold.rst`): its slew is repaired at
-global route on wires scaled by 1.5. The top comes from run 014
+global route on wires scaled by 1.5. `grt.tcl` now repairs it a second
+time after the incremental route; a route built so left 3 pins over the
+limit after extraction (up to 321.1 ps), but the switch's later stages and
+sign-off have not run on it. The top comes from run 014
 (`runs/014_switch_slew_at_grt_and_pin_budget.rst`) and was built on run
 014's switch: it balances its partition pins to the fixed 550 ps budget
 and every one of its own registers in its ECO stage. `make` builds the top
