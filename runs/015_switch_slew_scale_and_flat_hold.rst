@@ -267,7 +267,7 @@ a trunk on M7 with wider wires, which was not tried.
 10 CI
 =====
 
-``.ci/run`` on a clean clone of commit 8aae07e with an empty HOME (``make
-ci``): 13 passed, 0 failed, in about 15 minutes. The later commits change
-the flow's ECO settings, ``grt.tcl``, the flat timing script's report,
-documents, the open items, the run records and pictures.
+``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13 passed,
+0 failed, at commit 8aae07e and again at commit ee4f6e1. The commits
+after it change ``grt.tcl`` for the switch, the run record, the README
+and the open items; CI builds no switch.
