@@ -40,16 +40,16 @@ xbar_switch,bench_isolation_change_pct,0.05
 xbar_switch,bench_permutation_flits_per_port,1
 xbar_switch,bench_uniform_flits_per_port,0.6227
 xbar_switch,bench_workload_flits_per_port,0.8715
-xbar_switch,cell_area_um2,6662.94
+xbar_switch,cell_area_um2,6692.66
 xbar_switch,core_area_um2,11675.7
 xbar_switch,die_area_um2,12151.3
 xbar_switch,excepted_endpoints,728
 xbar_switch,exceptions,9
-xbar_switch,hold_slack_ns,0.006017
+xbar_switch,hold_slack_ns,0.005523
 xbar_switch,max_delays_ns,1
 xbar_switch,period_ns,1
-xbar_switch,power_mw,27.38
-xbar_switch,setup_slack_ns,0.010075
+xbar_switch,power_mw,27.4874
+xbar_switch,setup_slack_ns,0.012114
 xbar_switch,synth_cells,37265
 xbar_switch,timed_endpoints,26530
-xbar_switch,wire_length_um,573409
+xbar_switch,wire_length_um,573771
