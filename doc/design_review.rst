@@ -119,7 +119,12 @@ The first review found the faults below.
        the root to 97.0 ps, six 60 um stages of 35.5 ps), every other
        branch and the top's registers carry delay pads to meet it, and a
        tree-stage trial with no buffer beside the root reached 301.9 ps on
-       the placement estimate; the top was not built again
+       the placement estimate; the top was not built again. Run 016
+       (the top rebuilt on the new switch, four ECO rounds): each pin
+       within +24.9 and -13.6 ps of its target, the skew across the
+       boundaries 94.9 ps and passes, each copy's budget holds within 25
+       ps, insertion 663.8 ps with the derate (8,836 sinks over 600 ps),
+       so the fault stays open
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.
@@ -183,7 +188,12 @@ The first review found the faults below.
        no overflow, worst share 1.03 (map replaced); the switch's own
        global route 58.41% after its repair, no overflow. Run 015: the
        switch's own global route 58.43% after its repair on wires scaled by
-       1.5, no overflow (its map replaced); the top was not built again
+       1.5, no overflow (its map replaced); the top was not built again.
+       Run 016 (the top on the new switch, 2,876 hold buffers at the tree
+       and 3,790 at global route): 9.09% before and 9.19% after repair, no
+       overflow, worst share 1.03 (map replaced); the switch's global
+       route with its second slew repair 58.44%, no overflow (its map
+       replaced)
    * - DR-10
      - A mirrored ingress cannot keep both M3 and M5 pins on the top's
        tracks.

@@ -346,6 +346,24 @@ standard-cell area without macros.
      - 0
      - drc and routing pass (run 012)
      - 5,719 (sign-off, run 012)
+   * - 016
+     - ``xbar_switch``
+     - later stages on run 015's route with the second slew repair at global route (installed trial); SIGNOFF OPEN (electrical: 3 pins over the slew limit at SS on 1 net, up to 321.1 ps); a buffer on that net routed alone was stopped (251 and 110 markers after two passes, DRT-1231 twice)
+     - +12.1 (sign-off, after 239 Vt swaps)
+     - 0
+     - +5.5 (fast, sign-off)
+     - 0
+     - drc and routing pass
+     - 6,693 (sign-off)
+   * - 016
+     - ``cobia_xbar``
+     - rebuilt on the run 016 switch, four ECO rounds; SIGNOFF OPEN (levels); own checks: skew 94.9 ps passes, insertion 663.8 ps, flat hold -6.9 ps at SS and -2.1 ps at FF at port budgets, top hold buffers 27.2%, IR split 2.59% and 2.69%
+     - +62.1 (sign-off); +15.0 (flat)
+     - 0
+     - +4.3 (fast, sign-off); -6.9 (slow, flat)
+     - 0
+     - drc and routing pass
+     - 2,468 own (sign-off)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -358,8 +376,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``011_switch_drive_and_top_port_balance.rst``,
 ``012_rebuild_and_own_checks.rst``,
 ``013_view_derate_and_switch_slew.rst``,
-``014_switch_slew_at_grt_and_pin_budget.rst`` and
-``015_switch_slew_scale_and_flat_hold.rst``, with sign-off excerpts in
+``014_switch_slew_at_grt_and_pin_budget.rst``,
+``015_switch_slew_scale_and_flat_hold.rst`` and
+``016_switch_second_repair_and_top_rebuild.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -373,3 +392,4 @@ run 010 and run 013 replaced ``cobia_xbar_final.png`` and
 ``xbar_switch_final.png``, ``xbar_switch_grt_congestion.png``,
 ``cobia_xbar_final.png`` and ``cobia_xbar_grt_congestion.png``, and run
 015 ``xbar_switch_final.png`` and ``xbar_switch_grt_congestion.png``.
+Run 016 replaced all four again.

@@ -4,19 +4,19 @@ cobia_xbar,bench_isolation_change_pct,0.05
 cobia_xbar,bench_permutation_flits_per_port,1
 cobia_xbar,bench_uniform_flits_per_port,0.6227
 cobia_xbar,bench_workload_flits_per_port,0.8715
-cobia_xbar,cell_area_um2,2431.04
+cobia_xbar,cell_area_um2,2468.23
 cobia_xbar,core_area_um2,118076
 cobia_xbar,die_area_um2,119606
 cobia_xbar,excepted_endpoints,8
 cobia_xbar,exceptions,3
-cobia_xbar,hold_slack_ns,0.000435
+cobia_xbar,hold_slack_ns,0.004289
 cobia_xbar,max_delays_ns,1
 cobia_xbar,period_ns,1
-cobia_xbar,power_mw,265.6
-cobia_xbar,setup_slack_ns,0.070438
+cobia_xbar,power_mw,266.774
+cobia_xbar,setup_slack_ns,0.062052
 cobia_xbar,synth_cells,6178
 cobia_xbar,timed_endpoints,22502
-cobia_xbar,wire_length_um,411751
+cobia_xbar,wire_length_um,415334
 xbar_ingress,bench_empty_vc_latency_cycles,12
 xbar_ingress,bench_isolation_change_pct,0.05
 xbar_ingress,bench_permutation_flits_per_port,1
