@@ -208,6 +208,24 @@ found no ``VSS.log`` yet and failed for that. Verdict lines are in
   or a repair at global route that reaches it, followed by a route of the
   whole switch (about 1.5 h) and a new top (about 2.5 h and 45 minutes
   of sign-off).
+* Two reads outside the flow point at the next change for that net. A
+  global route of the installed global-route database, repeated in a
+  session of its own, estimates ``_10463_``'s far loads at 401.3 ps on
+  wires scaled by 1.5 (253.4 ps unscaled, 43.1 fF of scaled wire), far
+  over the limit. That suggests, without proving it, that the net was
+  missed by the order of repair and route rather than by the scale: the
+  second repair runs on one route and the incremental route after it
+  gives the net another. Whether this session's global route repeats the
+  stage's own was not checked. A trial of
+  ``grt.tcl`` at four threads with the second repair at a slew margin of
+  5% instead of 0 repeated the first repair exactly (6,166 pins, 1,971
+  buffers on 1,000 nets, 231 pins after the incremental route), put 246
+  buffers on 134 nets (97 on 51 at 0%) and left 10 pins over after its
+  route (24 at 0%), usage 58.41%, no overflow, setup -2.3 ps; it did not
+  buffer ``_10463_`` either. Repeating the repair and the incremental
+  route until no pin is over on the scaled wires is the next change to
+  try; neither it nor the margin was committed, and no detailed route
+  was run on the trial.
 * ``clk`` insertion (663.8 ps) and the top's own hold buffers (27.2%) are
   open as in run 014. The tree-stage trial of run 015 (no buffers beside
   the root, 20 ps) was not taken into the flow.
