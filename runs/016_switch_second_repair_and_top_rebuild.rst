@@ -237,3 +237,10 @@ found no ``VSS.log`` yet and failed for that. Verdict lines are in
   ``signoff/pending`` (+18.4 ps in run 014, not listed then).
 * The switch's utilization (45%) and the clock spreads (ingress 21.1 ps,
   switch 42.8 ps) are as in run 015.
+
+8 CI
+====
+
+``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13 passed,
+0 failed, at commit c0fb591. The commits after it change this record
+only.
