@@ -111,22 +111,27 @@ if {$incremental} {
   # The incremental route after the repair lengthens some nets: in run 015,
   # 23 pins on 7 nets read over the limit after extraction, and a global
   # route of that final netlist read them at 1.11 times their extracted slew
-  # or more on the scaled wires. So slew is repaired once more on the scaled
-  # wires of this route (run 015 trial: 231 pins, 97 buffers on 51 nets, 24
-  # left after the second route; detailed route clean after 22 passes, 3
-  # pins over the limit after extraction, up to 321.1 ps, before the swaps).
+  # or more on the scaled wires. So slew is repaired again on the scaled
+  # wires of each new route, up to four times, while a pin is over. Run 015
+  # trial, one repair more: 231 pins, 97 buffers on 51 nets, 24 left after
+  # its route; detailed route clean after 22 passes, 3 pins on one net over
+  # the limit after extraction (run 016 sign-off, up to 321.1 ps). Run 016
+  # trial, the same at eight threads with the repeat: the third repair put
+  # 9 buffers on 5 nets, that net among them (401.3 ps on the scaled wires
+  # before it), and left no pin over.
   if {$wire_scale != 1.0} {
     scale_wire_rc $wire_scale
     estimate_parasitics -global_routing
     set left [sta::max_slew_violation_count]
     utl::report "slew violators on scaled wires after the incremental route: $left"
-    if {$left} {
+    for {set pass 2} {$left && $pass <= 5} {incr pass} {
       global_route -start_incremental
       repair_design -slew_margin 0 -cap_margin 0
       detailed_placement
       global_route -end_incremental -congestion_report_file $congestion_report -verbose
       estimate_parasitics -global_routing
-      utl::report "slew violators on scaled wires after the second repair: [sta::max_slew_violation_count]"
+      set left [sta::max_slew_violation_count]
+      utl::report "slew violators on scaled wires after repair $pass: $left"
     }
     scale_wire_rc 1.0
   }
