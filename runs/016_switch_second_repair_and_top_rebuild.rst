@@ -222,10 +222,24 @@ found no ``VSS.log`` yet and failed for that. Verdict lines are in
   buffers on 1,000 nets, 231 pins after the incremental route), put 246
   buffers on 134 nets (97 on 51 at 0%) and left 10 pins over after its
   route (24 at 0%), usage 58.41%, no overflow, setup -2.3 ps; it did not
-  buffer ``_10463_`` either. Repeating the repair and the incremental
-  route until no pin is over on the scaled wires is the next change to
-  try; neither it nor the margin was committed, and no detailed route
-  was run on the trial.
+  buffer ``_10463_`` either; the margin was not committed.
+* A third trial of ``grt.tcl`` at eight threads repeated the repair and
+  the incremental route while a pin was over on the scaled wires, up to
+  four repairs after the first. It repeated run 015's trial through the
+  second repair (97 buffers on 51 nets, 24 pins left, ``_10463_`` at
+  401.3 ps), then the third repair put 9 buffers on 5 nets, ``_10463_``
+  among them (``_42592_/A2`` then at 51.0 ps on the scaled wires), and **left no pin over**;
+  usage 58.44%, no overflow, utilization 57.7%, setup -2.4 ps. The loop
+  is now in ``grt.tcl`` (commit e8e61d8, which differs from the trial's
+  copy only in two report lines of the trial), and the trial's global
+  route database, log and reports are installed as the switch's stage
+  output with the stamp that ``stage.sh`` computes for the committed
+  inputs. The detailed route and the later stages have not run on it,
+  so the switch's figures above stay those of the route with one repair
+  more. ``make`` now routes the switch again (about 1.5 h), then builds
+  the top on it (about 2.5 h); the change to ``grt.tcl`` also makes the
+  ingress's global route stage run again, which gave a byte-equal
+  database at eight threads in this run.
 * ``clk`` insertion (663.8 ps) and the top's own hold buffers (27.2%) are
   open as in run 014. The tree-stage trial of run 015 (no buffers beside
   the root, 20 ps) was not taken into the flow.
@@ -242,5 +256,6 @@ found no ``VSS.log`` yet and failed for that. Verdict lines are in
 ====
 
 ``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13 passed,
-0 failed, at commit c0fb591. The commits after it change this record
-only.
+0 failed, at commit c0fb591. The commits after it change this record,
+the README, the open items and ``grt.tcl`` for the switch (CI builds no
+switch and runs no global route).

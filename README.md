@@ -22,7 +22,11 @@ comes from run 016 (`runs/016_switch_second_repair_and_top_rebuild.rst`):
 its slew is repaired at global route on wires scaled by 1.5, a second
 time after the incremental route; its global and detailed route are the
 run 015 trial of that script, installed with the stamps that the stage
-script computes. The top was built again in run 016 on that switch: it
+script computes. Since run 016, `grt.tcl` repeats that repair while a pin
+is over (commit e8e61d8); a trial of it left no pin over on the scaled
+wires, and its global route is installed as the switch's stage output,
+but the switch has not been routed in detail on it, so `make` routes the
+switch again and then builds the top on it, which has not been run. The top was built again in run 016 on that switch: it
 balances its partition pins to the fixed 550 ps budget and every one of
 its own registers in its ECO stage, now in four rounds. The top's
 constraints derate the partition views' early delays by 0.855 (run 013),
@@ -60,7 +64,8 @@ routed partitions meet setup and hold after their Vt swaps, and no miss
 of runs 009 to 016 calls for an RTL change. Coverage runs in CI at every
 level. The ingress figures below come from run 012, and its stages are up
 to date with the current scripts (run 016); the switch's, the top's and
-the flat figures from run 016, with the scripts of commit 24c19a0; a row
+the flat figures from run 016, with the scripts of commit 24c19a0
+(`grt.tcl` has changed since, for the switch only); a row
 that names an earlier run says so. The open items stand in
 `signoff/pending`.
 
