@@ -256,6 +256,7 @@ found no ``VSS.log`` yet and failed for that. Verdict lines are in
 ====
 
 ``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13 passed,
-0 failed, at commit c0fb591. The commits after it change this record,
+0 failed, at commit c0fb591 and again at commit 18955e2. The commits
+between them change this record,
 the README, the open items and ``grt.tcl`` for the switch (CI builds no
 switch and runs no global route).
