@@ -124,7 +124,12 @@ The first review found the faults below.
        within +24.9 and -13.6 ps of its target, the skew across the
        boundaries 94.9 ps and passes, each copy's budget holds within 25
        ps, insertion 663.8 ps with the derate (8,836 sinks over 600 ps),
-       so the fault stays open
+       so the fault stays open. Run 017 (a trial of the tree stage, not
+       routed in detail): with the clock nets above the leaves on M6 and
+       M7 and stages of up to 80 um, the branch to ``u_ingress_0`` reached
+       254.9 ps on the placement estimate (322.3 ps for the committed
+       stage on the same placement), and the flow now balances every sink
+       at 500 ps; the fault stays open until a top is built on it
    * - DR-6
      - At 1.6 W/mm2 a single source point per bump at a 50 um pitch gave
        2.7% of drop, above the top's 2.2% share.

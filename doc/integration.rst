@@ -24,7 +24,8 @@ Port timing is specified against the mean clock arrival at the block's port
 registers, not against the ``clk`` pin. The clusters and the slices must
 therefore clock their own port registers at the same arrival, measured from
 the ``clk`` pin of the block, at every corner. The arrival is budgeted at
-550 ps at the slow corner. The figures of the routed block at each corner are
+500 ps at the slow corner (550 ps up to run 016; no top has been routed at
+500 ps yet, so the routed figures below are of run 007, at 550 ps). The figures of the routed block at each corner are
 given in the table below once the block has been routed.
 
 .. list-table:: Clock arrival at the port registers
@@ -34,7 +35,7 @@ given in the table below once the block has been routed.
      - Arrival from the ``clk`` pin
      - Source
    * - slow (SS, 0.63 V, 100 C)
-     - 550 ps (budget); 543.8 ps in the routed top
+     - 500 ps (budget; 550 ps up to run 016); 543.8 ps in the routed top of run 007
      - specification, section 10; sign-off of run 007
    * - typical (TT)
      - 419.9 ps

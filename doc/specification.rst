@@ -515,13 +515,13 @@ before its tree is built, and is measured at the slow corner.
    * - switch clock pin to flops
      - 250 ps, spread within 15 ps, met within 25 ps
    * - ``clk`` pin to each ingress clock pin
-     - 300 ps, balanced to that copy's routed latency within 10 ps
+     - 250 ps (300 ps up to run 016), balanced to that copy's routed latency within 10 ps
    * - ``clk`` pin to the switch clock pin
-     - 300 ps, balanced the same way
+     - 250 ps (300 ps up to run 016), balanced the same way
    * - ``clk`` pin to the top's own flops
-     - 550 ps within 20 ps (no lead since run 010; 510 ps with a lead of 40 ps in run 009)
+     - 500 ps within 20 ps (550 ps in runs 010 to 016, with no lead; 510 ps with a lead of 40 ps in run 009)
 
-Every sink then sees about 550 ps, and at most 575 ps, against the limit of
+Every sink then sees about 500 ps, and at most 525 ps, against the limit of
 600 ps. The skew across a partition boundary is the sum of the two spreads and
 the balancing error, at most 15 + 20 + 10 = 45 ps against the limit of 100 ps.
 The branch to ``u_ingress_0`` detours round the keep-out and is balanced by
@@ -543,6 +543,17 @@ delay buffers beside a pin that is more than 40 ps early (10 ps until run
 pin stayed 17.9 ps late and whose register files are clocked about 40 ps
 after its flops, so the 550 ps aim does not yet hold the 600 ps limit. A
 faster branch to ``u_ingress_0`` would let every sink return to 500 ps.
+
+Those branches ran on M4 to M7 and were timed on wires estimated on M5.
+Since run 017 the router keeps the top's clock nets above the leaves on M6
+and M7, whose wires have about 0.6 times the resistance of M5, the tree
+stage estimates clock wires on M6, and each branch has one buffer beside
+the root and the rest evenly along its path, at most 80 um apart. In a
+trial of the tree stage (run 017, on the ingress's final views and a
+provisional switch view), the branch to ``u_ingress_0`` then reached its
+pin at 254.9 ps on the placement estimate, against 322.3 ps for the stage
+as it was, so the flow balances every sink at 500 ps again. No top has
+been routed at that budget yet.
 
 In run 009 the top's own flops aimed 40 ps ahead of the partitions'
 registers (``top_flop_lead`` in the tree and ECO stages), because at the

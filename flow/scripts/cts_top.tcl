@@ -10,10 +10,14 @@ set block [ord::get_db_block]
 
 
 # Arrival of clk at the top flops and at every partition's own registers,
-# at the slow corner (ps). The branch to u_ingress_0 runs about 400 um from
-# the east clock pin and takes some 320 ps through buffers every 60 um, so
-# every sink is balanced to that branch at 550 ps rather than 500.
-set sink_budget     550
+# at the slow corner (ps). The branch to u_ingress_0 runs about 370 um from
+# the east clock pin. Through buffers every 60 um on wires estimated on M5,
+# with two buffers beside the root, it took some 320 ps (run 014), and every
+# sink was balanced to it at 550 ps. On M6 and M7, with stages of up to 80
+# um and one buffer beside the root, it reached 254.9 ps on the placement
+# estimate (run 017, trial tB), so every sink is balanced at the planned
+# 500 ps.
+set sink_budget     500
 # The top's own flops could be clocked top_flop_lead ps ahead of that at the
 # slow corner. Balanced with the partitions at 550 ps, the slice station
 # registers were clocked 37 ps after the switch's output registers at the
@@ -35,7 +39,7 @@ set tree_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer   BUFx4_ASAP7_75t_L
 set delay_step     20.0
 set branch_buffer  BUFx16f_ASAP7_75t_L
-set branch_spacing 60.0
+set branch_spacing 80.0
 set branch_sizes   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                     BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set setup_margin   5
@@ -350,8 +354,14 @@ proc pin_arrival {iterm} {
 # below the keep-out, so the branch of u_ingress_0 passes under it. The
 # branches are buffers all the way, like the partitions' own trees, so that
 # they keep their balance at the fast corner, where wire delay does not
-# shrink. Routed stages of 90 um reached 100 ps of slew, hence 60 um, and a
-# last driver below BUFx4 left a group of flops at 97 ps.
+# shrink. The trees' nets above the leaves route on M6 and M7 (set_layers),
+# whose wires have about 0.6 times the resistance of M5, and the stages are
+# spread evenly along the path, at most branch_spacing um apart. Routed
+# stages of 90 um on the lower layers reached 100 ps of slew, hence 60 um
+# there (run 007); on M6 and M7 stages of up to 80 um left the partition
+# pins at 5 to 10 ps of slew at the typical corner (run 017, trial t80, at
+# global route).
+# A last driver below BUFx4 left a group of flops at 97 ps.
 proc new_buffer {master_name name source_net location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -385,23 +395,31 @@ lassign [[$tree_root getInst] getLocation] root_x root_y
 $tree_root disconnect
 set root_net [new_buffer $root_buffer clkbuf_top_root $port_net [list $spine_x $pin_y]]
 
-# Branch points from the spine to an end point
+# Branch points from the spine to an end point: one beside the root, so
+# that the root drives short wires only, and the rest evenly along the path
+# down the spine and then west or east, the last at the end point. Up to
+# run 016 the points stood every branch_spacing um from each corner of the
+# path, which put two buffers beside the root on branches that turn within
+# one step of it; a trial with none beside the root left 110 ps of slew at
+# the typical corner on the root's wires (run 017).
 proc branch_points {end_x end_y} {
   global spine_x pin_y branch_spacing
-  set points {}
   set spacing [ord::microns_to_dbu $branch_spacing]
-  lappend points [list $spine_x $pin_y]
   set vertical [expr {abs($end_y - $pin_y)}]
-  set direction [expr {$end_y > $pin_y ? 1 : -1}]
-  for {set along $spacing} {$along < $vertical} {incr along $spacing} {
-    lappend points [list $spine_x [expr {$pin_y + $direction * $along}]]
-  }
   set horizontal [expr {abs($spine_x - $end_x)}]
-  set direction [expr {$end_x > $spine_x ? 1 : -1}]
-  for {set along 0} {$along < $horizontal} {incr along $spacing} {
-    lappend points [list [expr {$spine_x + $direction * $along}] $end_y]
+  set total [expr {$vertical + $horizontal}]
+  set stages [expr {int(ceil(double($total) / $spacing))}]
+  set y_step [expr {$end_y > $pin_y ? 1 : -1}]
+  set x_step [expr {$end_x > $spine_x ? 1 : -1}]
+  set points [list [list $spine_x $pin_y]]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$total * $stage / $stages}]
+    if {$along <= $vertical} {
+      lappend points [list $spine_x [expr {$pin_y + $y_step * $along}]]
+    } else {
+      lappend points [list [expr {$spine_x + $x_step * ($along - $vertical)}] $end_y]
+    }
   }
-  lappend points [list $end_x $end_y]
   return $points
 }
 

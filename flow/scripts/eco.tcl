@@ -105,7 +105,7 @@ proc upsize_clock_drivers {drivers} {
 # The tree stage pads each partition branch against placement estimates, and
 # after routing the pins of run 006 were 22 ps early to 49 ps late. Each pin
 # whose register arrival (pin arrival plus its partition's routed latency)
-# is more than 40 ps off the tree stage's sink budget of 550 ps is brought
+# is more than 40 ps off the tree stage's sink budget of 500 ps is brought
 # back to it, by delay buffers added beside the pin or pads of the tree
 # stage removed. Up to run 013 the target was the extracted mean of the
 # top's flops instead, which routing moves later than the budget: in run
@@ -118,7 +118,7 @@ proc upsize_clock_drivers {drivers} {
 # cluster inputs of the ingresses missing hold by up to 47.6 ps at FF.
 set pin_tolerance 40
 set pad_step      20.0
-set sink_budget   550
+set sink_budget   500
 
 proc partition_latency {partition} {
   global build_dir

@@ -74,7 +74,14 @@ proc read_constraints {} {
 
 
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  # Clock wires are estimated on the lowest layer of the trees' nets above
+  # the leaves (set_layers).
+  global flow_level
+  if {$flow_level eq "cobia_xbar"} {
+    set_wire_rc -clock -layer M6
+  } else {
+    set_wire_rc -clock -layer M5
+  }
 
   # The platform leaves M8 and M9 without resistance, which stops the drop
   # analysis on the top's grid. These are the extraction rules' values.
@@ -85,12 +92,17 @@ proc read_constraints {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 }
 
-# Partitions route up to M6, the top up to M7.
+# Partitions route up to M6, the top up to M7. The router keeps clock nets
+# above the leaves (those that drive no register) on the clock layers. The
+# top's clock branches run 100 to 370 um, and on M6 and M7 (about 12
+# ohm/um against 19 to 20 on M4 and M5) they took the branch to
+# u_ingress_0 from 345.7 to 269.4 ps at global route (run 017, trial t80,
+# with stages of up to 80 um).
 proc set_layers {} {
   global flow_level
 
   if {$flow_level eq "cobia_xbar"} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal M2-M7 -clock M6-M7
   } else {
     set_routing_layers -signal M2-M6 -clock M4-M6
   }
