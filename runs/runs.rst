@@ -364,6 +364,33 @@ standard-cell area without macros.
      - 0
      - drc and routing pass
      - 2,468 own (sign-off)
+   * - 017
+     - ``xbar_ingress``
+     - built again from an empty build folder (eight threads); ECO and swap databases byte-equal to run 012's; SIGNOFF PASS again
+     - +19.6 (sign-off)
+     - 0
+     - +4.0 (fast, sign-off)
+     - 0
+     - drc and routing pass
+     - 5,719 (sign-off)
+   * - 017
+     - ``xbar_switch``
+     - built again from its floorplan (seven threads); global route with five slew repairs, no pin over on the scaled wires; detailed route ended at its cap with 2 M3 spacing markers; 264 Vt swaps; sign-off of electrical, slack and routing only: slew passes, setup -12.2 ps, 2 routing markers
+     - -12.2 (sign-off, after 264 Vt swaps)
+     - -12.2
+     - +4.1 (fast, sign-off)
+     - 0
+     - 2 routing markers (M3 spacing)
+     - 6,736 (global route)
+   * - 017
+     - ``cobia_xbar``
+     - trials of the tree stage and global route on a provisional switch view: clock branches on M6 and M7 at 80 um stages, sinks at 500 ps; the branch to ``u_ingress_0`` at 269.4 ps at global route against 345.7 ps for the committed stage; taken into the flow, top not built
+     - +26.7 (global route estimate, t80)
+     - 0
+     - +7.2 (fast, global route estimate, t80)
+     - 0
+     - not run
+     - 2,301 own (global route, t80)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -377,8 +404,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``012_rebuild_and_own_checks.rst``,
 ``013_view_derate_and_switch_slew.rst``,
 ``014_switch_slew_at_grt_and_pin_budget.rst``,
-``015_switch_slew_scale_and_flat_hold.rst`` and
-``016_switch_second_repair_and_top_rebuild.rst``, with sign-off excerpts in
+``015_switch_slew_scale_and_flat_hold.rst``,
+``016_switch_second_repair_and_top_rebuild.rst`` and
+``017_rebuild_and_top_clock_layers.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -392,4 +420,8 @@ run 010 and run 013 replaced ``cobia_xbar_final.png`` and
 ``xbar_switch_final.png``, ``xbar_switch_grt_congestion.png``,
 ``cobia_xbar_final.png`` and ``cobia_xbar_grt_congestion.png``, and run
 015 ``xbar_switch_final.png`` and ``xbar_switch_grt_congestion.png``.
-Run 016 replaced all four again.
+Run 016 replaced all four again. Run 017 added
+``xbar_switch_017_grt_congestion.png`` (the switch's global route of run
+017, not routed in detail) and ``cobia_xbar_017_trial_grt_congestion.png``
+(the global route of the top's tree-stage trial t80), and
+``xbar_switch_017_final.png`` (the switch's final database of run 017).

@@ -13,33 +13,42 @@ ring and both clock trees).
 ![Routed top, run 016](runs/images/cobia_xbar_final.png)
 
 The design is **not signed off**. Every level has a GDS and a full
-`signoff run`. The ingress comes from run 012
-(`runs/012_rebuild_and_own_checks.rst`), in which every level was built
-again with `make` from an empty build folder; in runs 015 and 016 its ECO
-and global route stages ran again with the current scripts and gave
-byte-equal databases, so every ingress stage is up to date. The switch
-comes from run 016 (`runs/016_switch_second_repair_and_top_rebuild.rst`):
-its slew is repaired at global route on wires scaled by 1.5, a second
-time after the incremental route; its global and detailed route are the
-run 015 trial of that script, installed with the stamps that the stage
-script computes. Since run 016, `grt.tcl` repeats that repair while a pin
-is over (commit e8e61d8); a trial of it left no pin over on the scaled
-wires, and its global route is installed as the switch's stage output,
-but the switch has not been routed in detail on it, so `make` routes the
-switch again and then builds the top on it, which has not been run. The top was built again in run 016 on that switch: it
-balances its partition pins to the fixed 550 ps budget and every one of
-its own registers in its ECO stage, now in four rounds. The top's
-constraints derate the partition views' early delays by 0.855 (run 013),
-since the views give each output the delay of its latest path.
+`signoff run` in the records. The ingress comes from run 012
+(`runs/012_rebuild_and_own_checks.rst`); in run 017
+(`runs/017_rebuild_and_top_clock_layers.rst`) it was built again with
+`make` from an empty build folder, its ECO and swap databases came out
+byte-equal to run 012's, and it signed off again (SIGNOFF PASS). The
+switch's figures come from run 016
+(`runs/016_switch_second_repair_and_top_rebuild.rst`), on a global and
+detailed route that an earlier version of `grt.tcl` made. Since run 016,
+`grt.tcl` repeats the slew repair on wires scaled by 1.5 while a pin is
+over (commit e8e61d8). In run 017 the switch was built on it from its
+floorplan: the repair left no pin over on the scaled wires, and the
+detailed route ended at its cap of 30 iterations with 2 markers (M3
+spacing to VSS), so the current scripts have not yet given a clean
+switch. Signed off in part (`signoff run --only
+electrical,slack,routing`), that switch meets the slew limit, but misses
+setup by 12.2 ps at SS on one credit path and has the 2 routing markers;
+its full sign-off was not run. The top's
+figures are run 016's, built on run 016's switch with every sink balanced
+at 550 ps. Since run 017 the top's clock nets above the leaves route on M6
+and M7, with stages of up to 80 um, and every sink is balanced at the
+planned 500 ps: in a trial of the tree stage the branch to `u_ingress_0`
+reached 254.9 ps on the placement estimate, against 322.3 ps before
+(section 4 of the run 017 record). No top has been built on that yet.
+The top's constraints derate the partition views' early delays by 0.855
+(run 013), since the views give each output the delay of its latest path.
 
 - The ingress partition is signed off: SIGNOFF PASS, 27 checks (setup
-  +19.6 ps, hold +4.0 ps at FF).
+  +19.6 ps, hold +4.0 ps at FF), in run 012 and again in run 017.
 - The switch is built with its core at 45% of its synthesized cells, not
   the specified 50%: at 50% its global route after the repair did not
   converge (run 008). It reads SIGNOFF OPEN, 25 passed (setup +12.1 ps
   after 239 Vt swaps, hold +5.5 ps, routing and drc pass), open only on
   electrical: 3 pins on one net over the 320 ps slew limit at SS, up to
-  321.1 ps (23 pins in run 015, 229 in run 014, 1,421 in run 012). A
+  321.1 ps (23 pins in run 015, 229 in run 014, 1,421 in run 012); built
+  again in run 017 with the current `grt.tcl`, it meets the slew limit
+  but misses setup by 12.2 ps and has 2 routing markers. A
   buffer on that net with a route of only the touched nets did not
   converge (run 016).
 - The top (run 016) reads SIGNOFF OPEN, 28 passed: slack (setup +62.1 ps,
@@ -62,10 +71,12 @@ and 2.69% on VSS against 3%).
 RTL freeze is declared at commit 5c912e1, the last change to `rtl/`: the
 routed partitions meet setup and hold after their Vt swaps, and no miss
 of runs 009 to 016 calls for an RTL change. Coverage runs in CI at every
-level. The ingress figures below come from run 012, and its stages are up
-to date with the current scripts (run 016); the switch's, the top's and
-the flat figures from run 016, with the scripts of commit 24c19a0
-(`grt.tcl` has changed since, for the switch only); a row
+level. The ingress figures below come from run 012, and run 017 built
+it again from an empty folder with the current scripts to the same
+databases; the switch's, the top's and the flat figures from run 016,
+with the scripts of commit 24c19a0 (since then `grt.tcl` has changed for
+the switch, and the top's tree stage, clock layers and ECO budget in run
+017); a row
 that names an earlier run says so. The open items stand in
 `signoff/pending`.
 
@@ -89,7 +100,7 @@ timing that passes through a register file is an estimate.
 | Utilization in the partitions | 50% | ingress 50.0% of the core by the synthesized cells with scan; switch 45.0% (as built, against 50%: its repaired global route did not converge at 50% or 47%); 53.4% and 57.3% final | 008, 009, switch final 016 |
 | Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 009 |
 | SLVT share | at most 32% of cells | ingress 19.4%, switch 18.5%, top's own 0.9% (final); whole design 17.7% | 012, switch and top 016 |
-| Insertion delay | at most 600 ps | flat, late arrival with the 5% derate: 663.8 ps at the top's `g_slice[3].port_flit_q[7]`, 8,836 of 27,698 sinks over 600 ps (run 014: 661.8 ps, 9,686 sinks; run 013: 692.1 ps, 19,794 sinks); `ring_clk` 576.8 ps; the branch to `u_ingress_0` reaches its pin at 331.4 ps at SS, against 250 ps in the plan, and sets the 550 ps budget that every other branch is padded to (traced in run 015 on run 014's top) | 016, trace 015 |
+| Insertion delay | at most 600 ps | flat, late arrival with the 5% derate: 663.8 ps at the top's `g_slice[3].port_flit_q[7]`, 8,836 of 27,698 sinks over 600 ps (run 014: 661.8 ps, 9,686 sinks; run 013: 692.1 ps, 19,794 sinks); `ring_clk` 576.8 ps; the branch to `u_ingress_0` reaches its pin at 331.4 ps at SS, against 250 ps in the plan, and sets the 550 ps budget that every other branch is padded to (traced in run 015 on run 014's top); with the clock nets above the leaves on M6 and M7 a tree-stage trial reached 254.9 ps there on the placement estimate, and the flow now aims at 500 ps (not yet built) | 016, trace 015, trial 017 |
 | Skew across partition boundaries | at most 100 ps | flat: 94.9 ps, from the switch's `u_credit.base_q[305]` to the top's `g_slice[3].station_flit_q[124]` (run 014: 92.5 ps; run 013: 147.9 ps) | 016 |
 | Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 241.8 ps in its own report and 238.6 to 240.1 ps in all four copies flat, spread 21.1 ps; switch 261.7 ps in its own report and 259.6 ps flat, spread 42.8 ps (run 014: 266.3 ps, 264.3 ps flat, spread 44.8 ps) | 012, switch and flat 016 |
 | Top balance to each partition pin | within 10 ps | pin arrival plus the partition's routed latency against the 550 ps sink budget in the ECO stage's last round (extracted, SS): `u_ingress_0` +24.1 ps, `u_ingress_1` +4.3, `u_ingress_2` +3.7, `u_ingress_3` -2.2, switch -12.5; the ECO stage moves only a pin more than 40 ps off, and moved none; `u_ingress_0` is over the 10 ps target (run 014: +18.4 ps) | 016 |
