@@ -285,5 +285,7 @@ shows only the partitions' outlines at the top's scale and was not kept.
 ====
 
 ``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13
-passed, 0 failed, at commit 9c06059 (run 016's last), and again at
-commit a5db75f (the new tree stage).
+passed, 0 failed, at commit 9c06059 (run 016's last), again at
+commit a5db75f (the new tree stage) and at commit 20c731f (this
+record, the pending rows and the README); the commit after it changes
+only this paragraph.
