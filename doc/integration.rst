@@ -64,7 +64,9 @@ cell delays by 0.855 (0.95 x 0.90) in ``constraints/cobia_xbar.sdc``.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must be held
 low for at least 8 cycles of their own clock. Each is synchronized inside the
-block. A core reset alone and a ring reset alone are both allowed at any time
+block. At power-up both resets are asserted, and ``rst_n`` is released no
+earlier than 8 ``ring_clk`` cycles after ``ring_rst_n`` was asserted. After
+that, a core reset alone and a ring reset alone are both allowed at any time
 (interface, section 9.6).
 
 4 Neighbour protocols

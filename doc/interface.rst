@@ -293,7 +293,8 @@ A flit that enters an empty VC with no other traffic leaves on its slice port
 12 cycles after the cycle in which it was presented, against a limit of 14. A
 port sustains one flit per cycle when every port sends to its own slice, and
 each VC keeps its ten oldest entries visible for requests, so a port with one
-VC sustains at least 0.60 flits per cycle with random slices.
+VC sustains at least 0.60 flits per cycle with random slices (0.59 at 12 VCs
+with the default pools of 10 entries).
 
 7 Conflicts and order
 =====================
@@ -341,8 +342,9 @@ The ring carries one 48-bit beat per ``ring_clk`` cycle. A beat passes through
 one register in each node, in the order top, switch, ``u_ingress_3``,
 ``u_ingress_2``, ``u_ingress_1``, ``u_ingress_0``, and then leaves on
 ``ring_out``. A node answers a request addressed to it by replacing it with
-its response in the same slot, so the ring never stalls. A request for a node
-that does not exist leaves the ring unchanged.
+its response in the same slot, so the ring never stalls. A response keeps the
+node and register address of its request. A request for a node that does not
+exist leaves the ring unchanged.
 
 .. list-table:: Beat fields
    :header-rows: 1
@@ -425,8 +427,8 @@ commit in which they were written since the previous commit. Registers of the
 kind ``reset`` are loaded only by the full commit that follows a core reset,
 since a live change of a pool or a credit cap would break the credit count of
 a neighbour. Counters run on ``clk``, saturate at 65,535, and are cleared by a
-core reset. The ring reads a snapshot of them, taken by the core at each
-commit.
+core reset. Counters are read-only. The ring reads a snapshot of them, taken
+by the core at each commit.
 
 9.2 Registers of every node
 ---------------------------
@@ -453,12 +455,14 @@ The switch and ingress nodes have the registers below. The top node has only
      - RO
      - 0
      - bit 0 commit in progress, bit 1 the core has loaded its full
-       configuration (from the last snapshot)
+       configuration, as of the last snapshot, that commit's own load
+       included
    * - 0x02
      - ``COMMIT``
      - WO
      - 
-     - a write starts a commit and a snapshot, or gets a busy response
+     - a write starts a commit and a snapshot, or gets a busy response.
+       Reads as zero, and a write answers with zero data
    * - 0x03
      - ``SCRATCH``
      - RW
@@ -508,7 +512,8 @@ or 1), ``v`` a VC and ``i`` an instance.
      - ``PARITY[p]``
      - counter
      - 0
-     - flits with a parity error, delivered
+     - flits with a parity error stored for a slice, including those later
+       dropped for a mask. Flits dropped at decode are not counted.
 
 The default pool of VC ``v`` starts at entry ``P*v`` and holds ``P`` entries,
 where ``P`` = floor(128 / ``VCS_PER_PORT``). Pools of one port must not
@@ -554,7 +559,9 @@ full. A full commit loads every register, whatever its kind. The core keeps
 ``clu_ready`` or ``slc_ready`` low until a full commit has been loaded, and
 acknowledges a commit that is not full without loading it while it waits.
 A full commit carries the values that were in the registers when it was
-staged. A register of the kind ``reset`` written after that, for example
+staged. The node stages the full commit within four ``ring_clk`` cycles of
+the assertion of ``rst_n``, or when a commit in progress ends, so a register
+of the kind ``reset`` must be written before ``rst_n`` is asserted. A register of the kind ``reset`` written after that, for example
 during a second core reset that the staged commit outlives, takes effect only
 at the next core reset.
 
@@ -578,7 +585,9 @@ the reset values. The next ordinary commit carries only registers written
 after the ring reset.
 
 ``rst_n`` and ``ring_rst_n`` must each be held low for at least 8 cycles of
-their own clock. Both are synchronised inside the block.
+their own clock. Both are synchronised inside the block. At power-up both
+resets are asserted, and ``rst_n`` is released no earlier than 8 ``ring_clk``
+cycles after ``ring_rst_n`` was asserted.
 
 10 Partition ports
 ==================
