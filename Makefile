@@ -47,6 +47,6 @@ signoff: flow
 	@for level in $(LEVELS_TOP_LAST); do \
 	  signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml || touch $(BUILD_DIR)/signoff_failed; \
 	done
-	@$(MAKE) --no-print-directory -k scan-shift four-state design-checks flat-timing ir-split \
+	@$(MAKE) --no-print-directory -k scan-shift floorplan-check four-state design-checks flat-timing ir-split \
 	  SCAN_STAGE=6_final || touch $(BUILD_DIR)/signoff_failed
 	@test ! -e $(BUILD_DIR)/signoff_failed

@@ -12,10 +12,10 @@ SCAN_LEVELS    := xbar_ingress xbar_switch cobia_xbar
 scan_dir        = $(CHECK_DIR)/scan/$(1)
 scan_partitions = $(if $(filter cobia_xbar,$(1)),$(call scan_dir,xbar_ingress) $(call scan_dir,xbar_switch))
 
-.PHONY: checks scan-shift scan-shift-bad four-state four-state-bad \
+.PHONY: checks scan-shift scan-shift-bad four-state four-state-bad floorplan-check floorplan-check-bad-top \
         $(SCAN_LEVELS:%=scan-shift-%)
 
-checks: scan-shift scan-shift-bad four-state four-state-bad design-checks design-checks-bad flat-timing flat-timing-bad ir-split ir-split-bad feed-model-bad
+checks: scan-shift scan-shift-bad floorplan-check floorplan-check-bad-top four-state four-state-bad design-checks design-checks-bad flat-timing flat-timing-bad ir-split ir-split-bad feed-model-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -51,6 +51,47 @@ scan-shift-bad:
 	  if [ $$verdict != $$wanted ]; then echo "$$item: $$verdict, expected $$wanted"; exit 1; fi; \
 	done < $(SCAN_BAD)/items.log
 	@echo "scan shift failed exactly the broken chains"
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Every level is checked on its placed and its final database. Each run
+# prints its items, and the target fails if any run did.
+FLOORPLAN_DIR    := $(CHECK_DIR)/floorplan
+FLOORPLAN_STAGES := 3_place 6_final
+
+floorplan-check:
+	@mkdir -p $(FLOORPLAN_DIR)
+	@failed=0; \
+	for level in $(SCAN_LEVELS); do \
+	  for stage in $(FLOORPLAN_STAGES); do \
+	    log=$(FLOORPLAN_DIR)/$$level.$$stage.log; \
+	    CHECK_LEVEL=$$level CHECK_ODB=build/$$level/$$stage.odb \
+	      $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL) |^check_floorplan' $$log || { tail -5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# The damaged copy of the placed top must fail on every item that its damage
+# names.
+FLOORPLAN_BAD := $(CHECK_DIR)/floorplan_bad_top
+
+floorplan-check-bad-top:
+	@rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
+	GOOD_ODB=build/cobia_xbar/3_place.odb BAD_ODB=$(FLOORPLAN_BAD)/bad.odb \
+	  $(CHECK_OPENROAD) tests/cases/bad_top_floorplan.tcl > $(FLOORPLAN_BAD)/damage.log 2>&1 \
+	  || { cat $(FLOORPLAN_BAD)/damage.log; exit 1; }
+	@if CHECK_LEVEL=cobia_xbar CHECK_ODB=$(FLOORPLAN_BAD)/bad.odb \
+	     $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/check.log 2>&1; then \
+	  cat $(FLOORPLAN_BAD)/check.log; echo "check_floorplan passed a damaged top"; exit 1; \
+	fi
+	@for item in $$(cat tests/cases/bad_top_floorplan.expected); do \
+	  grep -q "^FAIL $$item:" $(FLOORPLAN_BAD)/check.log || { \
+	    cat $(FLOORPLAN_BAD)/check.log; echo "check_floorplan missed the damage to $$item"; exit 1; }; \
+	done
+	@echo "check_floorplan failed the damaged top on every damaged item"
 
 # ----------------------------------------------------------------------------
 # Four-state reset

@@ -50,7 +50,7 @@ FLAT_BAD := $(FLAT_DIR)/bad
 flat-timing-bad: $(FLAT_NETLISTS)
 	@if FLAT_DAMAGE=tests/cases/flat_late_branch.tcl \
 	    scripts/flat_timing.sh $(FLAT_BAD) slow > $(FLAT_DIR)/bad.log 2>&1; then \
-	  cat $(FLAT_DIR)/bad.log; echo "flat timing passed a late clk branch"; exit 1; \
+	  cat $(FLAT_DIR)/bad.log; echo "flat timing passed late clock branches"; exit 1; \
 	fi
 	@grep '^Late branch: ' $(FLAT_BAD)/slow.log || { \
 	  cat $(FLAT_DIR)/bad.log; echo "the late branch was not applied"; exit 1; }
@@ -58,4 +58,4 @@ flat-timing-bad: $(FLAT_NETLISTS)
 	  grep -E "$$pattern" $(FLAT_BAD)/slow/summary.txt || { \
 	    cat $(FLAT_DIR)/bad.log; echo "no item matches $$pattern"; exit 1; }; \
 	done < tests/cases/flat_late_branch.expected
-	@echo "flat timing failed the late clk branch"
+	@echo "flat timing failed the late clock branches"

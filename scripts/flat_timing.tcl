@@ -378,9 +378,7 @@ set arrival_ok [section "Clock sinks" {
       lassign $pair early late
       puts $table [format "%-10s %9.1f %9.1f  %s" $clock $early $late $name]
       dict lappend late_by_clock $clock [list $late $name]
-      if {$clock eq "clk"} {
-        dict lappend middle_by_owner [owner $name] [list [expr {($early + $late) / 2}] $name]
-      }
+      dict lappend middle_by_owner "$clock [owner $name]" [list [expr {($early + $late) / 2}] $name]
     }
   }
   close $table
@@ -417,25 +415,27 @@ proc range {entries} {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
-section "Skew clk" {
-  if {!$arrival_ok || ![dict size $middle_by_owner]} {
-    error "no sink of clk"
-  }
-  set all {}
-  foreach owner [concat cobia_xbar [lsort [dict keys $partition_copies]]] {
-    if {![dict exists $middle_by_owner $owner]} {
-      error "no clk sink in $owner"
+foreach clock {clk ring_clk} {
+  section "Skew $clock" {
+    if {!$arrival_ok || ![dict exists $late_by_clock $clock]} {
+      error "no sink of $clock"
     }
-    set entries [dict get $middle_by_owner $owner]
-    lappend all {*}$entries
-    lassign [range $entries] least greatest
-    note "Range $owner" [format "%.1f to %.1f ps, %d sinks" \
-      [lindex $least 0] [lindex $greatest 0] [llength $entries]]
+    set all {}
+    foreach owner [concat cobia_xbar [lsort [dict keys $partition_copies]]] {
+      if {![dict exists $middle_by_owner "$clock $owner"]} {
+        error "no $clock sink in $owner"
+      }
+      set entries [dict get $middle_by_owner "$clock $owner"]
+      lappend all {*}$entries
+      lassign [range $entries] least greatest
+      note "Range $clock $owner" [format "%.1f to %.1f ps, %d sinks" \
+        [lindex $least 0] [lindex $greatest 0] [llength $entries]]
+    }
+    lassign [range $all] least greatest
+    set skew [expr {[lindex $greatest 0] - [lindex $least 0]}]
+    item "Skew $clock" [format "%.1f ps from %s to %s, limit %d ps" $skew \
+      [lindex $least 1] [lindex $greatest 1] $skew_limit] [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
   }
-  lassign [range $all] least greatest
-  set skew [expr {[lindex $greatest 0] - [lindex $least 0]}]
-  item "Skew clk" [format "%.1f ps from %s to %s, limit %d ps" $skew \
-    [lindex $least 1] [lindex $greatest 1] $skew_limit] [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
 }
 
 # ----------------------------------------------------------------------------
@@ -465,10 +465,10 @@ proc pin_arrival {copy} {
 
 dict for {copy partition} $partition_copies {
   section "Budget $copy" {
-    if {!$arrival_ok || ![dict exists $middle_by_owner $copy]} {
+    if {!$arrival_ok || ![dict exists $middle_by_owner "clk $copy"]} {
       error "no clk sink in $copy"
     }
-    set entries [dict get $middle_by_owner $copy]
+    set entries [dict get $middle_by_owner "clk $copy"]
     set times [lmap entry $entries {lindex $entry 0}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
