@@ -24,31 +24,6 @@ module ingress_credit (
   integer v;
 
   // --------------------------------------------------------------------------
-  // Head move, one VC per cycle
-  // --------------------------------------------------------------------------
-
-  wire head_any;
-
-  ingress_rr_arbiter #(
-    .N (VCS)
-  ) u_head_arbiter (
-    .clk       (clk),
-    .clear     (clear),
-    .request   (head_sent),
-    .grant     (head_move),
-    .grant_any (head_any)
-  );
-
-  reg [VCW-1:0] head_vc;
-
-  always @(*) begin
-    head_vc = {VCW{1'b0}};
-    for (v = 0; v < VCS; v = v + 1)
-      if (head_move[v])
-        head_vc = head_vc | v[VCW-1:0];
-  end
-
-  // --------------------------------------------------------------------------
   // Initial return of every pool
   // --------------------------------------------------------------------------
 
@@ -66,7 +41,7 @@ module ingress_credit (
   end
 
   wire init_vc_done = (init_count_q == init_size);
-  wire init_emit = init_active_q & ~init_vc_done & ~head_any;
+  wire init_emit = init_active_q & ~init_vc_done;
 
   always @(posedge clk) begin
     if (clear) begin
@@ -82,6 +57,34 @@ module ingress_credit (
     end else if (init_emit) begin
       init_count_q <= init_count_q + 8'd1;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Head move, one VC per cycle
+  // --------------------------------------------------------------------------
+
+  // Head moves wait until the initial return has ended, so that every pool
+  // comes back in a fixed time whatever the other VCs carry.
+  wire [VCS-1:0] head_request = head_sent & {VCS{~init_active_q}};
+  wire           head_any;
+
+  ingress_rr_arbiter #(
+    .N (VCS)
+  ) u_head_arbiter (
+    .clk       (clk),
+    .clear     (clear),
+    .request   (head_request),
+    .grant     (head_move),
+    .grant_any (head_any)
+  );
+
+  reg [VCW-1:0] head_vc;
+
+  always @(*) begin
+    head_vc = {VCW{1'b0}};
+    for (v = 0; v < VCS; v = v + 1)
+      if (head_move[v])
+        head_vc = head_vc | v[VCW-1:0];
   end
 
   // --------------------------------------------------------------------------

@@ -2298,7 +2298,74 @@ module cobia_xbar_tb;
       end
     endtask
 
+    // Cycles from the rise of clu_ready to the last initial credit of a port
+    static function int return_bound(input int p);
+      int bound;
+      bound = 0;
+      for (int v = 0; v < VCS; v++)
+        bound += core_size[p][v] + 1;
+      return bound;
+    endfunction
+
+    // Every pool comes back within the bound while VCs 0 to 2 flood
+    static task initial_return();
+      int done [PORTS];
+      int open_ports;
+      int waited;
+      int worst;
+      int delay_max;
+
+      quiesce(1500);
+      delay_max = slice_delay_max;
+      slice_delay_max = 1;
+      ring_ready_must_hold = 1'b1;
+      assert_core_reset();
+      cycles(8);
+      for (int p = 0; p < PORTS; p++)
+        stream(p, 0, 1, 0, 16'h0007, 8'(1 << p), -1);
+      release_core_reset();
+      wait_ready(3000);
+      ring_ready_must_hold = 1'b0;
+
+      foreach (done[p])
+        done[p] = -1;
+      open_ports = PORTS;
+      waited = 0;
+      while (open_ports > 0 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+        for (int p = 0; p < PORTS; p++)
+          if (done[p] < 0) begin
+            done[p] = cycle - ready_rise[p];
+            for (int v = 0; v < VCS; v++)
+              if (since_ready[p][v] < core_size[p][v])
+                done[p] = -1;
+            if (done[p] >= 0)
+              open_ports--;
+          end
+      end
+
+      worst = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++)
+          if (since_ready[p][v] < core_size[p][v])
+            fail($sformatf("port %0d returned %0d of %0d initial credits of VC %0d in %0d cycles",
+                           p, since_ready[p][v], core_size[p][v], v, cycle - ready_rise[p]));
+        if (done[p] > return_bound(p))
+          fail($sformatf("port %0d returned its pools in %0d cycles, bound %0d",
+                         p, done[p], return_bound(p)));
+        if (done[p] > worst)
+          worst = done[p];
+      end
+      if (open_ports == 0)
+        $display("initial credits back in %0d cycles", worst);
+
+      quiesce(1500);
+      slice_delay_max = delay_max;
+    endtask
+
     static task run_pool_reset();
+      initial_return();
       mixed_traffic(1);
       cycles(200);
 
