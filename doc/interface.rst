@@ -200,8 +200,16 @@ dropped. At most one credit is returned per port and cycle, on
 ``clu_credit_valid[p]`` with the VC on ``clu_credit_vc[p]``.
 
 A cluster holds no credit after reset. Once ``clu_ready[p]`` rises, the block
-returns the whole pool of every VC as credits, one per cycle, in ascending VC
-order. The number of credits for a VC equals its pool size (16 by default).
+returns the whole pool of every VC as credits in ascending VC order. The
+credits of one VC come one per cycle, and one idle cycle follows the last
+credit of each VC. The number of credits for a VC equals its pool size (16 by
+default at 8 VCs, 10 at 12 VCs). The first initial credit arrives two cycles
+after the first cycle in which ``clu_ready[p]`` is high, and the last one
+exactly N cycles after that cycle, where N is the sum of the pool sizes plus
+the number of VCs (136 with the default pools at 8 VCs, 132 at 12 VCs). This
+holds whatever the cluster sends on the VCs that already hold credits, because
+credits of entries freed during the initial return are held until it has
+ended.
 
 4.2 Ready
 ---------

@@ -244,9 +244,11 @@ to the three macros and is sampled at edge 7. The data are registered at edge
 -------------------
 
 After ``clu_ready`` rises, the port returns the whole pool of each VC as
-credits, one per cycle, in ascending VC order. It also returns one credit for
-each entry that the head moves over. A head move takes the credit output
-first, and the initial return uses the other cycles.
+credits in ascending VC order, one per cycle with one idle cycle after each
+VC. It also returns one credit for each entry that the head moves over. The
+initial return takes the credit output first, and head moves are held until it
+has ended. The pools therefore come back in a fixed time whatever the first
+VCs carry, and a head entry that was sent keeps its place until it can move.
 
 5 Switch
 ========
