@@ -168,25 +168,27 @@ module ingress_ring_node (
 
   wire                  snapshot_take;
   wire                  commit_seen;
+  wire                  snapshot_capture;
   wire                  load_full;
   wire [STAGE_BITS-1:0] staged_data;
 
   xbar_commit_link #(
     .STAGE_BITS (STAGE_BITS)
   ) u_link (
-    .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
-    .commit_write  (commit_write),
-    .commit_start  (commit_start),
-    .commit_busy   (commit_busy),
-    .snapshot_take (snapshot_take),
-    .stage_data    ({mask_written_q, mask_q, size_q, base_q}),
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .commit_seen   (commit_seen),
-    .load_full     (load_full),
-    .staged_data   (staged_data),
-    .config_loaded (config_loaded)
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .commit_write     (commit_write),
+    .commit_start     (commit_start),
+    .commit_busy      (commit_busy),
+    .snapshot_take    (snapshot_take),
+    .stage_data       ({mask_written_q, mask_q, size_q, base_q}),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .commit_seen      (commit_seen),
+    .snapshot_capture (snapshot_capture),
+    .load_full        (load_full),
+    .staged_data      (staged_data),
+    .config_loaded    (config_loaded)
   );
 
   wire [3:0]         staged_written = staged_data[STAGE_BITS-1 -: 4];
@@ -243,7 +245,7 @@ module ingress_ring_node (
                        event_drop_protocol[1], event_drop_no_slice[1],
                        event_parity[0], event_drop_mask[0],
                        event_drop_protocol[0], event_drop_no_slice[0]}),
-    .capture         (commit_seen),
+    .capture         (snapshot_capture),
     .loaded          (config_loaded || load_full),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),

@@ -122,25 +122,27 @@ module switch_ring_node (
 
   wire                  snapshot_take;
   wire                  commit_seen;
+  wire                  snapshot_capture;
   wire                  load_full;
   wire [STAGE_BITS-1:0] staged_data;
 
   xbar_commit_link #(
     .STAGE_BITS (STAGE_BITS)
   ) u_link (
-    .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
-    .commit_write  (commit_write),
-    .commit_start  (commit_start),
-    .commit_busy   (commit_busy),
-    .snapshot_take (snapshot_take),
-    .stage_data    (limit_q),
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .commit_seen   (commit_seen),
-    .load_full     (load_full),
-    .staged_data   (staged_data),
-    .config_loaded (config_loaded)
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .commit_write     (commit_write),
+    .commit_start     (commit_start),
+    .commit_busy      (commit_busy),
+    .snapshot_take    (snapshot_take),
+    .stage_data       (limit_q),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .commit_seen      (commit_seen),
+    .snapshot_capture (snapshot_capture),
+    .load_full        (load_full),
+    .staged_data      (staged_data),
+    .config_loaded    (config_loaded)
   );
 
   // --------------------------------------------------------------------------
@@ -170,7 +172,7 @@ module switch_ring_node (
     .clk             (clk),
     .rst_n           (rst_n),
     .events          (event_credit_drop),
-    .capture         (commit_seen),
+    .capture         (snapshot_capture),
     .loaded          (config_loaded || load_full),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),

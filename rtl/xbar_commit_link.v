@@ -16,6 +16,7 @@ module xbar_commit_link #(
   input  wire                     clk,
   input  wire                     rst_n,
   output wire                     commit_seen,
+  output wire                     snapshot_capture,
   output wire                     load_full,
   output wire [STAGE_BITS-1:0]    staged_data,
   output wire                     config_loaded
@@ -26,6 +27,7 @@ module xbar_commit_link #(
   reg [STAGE_BITS-1:0]    stage_q;
   reg                     stage_full_q;
   reg                     acknowledge_q;
+  reg                     answered_q;
   reg                     config_loaded_q;
   wire                    request_sync;
   wire                    acknowledge_sync;
@@ -90,7 +92,8 @@ module xbar_commit_link #(
     .q   (request_sync)
   );
 
-  assign commit_seen = rst_n && request_sync && !acknowledge_q;
+  assign commit_seen      = rst_n && request_sync && !acknowledge_q;
+  assign snapshot_capture = commit_seen && !answered_q;
 
   // Reset-kind registers load only while the configuration is not loaded,
   // so a full commit that meets a loaded core acts as an ordinary one.
@@ -103,6 +106,12 @@ module xbar_commit_link #(
       acknowledge_q <= 1'b0;
     else
       acknowledge_q <= request_sync;
+  end
+
+  // A core reset leaves the request answered while the ring still holds it,
+  // so the snapshot that the ring may be copying is not captured again.
+  always @(posedge clk) begin
+    answered_q <= request_sync && (answered_q || commit_seen);
   end
 
   always @(posedge clk) begin

@@ -2699,6 +2699,93 @@ module cobia_xbar_tb;
       cycles(300);
     endtask
 
+    // Protocol drops on port 0, counted by ingress 0
+    static task protocol_drops(input int count);
+      for (int n = 0; n < count; n++)
+        push_flit(0, n % INSTANCES, CLASSES, -1, 1'b0, 1'b1, 1'b0);
+      wait_forced(200);
+      cycles(20);
+    endtask
+
+    // The rst_n pin falls offset + 1 cycles after the ring edge that takes
+    // the COMMIT beat of ingress 0. From an offset of 29 the core has
+    // acknowledged before the reset reaches it, so the ring must copy the
+    // counts from before the reset with STATUS bit 1 set, and keep them
+    // until the full commit after the reset brings the cleared counts.
+    // Offsets 29 to 31 land between the acknowledge and the ring's copy.
+    //
+    // The ring reads STATUS and DROP_PROTOCOL[0] in turn, one beat a ring
+    // cycle, from before the acknowledge to past the full commit.
+    static task snapshot_across_reset(input int offset);
+      int unsigned commit_id;
+      int unsigned id;
+      int unsigned ids [$];
+      logic [47:0] beat;
+      logic [31:0] data;
+      int          older;
+      int          newer;
+      int          stage;
+      int          value;
+
+      protocol_drops(1 + offset % 3);
+      commit(6'b000100);
+      older = saturate(count_protocol[0]);
+      protocol_drops(2);
+      newer = saturate(count_protocol[0]);
+
+      // commit, reads and reset
+      ring_ready_must_hold = 1'b1;
+      ring_post(OP_WRITE, NODE_INGRESS, REG_COMMIT, 32'd1, commit_id);
+      wait_beat_taken(commit_id);
+      for (int n = 0; n < 20; n++) begin
+        ring_post(OP_READ, NODE_INGRESS, REG_STATUS, 32'd0, id);
+        ids.push_back(id);
+        ring_post(OP_READ, NODE_INGRESS, REG_COUNTER + 1, 32'd0, id);
+        ids.push_back(id);
+      end
+      cycles(offset);
+      assert_core_reset();
+      cycles(8);
+      release_core_reset();
+
+      ring_collect(commit_id, beat);
+      if (beat[47:44] != OP_WRITE_RSP)
+        fail($sformatf("commit answered %h", beat));
+
+      // old snapshot, then this commit's, then the full commit's
+      stage = 0;
+      foreach (ids[i]) begin
+        ring_collect(ids[i], beat);
+        value = int'(beat[15:0]);
+        if (beat[47:44] != OP_READ_RSP)
+          fail($sformatf("read %0d answered %h", i, beat));
+        else if (i % 2 == 0) begin
+          if (!beat[1])
+            fail($sformatf("reset %0d cycles after the commit: STATUS reads %h", offset, beat));
+        end else if (value == newer && stage <= 1)
+          stage = 1;
+        else if (value == 0 && stage >= 1)
+          stage = 2;
+        else if (value != older || stage != 0)
+          fail($sformatf("reset %0d cycles after the commit: DROP_PROTOCOL[0] reads %0d out of the order %0d, %0d, 0",
+                         offset, value, older, newer));
+      end
+      if (stage == 0)
+        fail($sformatf("reset %0d cycles after the commit: DROP_PROTOCOL[0] never read %0d",
+                       offset, newer));
+
+      wait_ready(3000);
+      ring_ready_must_hold = 1'b0;
+      wait_commit_done(NODE_INGRESS);
+      ring_read(NODE_INGRESS, REG_STATUS, data);
+      if (data[1:0] != 2'b10)
+        fail($sformatf("STATUS reads %h after the full commit", data));
+      ring_read(NODE_INGRESS, REG_COUNTER + 1, data);
+      if (data != 0)
+        fail($sformatf("DROP_PROTOCOL[0] reads %0d after the full commit", data));
+      cycles(100);
+    endtask
+
     static task run_reset_cross();
       int unsigned commit_id;
       int unsigned pool_id;
@@ -2774,6 +2861,10 @@ module cobia_xbar_tb;
       // ring reset one and three ring cycles after the full commit's req
       ring_reset_after_full(1);
       ring_reset_after_full(3);
+
+      // core reset from the acknowledge to the end of the handshake
+      for (int offset = 29; offset <= 52; offset += (offset < 32) ? 1 : 5)
+        snapshot_across_reset(offset);
     endtask
 
   endclass
