@@ -546,7 +546,9 @@ A write to ``COMMIT`` of a node answers with a write response and starts a
 commit if none is in progress, and answers busy otherwise. ``STATUS`` bit 0
 stays high until the core has acknowledged and the handshake has returned to
 idle, which takes about six ``ring_clk`` cycles. The counters then read the
-snapshot taken in the commit.
+snapshot taken in the commit. If the core has acknowledged the commit before
+a core reset, the snapshot holds the counters and ``STATUS`` bit 1 from
+before the reset.
 
 After a core reset, the core requests a full commit from its node. The node
 starts it at the next free moment, without a write to ``COMMIT``, and marks it

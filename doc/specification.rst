@@ -320,7 +320,8 @@ four-phase handshake, both sides idle at reset.
    full, and raises ``req``.
 2. The core synchronizes ``req``. While the synchronized ``req`` is high and
    ``ack`` is low, the core loads the registers that the commit allows,
-   captures its counters into a snapshot and raises ``ack``.
+   captures its counters into a snapshot if it has not yet answered this
+   ``req``, and raises ``ack``.
 3. The node synchronizes ``ack``, copies the snapshot and drops ``req``.
 4. The core sees ``req`` low and drops ``ack``. The node returns to idle once
    it sees ``ack`` low.
@@ -332,6 +333,11 @@ is loaded as full only while the core's own ``full_req`` is high, and is
 otherwise taken as an ordinary commit, because the node's synchronized copy
 of ``full_req`` lags the core's. A commit that is not full loads only live
 registers that were written, and none at all while ``full_req`` is high.
+
+A core reset clears ``ack`` but not the mark that ``req`` was answered, which
+is cleared only by a low synchronized ``req``. A core that answered before
+its reset answers the same ``req`` again without a new snapshot, so the
+snapshot is held from the first ``ack`` until the node has copied it.
 
 The handshake relies on ``clk`` running at least four times as fast as
 ``ring_clk``, so that the core answers a request within one ring cycle. The

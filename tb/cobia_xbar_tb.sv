@@ -2708,39 +2708,45 @@ module cobia_xbar_tb;
     endtask
 
     // The rst_n pin falls offset + 1 cycles after the ring edge that takes
-    // the COMMIT beat of ingress 0. From an offset of 29 the core has
-    // acknowledged before the reset reaches it, so the ring must copy the
-    // counts from before the reset with STATUS bit 1 set, and keep them
-    // until the full commit after the reset brings the cleared counts.
-    // Offsets 29 to 31 land between the acknowledge and the ring's copy.
+    // the COMMIT beat of the node. From an offset of 9 at the switch and 29
+    // at ingress 0, four ring stops further, the core has acknowledged before
+    // the reset reaches it. The ring must then copy the counts from before
+    // the reset with STATUS bit 1 set, and keep them until the full commit
+    // after the reset brings the cleared counts. The first three offsets
+    // land between the acknowledge and the ring's copy.
     //
-    // The ring reads STATUS and DROP_PROTOCOL[0] in turn, one beat a ring
-    // cycle, from before the acknowledge to past the full commit.
-    static task snapshot_across_reset(input int offset);
+    // The ring reads STATUS and a counter of the node in turn, one beat a
+    // ring cycle, from before the acknowledge to past the full commit. The
+    // ingress counter is DROP_PROTOCOL[0], the switch counter CREDIT_DROP[0].
+    static task snapshot_across_reset(input int node, input int offset);
       int unsigned commit_id;
       int unsigned id;
       int unsigned ids [$];
       logic [47:0] beat;
       logic [31:0] data;
+      int          counter;
       int          older;
       int          newer;
       int          stage;
       int          value;
 
-      protocol_drops(1 + offset % 3);
-      commit(6'b000100);
-      older = saturate(count_protocol[0]);
-      protocol_drops(2);
-      newer = saturate(count_protocol[0]);
+      counter = (node == NODE_SWITCH) ? REG_COUNTER : REG_COUNTER + 1;
+      if (node != NODE_SWITCH)
+        protocol_drops(1 + offset % 3);
+      commit(6'(1 << node));
+      older = saturate((node == NODE_SWITCH) ? count_credit[0] : count_protocol[0]);
+      if (node != NODE_SWITCH)
+        protocol_drops(2);
+      newer = saturate((node == NODE_SWITCH) ? count_credit[0] : count_protocol[0]);
 
       // commit, reads and reset
       ring_ready_must_hold = 1'b1;
-      ring_post(OP_WRITE, NODE_INGRESS, REG_COMMIT, 32'd1, commit_id);
+      ring_post(OP_WRITE, node, REG_COMMIT, 32'd1, commit_id);
       wait_beat_taken(commit_id);
       for (int n = 0; n < 20; n++) begin
-        ring_post(OP_READ, NODE_INGRESS, REG_STATUS, 32'd0, id);
+        ring_post(OP_READ, node, REG_STATUS, 32'd0, id);
         ids.push_back(id);
-        ring_post(OP_READ, NODE_INGRESS, REG_COUNTER + 1, 32'd0, id);
+        ring_post(OP_READ, node, counter, 32'd0, id);
         ids.push_back(id);
       end
       cycles(offset);
@@ -2750,7 +2756,7 @@ module cobia_xbar_tb;
 
       ring_collect(commit_id, beat);
       if (beat[47:44] != OP_WRITE_RSP)
-        fail($sformatf("commit answered %h", beat));
+        fail($sformatf("commit of node %0d answered %h", node, beat));
 
       // old snapshot, then this commit's, then the full commit's
       stage = 0;
@@ -2758,31 +2764,32 @@ module cobia_xbar_tb;
         ring_collect(ids[i], beat);
         value = int'(beat[15:0]);
         if (beat[47:44] != OP_READ_RSP)
-          fail($sformatf("read %0d answered %h", i, beat));
+          fail($sformatf("read %0d of node %0d answered %h", i, node, beat));
         else if (i % 2 == 0) begin
           if (!beat[1])
-            fail($sformatf("reset %0d cycles after the commit: STATUS reads %h", offset, beat));
+            fail($sformatf("reset %0d cycles after the commit: node %0d STATUS reads %h",
+                           offset, node, beat));
         end else if (value == newer && stage <= 1)
           stage = 1;
         else if (value == 0 && stage >= 1)
           stage = 2;
         else if (value != older || stage != 0)
-          fail($sformatf("reset %0d cycles after the commit: DROP_PROTOCOL[0] reads %0d out of the order %0d, %0d, 0",
-                         offset, value, older, newer));
+          fail($sformatf("reset %0d cycles after the commit: node %0d counter %02h reads %0d out of the order %0d, %0d, 0",
+                         offset, node, counter, value, older, newer));
       end
       if (stage == 0)
-        fail($sformatf("reset %0d cycles after the commit: DROP_PROTOCOL[0] never read %0d",
-                       offset, newer));
+        fail($sformatf("reset %0d cycles after the commit: node %0d counter %02h never read %0d",
+                       offset, node, counter, newer));
 
       wait_ready(3000);
       ring_ready_must_hold = 1'b0;
-      wait_commit_done(NODE_INGRESS);
-      ring_read(NODE_INGRESS, REG_STATUS, data);
+      wait_commit_done(node);
+      ring_read(node, REG_STATUS, data);
       if (data[1:0] != 2'b10)
-        fail($sformatf("STATUS reads %h after the full commit", data));
-      ring_read(NODE_INGRESS, REG_COUNTER + 1, data);
+        fail($sformatf("node %0d STATUS reads %h after the full commit", node, data));
+      ring_read(node, counter, data);
       if (data != 0)
-        fail($sformatf("DROP_PROTOCOL[0] reads %0d after the full commit", data));
+        fail($sformatf("node %0d counter %02h reads %0d after the full commit", node, counter, data));
       cycles(100);
     endtask
 
@@ -2863,8 +2870,10 @@ module cobia_xbar_tb;
       ring_reset_after_full(3);
 
       // core reset from the acknowledge to the end of the handshake
-      for (int offset = 29; offset <= 52; offset += (offset < 32) ? 1 : 5)
-        snapshot_across_reset(offset);
+      for (int step = 0; step < 8; step++) begin
+        snapshot_across_reset(NODE_SWITCH, 9 + ((step < 4) ? step : 5 * step - 12));
+        snapshot_across_reset(NODE_INGRESS, 29 + ((step < 4) ? step : 5 * step - 12));
+      end
     endtask
 
   endclass
