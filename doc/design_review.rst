@@ -298,9 +298,12 @@ Writing the specification from the plan raised the cases below.
        the first credit is freed within twelve cycles, long before 128
        initial credits have left.
      - minor
-     - A freed entry takes the credit output first, and the initial return
-       uses the other cycles.
-     - bench runs ``workload`` and ``core_reset`` (credit totals)
+     - The initial return takes the credit output first, and the credits of
+       entries freed meanwhile are held until it ends, so it completes in
+       the same number of cycles under any traffic (interface, section 4.1).
+     - bench runs ``workload`` and ``core_reset`` (credit totals), and
+       ``pool_reset`` (every pool returned within its bound while VCs 0 to
+       2 are flooded)
    * - OC-2
      - The top registers ``clu_ready`` beside its pin, one cycle after the
        ingress. An ingress that accepted flits on its own ready would take a
