@@ -613,7 +613,9 @@ than 45 um from its driver is grouped with its neighbours in squares of 30
 um, and each group gets a chain of BUFx8 buffers from the driver, one every
 45 um, the last at the group's centre (a partition pin gets a chain of its
 own, ending 3 um off the partition's edge). ``ring_clk`` allows 250 ps of
-skew at its ports, and hold inside the ring is repaired after the tree. The
+skew at its port registers in sign-off (5% of its period), and is held to
+the same 100 ps as ``clk`` across the partition boundaries in flat timing.
+Hold inside the ring is repaired after the tree. The
 tree builder's repair of the clock root also put a chain of long-wire
 buffers between the ``clk`` port and the tree's root, up to 115 um apart;
 the ``clk`` trunk is built as a branch with a buffer every 60 um, so that
@@ -836,15 +838,18 @@ sign-off limits read. Its runs are listed below.
      - masks committed under traffic with requests in flight, and a live
        credit limit that must wait for a core reset
    * - ``pool_reset``
-     - pool bounds and credit limits changed through a core reset
+     - every pool returned within its bound while VCs 0 to 2 of every port
+       are flooded from the rise of ``clu_ready``, then pool bounds and
+       credit limits changed through a core reset
    * - ``drops``
      - back-to-back drops of every kind and parity errors, read through the
        ring
    * - ``starvation``
      - inputs 1 to 4 flood one slice while input 0 sends one flit to it
    * - ``reset_cross``
-     - a ring reset while the full commit after a core reset is pending, and
-       a core reset during a partial commit
+     - a ring reset while the full commit after a core reset is pending, a
+       core reset during a partial commit, and core resets from a commit's
+       acknowledge to the following full commit at the switch and ingress 0
 
 13.4 Protocol models
 --------------------
@@ -877,7 +882,7 @@ last runs caught the numbers below.
      - 18 of 20
    * - ``xbar_ingress``
      - 26 of 30
-     - 18 of 20
+     - 20 of 20
    * - ``xbar_switch``
      - 26 of 30
      - 17 of 20

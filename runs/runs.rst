@@ -391,6 +391,15 @@ standard-cell area without macros.
      - 0
      - not run
      - 2,301 own (global route, t80)
+   * - 018
+     - every level
+     - RTL repairs (initial cluster credits ahead of head moves, snapshot captured once per request): bench, coverage and mutants pass at every level; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6,537 ingress, 4,837 switch (synthesis)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -405,8 +414,8 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``013_view_derate_and_switch_slew.rst``,
 ``014_switch_slew_at_grt_and_pin_budget.rst``,
 ``015_switch_slew_scale_and_flat_hold.rst``,
-``016_switch_second_repair_and_top_rebuild.rst`` and
-``017_rebuild_and_top_clock_layers.rst``, with sign-off excerpts in
+``016_switch_second_repair_and_top_rebuild.rst``,
+``017_rebuild_and_top_clock_layers.rst`` and ``018_rtl_repairs.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top

@@ -13,7 +13,18 @@ ring and both clock trees).
 ![Routed top, run 016](runs/images/cobia_xbar_final.png)
 
 The design is **not signed off**. Every level has a GDS and a full
-`signoff run` in the records. The ingress comes from run 012
+`signoff run` in the records, all of them from the RTL of commit 5c912e1.
+Run 018 (`runs/018_rtl_repairs.rst`) changed the RTL after them: the
+initial cluster credits now go ahead of head moves, and the commit link
+captures the counter snapshot once per request. Both repairs pass the
+bench, coverage and mutants at every level, but no level has yet been
+laid out from that RTL, so every layout figure below is of the RTL before
+it. Two further faults are open and not mended in the RTL: a port that
+shares a VC at a slice can be passed over without end while that VC's
+credits are scarce, and a flit outside the request window is not dropped
+if its slice leaves the mask and returns before the flit reaches the
+window (rows `switch_grant_fairness` and `mask_beyond_window` in
+`signoff/pending`). The ingress comes from run 012
 (`runs/012_rebuild_and_own_checks.rst`); in run 017
 (`runs/017_rebuild_and_top_clock_layers.rst`) it was built again with
 `make` from an empty build folder, its ECO and swap databases came out
@@ -55,7 +66,11 @@ The top's constraints derate the partition views' early delays by 0.855
   hold +4.3 ps, with the derate), clocks, electrical, drc, routing, lvs
   and ir pass; only levels is open, on the switch's verdict.
 
-The own scripts ran in run 016 on every level. Scan shift passes
+The own scripts ran in run 016 on every level. Since run 018, `make
+signoff` also runs `scripts/check_floorplan.tcl` on the placed and final
+database of every level, the top's keep-out and pin sides included, and
+flat timing measures `ring_clk` skew across the boundaries; neither has
+run yet, since no database has been built from the current files. Scan shift passes
 through every chain of every level, and the four-state simulation
 passes. Design checks fail on the switch's utilization (45.0%) and the
 top's own hold buffers (27.2%, the cost of the views' derate). Flat
@@ -68,9 +83,10 @@ port budgets flat timing takes at a register of the whole hierarchy and
 the top's sign-off at one of its own. The IR split passes (2.59% on VDD
 and 2.69% on VSS against 3%).
 
-RTL freeze is declared at commit 5c912e1, the last change to `rtl/`: the
-routed partitions meet setup and hold after their Vt swaps, and no miss
-of runs 009 to 016 calls for an RTL change. Coverage runs in CI at every
+RTL freeze was declared at commit 5c912e1. The repairs of run 018
+(commits 4721f20 and bad968e) change `rtl/` after it, and the two open
+faults will change it again, so the freeze moves to the commit that
+mends them, before the next layout. Coverage runs in CI at every
 level. The ingress figures below come from run 012, and run 017 built
 it again from an empty folder with the current scripts to the same
 databases; the switch's, the top's and the flat figures from run 016,
@@ -101,7 +117,7 @@ timing that passes through a register file is an estimate.
 | Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 009 |
 | SLVT share | at most 32% of cells | ingress 19.4%, switch 18.5%, top's own 0.9% (final); whole design 17.7% | 012, switch and top 016 |
 | Insertion delay | at most 600 ps | flat, late arrival with the 5% derate: 663.8 ps at the top's `g_slice[3].port_flit_q[7]`, 8,836 of 27,698 sinks over 600 ps (run 014: 661.8 ps, 9,686 sinks; run 013: 692.1 ps, 19,794 sinks); `ring_clk` 576.8 ps; the branch to `u_ingress_0` reaches its pin at 331.4 ps at SS, against 250 ps in the plan, and sets the 550 ps budget that every other branch is padded to (traced in run 015 on run 014's top); with the clock nets above the leaves on M6 and M7 a tree-stage trial reached 254.9 ps there on the placement estimate, and the flow now aims at 500 ps (not yet built) | 016, trace 015, trial 017 |
-| Skew across partition boundaries | at most 100 ps | flat: 94.9 ps, from the switch's `u_credit.base_q[305]` to the top's `g_slice[3].station_flit_q[124]` (run 014: 92.5 ps; run 013: 147.9 ps) | 016 |
+| Skew across partition boundaries | at most 100 ps | `clk` only: `ring_clk` is measured by flat timing since run 018 and has not been (no top built since); flat `clk`: 94.9 ps, from the switch's `u_credit.base_q[305]` to the top's `g_slice[3].station_flit_q[124]` (run 014: 92.5 ps; run 013: 147.9 ps) | 016 |
 | Partition insertion budgets | 250 ps each, met within 25 ps, spread 15 ps | ingress 241.8 ps in its own report and 238.6 to 240.1 ps in all four copies flat, spread 21.1 ps; switch 261.7 ps in its own report and 259.6 ps flat, spread 42.8 ps (run 014: 266.3 ps, 264.3 ps flat, spread 44.8 ps) | 012, switch and flat 016 |
 | Top balance to each partition pin | within 10 ps | pin arrival plus the partition's routed latency against the 550 ps sink budget in the ECO stage's last round (extracted, SS): `u_ingress_0` +24.1 ps, `u_ingress_1` +4.3, `u_ingress_2` +3.7, `u_ingress_3` -2.2, switch -12.5; the ECO stage moves only a pin more than 40 ps off, and moved none; `u_ingress_0` is over the 10 ps target (run 014: +18.4 ps) | 016 |
 | Static IR drop | 3% per rail (0.4% partition, 2.6% top) | ingress 0.22% VDD, 0.23% VSS; switch 0.29% and 0.26% (M5 every 4.05 um); top 2.30% and 2.43% with M8 and M9 every 10.8 um; split 2.59% (VDD) and 2.69% (VSS) against 3% | 012, switch, top and split 016 |
@@ -138,6 +154,6 @@ Yosys, Verilator, Icarus Verilog, KLayout, rumur for `make model`, and the
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make congestion-map-cobia_xbar` | the congestion map of a level's global route, drawn from the router's guides (also for each partition) |
-| `make checks` | scan shift through every chain of every level, four-state reset simulation, design targets, flat timing and the IR split with the feed model, each with its damaged case |
+| `make checks` | scan shift through every chain of every level, the floorplan check on every level's placed and final database, four-state reset simulation, design targets, flat timing and the IR split with the feed model, each with its damaged case |
 
 `build/` holds every result and is never committed.
