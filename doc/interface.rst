@@ -324,9 +324,10 @@ The cases below are those in which two requests meet on one resource.
    * - a grant and a slice credit for one counter in one cycle
      - both apply, and the counter is unchanged. The cap applies to the sum.
    * - a commit against traffic
-     - slice masks take effect in one cycle of ``clk``, and flits accepted
-       before it follow the new masks if they have not been sent. Pool bounds
-       and credit limits take effect only when the core leaves reset.
+     - slice masks take effect in one cycle of ``clk``. Flits accepted
+       before it keep the slice chosen at arrival, and are dropped if that
+       slice has left the mask before they are sent. Pool bounds and credit
+       limits take effect only when the core leaves reset.
    * - a ring read of a register being committed
      - the read returns the value in the ring register, which is the value
        last written. The core copy is not visible to the ring.
