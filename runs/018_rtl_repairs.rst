@@ -173,4 +173,7 @@ Neither has run yet: this run built no database.
 7 CI
 ====
 
-CI_PARAGRAPH
+``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13
+passed, 0 failed, at commit 387a42a (this record's first version). The
+commits after it change only the interface's section 7 and this
+paragraph.
