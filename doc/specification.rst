@@ -752,11 +752,11 @@ the requests in flight and the switch queues in every cycle. Its figures, over
      - at least 1.0
    * - ``uniform``, one instance and class
      - ``uniform_flits_per_port``
-     - 0.601 at W = 8, 0.617 at W = 10
+     - 0.602 at W = 8, 0.620 at W = 10
      - at least 0.55
    * - ``uniform_all``, every VC
      - ``uniform_all_flits_per_port``
-     - 0.854
+     - 0.857
      - 
    * - ``isolation``
      - ``isolation_change_pct``
@@ -789,17 +789,17 @@ seed 2.
    * - ``W``
      - Flits per cycle and port
    * - 2
-     - 0.279
+     - 0.278
    * - 4
-     - 0.486
+     - 0.485
    * - 6
      - 0.565
    * - 8
-     - 0.595
+     - 0.598
    * - 10
-     - 0.617
+     - 0.615
    * - 12
-     - 0.633
+     - 0.630
 
 Ten entries is the smallest window that reaches 0.60 over long runs.
 

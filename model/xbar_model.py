@@ -471,8 +471,13 @@ class IngressPort:
                 return VOID
         raise ModelError(f"port {self.port} VC {v} slice {s}: grant without an unsent entry")
 
+    # The initial return goes first, and head moves wait until it has ended.
     def move_head(self):
         vcs = self.config.vcs
+        for v in range(vcs):
+            if self.owed[v]:
+                self.owed[v] -= 1
+                return v
         for k in range(vcs):
             v = (self.head_pointer + k) % vcs
             window = self.window[v]
@@ -481,10 +486,6 @@ class IngressPort:
                 check(entry.address == self.head[v], f"port {self.port} VC {v} head out of step")
                 self.head[v] = self.next_address(v, entry.address)
                 self.head_pointer = (v + 1) % vcs
-                return v
-        for v in range(vcs):
-            if self.owed[v]:
-                self.owed[v] -= 1
                 return v
         return None
 
