@@ -167,13 +167,19 @@ Neither has run yet: this run built no database.
 * Every level built again from that RTL, with sign-off at every level,
   flat timing and the own scripts. The layout figures in the README are of
   the RTL before this run.
-* ``make model`` and the reference model were not updated for the new
-  initial return order, and were not run.
+* The reference model (``model/xbar_model.py``) now returns the initial
+  credits ahead of head moves, without the idle cycle after each VC. Its
+  tests pass (``pytest tests``, 14 passed), and the figures of
+  specification sections 13.1 and 13.2 were run again with it (uniform
+  0.602 at W = 8 and 0.620 at W = 10, every VC 0.857; window sizes within
+  0.003 of before). The Murphi credit model still has the old order, and
+  ``make model`` was not run.
 
 7 CI
 ====
 
 ``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13
 passed, 0 failed, at commit 387a42a (this record's first version). The
-commits after it change only the interface's section 7 and this
-paragraph.
+commits after it change only the interface's section 7, this record,
+the reference model and the figures of specification sections 13.1 and
+13.2 (``pytest tests``: 14 passed, as ``ci-model`` runs it).
