@@ -137,7 +137,12 @@ the RTL.
   cycle after a commit, marking the entries whose slice had left their
   instance's mask. It dropped the flits as required, but grew the ingress
   from 38,462 to 43,886 cells (14%, against a core planned at 50%), and
-  its first version left 7 of 30 and 4 of 20 mutants alive.
+  its flops from 5,590 to 6,336. Its last version passes bench, coverage
+  and mutants at the ingress (26 of 30, 18 of 20) and at the top (27 of
+  30, 19 of 20), and fails the fault's case on the old RTL (``BENCH FAIL
+  slice 1 received 3 flits of VC 0 and 0 were dropped, expected 1 and
+  2``). Its timing was not run, and a cheaper design, a drop pointer for
+  each VC and slice, was not tried.
 
 Both stay open, in ``signoff/pending`` as ``switch_grant_fairness`` and
 ``mask_beyond_window``.
