@@ -184,7 +184,8 @@ Neither has run yet: this run built no database.
 ====
 
 ``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13
-passed, 0 failed, at commit 387a42a (this record's first version). The
+passed, 0 failed, at commit 387a42a (this record's first version) and
+again at commit 18ce7ca, after the reference model's change. The
 commits after it change only the interface's section 7, this record,
 the reference model and the figures of specification sections 13.1 and
 13.2 (``pytest tests``: 14 passed, as ``ci-model`` runs it).
