@@ -27,6 +27,7 @@ module ingress_port (
   input  wire [8*`XBAR_VCS_PER_PORT-1:0]  credit_avail,
 
   input  wire [31:0]                      slice_mask,
+  input  wire [31:0]                      slice_removed,
   input  wire [7*`XBAR_VCS_PER_PORT-1:0]  pool_base,
   input  wire [8*`XBAR_VCS_PER_PORT-1:0]  pool_size,
 
@@ -126,6 +127,8 @@ module ingress_port (
   wire [SLOT_BITS*VCS-1:0] grant_slot;
   wire [8*VCS-1:0] unrequested;
   wire [8*VCS-1:0] request_win;
+  wire [8*VCS-1:0] slice_open;
+  wire [VCS-1:0]   holding;
 
   reg [VCS-1:0] vc_match;
   reg [VCS-1:0] accept;
@@ -139,12 +142,15 @@ module ingress_port (
 
   wire [VCS-1:0] refill_pending = refill_select_q & {VCS{refill_valid_q}};
 
+  reg [1:0] drop_owed_q;
+
   always @(*) begin
     for (v = 0; v < VCS; v = v + 1) begin
       vc_match[v] = flit_class_ok && flit_vc == v[VCW-1:0];
       accept[v] = port_valid_q && vc_match[v] && !pool_full[v];
-      direct[v] = accept[v] && !pool_backlog[v] && !refill_pending[v] && room_one[v];
-      refill_need[v] = pool_backlog[v] && (refill_pending[v] ? room_two[v] : room_one[v]);
+      direct[v] = accept[v] && !pool_backlog[v] && !refill_pending[v] && room_one[v] && !holding[v];
+      refill_need[v] = pool_backlog[v] && !holding[v] && drop_owed_q == 2'd0 &&
+                       (refill_pending[v] ? room_two[v] : room_one[v]);
       grant_hit[v] = grant_valid_q && grant_vc_q == v[VCW-1:0];
     end
   end
@@ -168,16 +174,35 @@ module ingress_port (
   // Destination table
   // --------------------------------------------------------------------------
 
-  // Each entry holds the slice and a flag for a flit dropped for an empty
-  // mask, which stays in the pool so that its credit returns in order.
-  reg [3:0] destination_q [0:127];
+  // Each entry holds the instance, a settled flag and the slice. A flit
+  // dropped for an empty mask is written settled with instance 0. An entry
+  // whose slice leaves its instance's mask is marked settled with bit 4
+  // set, and is dropped and counted when it reaches the window. Settled
+  // entries stay in the pool so that their credits return in order.
+  reg [5:0]   destination_q [0:127];
+  reg [127:0] destination_mark;
 
-  always @(posedge clk) begin
-    if (accept_any)
-      destination_q[write_addr] <= {flit_no_slice, flit_slice};
+  wire [1:0] flit_instance = flit_no_slice ? 2'd0 : port_flit_q[163:162];
+
+  integer entry;
+
+  always @(*) begin
+    for (entry = 0; entry < 128; entry = entry + 1)
+      destination_mark[entry] = ~destination_q[entry][3] &
+                                slice_removed[{destination_q[entry][5:4], destination_q[entry][2:0]}];
   end
 
-  wire [3:0] refill_entry = destination_q[refill_addr_q];
+  always @(posedge clk) begin
+    for (entry = 0; entry < 128; entry = entry + 1) begin
+      if (accept_any && write_addr == entry[6:0])
+        destination_q[entry] <= {flit_instance, flit_no_slice, flit_slice};
+      else if (destination_mark[entry])
+        destination_q[entry][4:3] <= 2'b11;
+    end
+  end
+
+  wire [5:0] refill_entry = destination_q[refill_addr_q];
+  wire       refill_drop = refill_valid_q & refill_entry[4] & refill_entry[3];
 
   // --------------------------------------------------------------------------
   // Window refill, one entry per cycle
@@ -221,20 +246,20 @@ module ingress_port (
   // --------------------------------------------------------------------------
 
   reg       grant_in_mask;
-  reg [7:0] vc_mask;
+  reg [7:0] vc_open;
 
   always @(*) begin
     grant_in_mask = 1'b0;
     for (v = 0; v < VCS; v = v + 1) begin
-      vc_mask = slice_mask[8*(v/CLASSES) +: 8];
-      grant_in_mask = grant_in_mask | (grant_hit[v] & vc_mask[grant_slice_q]);
+      vc_open = slice_open[8*v +: 8];
+      grant_in_mask = grant_in_mask | (grant_hit[v] & vc_open[grant_slice_q]);
     end
   end
 
   // A grant that reads a masked entry counts a drop in this cycle, so the
   // drop engine waits to keep one event per cycle. A granted VC cannot drop
   // because its slot search serves the grant.
-  wire drop_blocked = grant_valid_q & ~grant_in_mask;
+  wire drop_blocked = (grant_valid_q & ~grant_in_mask) | refill_drop | (drop_owed_q != 2'd0);
 
   wire [VCS-1:0] drop_first;
 
@@ -299,8 +324,11 @@ module ingress_port (
         .grant_hit    (grant_hit[vc]),
         .grant_slice  (grant_slice_q),
         .slice_mask   (slice_mask[8*(vc/CLASSES) +: 8]),
+        .removed      (slice_removed[8*(vc/CLASSES) +: 8]),
         .drop_enable  (drop_enable[vc]),
         .unrequested  (unrequested[8*vc +: 8]),
+        .slice_open   (slice_open[8*vc +: 8]),
+        .holding      (holding[vc]),
         .head_sent    (head_sent[vc]),
         .room_one     (room_one[vc]),
         .room_two     (room_two[vc]),
@@ -407,6 +435,20 @@ module ingress_port (
   // Event pulses
   // --------------------------------------------------------------------------
 
+  // A refill drop and a grant drop can meet in one cycle, so one of them is
+  // owed to a later cycle. Refills and the drop engine wait while one is
+  // owed, which keeps the debt at two at most.
+  wire       grant_drop = read_found & ~grant_in_mask;
+  wire [1:0] drop_total = drop_owed_q + {1'b0, grant_drop} + {1'b0, refill_drop} + {1'b0, |drop_enable};
+  wire       drop_event = drop_total != 2'd0;
+
+  always @(posedge clk) begin
+    if (clear)
+      drop_owed_q <= 2'd0;
+    else
+      drop_owed_q <= drop_total - {1'b0, drop_event};
+  end
+
   always @(posedge clk) begin
     if (clear) begin
       event_drop_no_slice_q <= 1'b0;
@@ -416,7 +458,7 @@ module ingress_port (
     end else begin
       event_drop_no_slice_q <= accept_any & flit_no_slice;
       event_drop_protocol_q <= port_valid_q & ~accept_any;
-      event_drop_mask_q <= (read_found & ~grant_in_mask) | (|drop_enable);
+      event_drop_mask_q <= drop_event;
       event_parity_q <= accept_any & ~flit_no_slice & flit_parity_error;
     end
   end

@@ -17,6 +17,7 @@ module ingress_ring_node (
   output wire [47:0]                         ring_out_data,
 
   output wire [31:0]                         slice_mask,
+  output wire [31:0]                         slice_removed,
   output wire [2*`XBAR_VCS_PER_PORT*7-1:0]   pool_base,
   output wire [2*`XBAR_VCS_PER_PORT*8-1:0]   pool_size,
   output wire                                config_loaded,
@@ -222,9 +223,24 @@ module ingress_ring_node (
     end
   end
 
-  assign slice_mask = core_mask_q;
-  assign pool_base  = core_base_q;
-  assign pool_size  = core_size_q;
+  // Slices that leave a mask, for the cycle after the load
+  reg [31:0] removed_q;
+
+  generate
+    for (mask = 0; mask < 4; mask = mask + 1) begin : g_removed
+      always @(posedge clk) begin
+        if (load_written && staged_written[mask])
+          removed_q[8*mask +: 8] <= core_mask_q[8*mask +: 8] & ~staged_mask[8*mask +: 8];
+        else
+          removed_q[8*mask +: 8] <= 8'd0;
+      end
+    end
+  endgenerate
+
+  assign slice_mask    = core_mask_q;
+  assign slice_removed = removed_q;
+  assign pool_base     = core_base_q;
+  assign pool_size     = core_size_q;
 
   // --------------------------------------------------------------------------
   // Error counters

@@ -18,9 +18,12 @@ module ingress_window (
   input  wire       grant_hit,
   input  wire [2:0] grant_slice,
   input  wire [7:0] slice_mask,
+  input  wire [7:0] removed,
   input  wire       drop_enable,
 
   output wire [7:0] unrequested,
+  output wire [7:0] slice_open,
+  output wire       holding,
   output wire       head_sent,
   output wire       room_one,
   output wire       room_two,
@@ -65,7 +68,29 @@ module ingress_window (
     end
   end
 
-  wire [7:0] droppable = unasked_any & asked_none & ~slice_mask;
+  // --------------------------------------------------------------------------
+  // Slices held after a mask change
+  // --------------------------------------------------------------------------
+
+  // Every entry of a slice that leaves the mask is dropped, even if the slice
+  // returns first. The slice stays closed until the window holds none of its
+  // entries, and no entry joins the window meanwhile, so a returning slice
+  // never meets an old entry.
+  reg [7:0] hold_q;
+
+  wire [7:0] slice_empty = ~unasked_any & asked_none;
+
+  always @(posedge clk) begin
+    if (clear)
+      hold_q <= 8'd0;
+    else
+      hold_q <= removed | (hold_q & ~slice_empty);
+  end
+
+  assign slice_open = slice_mask & ~hold_q;
+  assign holding = |hold_q;
+
+  wire [7:0] droppable = unasked_any & asked_none & ~slice_open;
 
   // --------------------------------------------------------------------------
   // Mask drop choice
@@ -186,7 +211,7 @@ module ingress_window (
   // Status
   // --------------------------------------------------------------------------
 
-  assign unrequested = unasked_any & slice_mask;
+  assign unrequested = unasked_any & slice_open;
   assign head_sent = valid_q[0] & sent_q[0];
   assign room_one = ~valid_q[W-1];
   assign room_two = ~valid_q[W-2];

@@ -65,6 +65,7 @@ module xbar_ingress (
   // --------------------------------------------------------------------------
 
   wire [31:0]        slice_mask;
+  wire [31:0]        slice_removed;
   wire [2*VCS*7-1:0] pool_base;
   wire [2*VCS*8-1:0] pool_size;
   wire               config_loaded;
@@ -84,6 +85,7 @@ module xbar_ingress (
     .ring_out_valid      (ring_out_valid),
     .ring_out_data       (ring_out_data),
     .slice_mask          (slice_mask),
+    .slice_removed       (slice_removed),
     .pool_base           (pool_base),
     .pool_size           (pool_size),
     .config_loaded       (config_loaded),
@@ -152,6 +154,7 @@ module xbar_ingress (
         .sw_nack_vc            (sw_nack_vc[8*VCW*port +: 8*VCW]),
         .credit_avail          (credit_avail_q),
         .slice_mask            (slice_mask),
+        .slice_removed         (slice_removed),
         .pool_base             (pool_base[7*VCS*port +: 7*VCS]),
         .pool_size             (pool_size[8*VCS*port +: 8*VCS]),
         .event_drop_no_slice_q (event_drop_no_slice[port]),

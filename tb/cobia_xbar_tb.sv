@@ -2504,6 +2504,85 @@ module cobia_xbar_tb;
       probe_credits(slice, vcs[1], 5);
     endtask
 
+    // Pools of class 0 take 24 entries and the other VCs 4, so that ten
+    // flits for a slice without credits fill the window of VC 0 on port 0
+    // and the flits behind them wait in the destination table.
+    static task mask_pools(input bit defaults);
+      int          base;
+      int          size;
+      int unsigned id;
+      int unsigned ids [$];
+      logic [47:0] beat;
+
+      for (int p = 0; p < PORTS; p++) begin
+        base = 0;
+        for (int v = 0; v < VCS; v++) begin
+          size = defaults ? DEFAULT_POOL : (v % CLASSES == 0) ? 24 : 4;
+          ring_post(OP_WRITE, NODE_INGRESS + p / 2, REG_POOL + 16 * (p % 2) + v,
+                    {16'd0, 8'(size), 1'b0, 7'(base)}, id);
+          ids.push_back(id);
+          base += size;
+        end
+      end
+      foreach (ids[i]) begin
+        ring_collect(ids[i], beat);
+        if (beat[47:44] != OP_WRITE_RSP)
+          fail($sformatf("pool write answered %h", beat));
+        model_write(int'(beat[43:40]), int'(beat[39:32]), beat[31:0]);
+      end
+    endtask
+
+    // Two flits for slice 1 wait behind the window while slice 1 leaves the
+    // mask and returns. Both must be dropped, and a flit sent after the
+    // return must be delivered.
+    static task mask_behind_window();
+      int held_slice;
+      int open_slice;
+      int vc;
+      int baseline;
+      int dropped;
+
+      held_slice = 0;
+      open_slice = 1;
+      vc         = vc_of(0, 0);
+      quiesce(2000);
+      mask_pools(1'b0);
+      slice_buffer[held_slice][vc] = 0;
+      core_reset(10);
+      wait_credits_back(800);
+
+      baseline = slice_rx[open_slice][vc];
+      dropped  = count_mask[0];
+      for (int n = 0; n < 10; n++)
+        push_flit(0, 0, 0, held_slice, 1'b0, 1'b0, 1'b0);
+      push_flit(0, 0, 0, open_slice, 1'b0, 1'b0, 1'b0);
+      push_flit(0, 0, 0, open_slice, 1'b0, 1'b0, 1'b0);
+      wait_forced(100);
+      cycles(100);
+
+      write_mask(0, 0, 8'hFF & ~8'(1 << open_slice));
+      commit(6'b000100);
+      cycles(300);
+      write_mask(0, 0, 8'hFF);
+      commit(6'b000100);
+      push_flit(0, 0, 0, open_slice, 1'b0, 1'b0, 1'b0);
+      wait_forced(100);
+      cycles(200);
+
+      slice_buffer[held_slice][vc] = 10;
+      slice_to_adv[held_slice][vc] = 10;
+      quiesce(2000);
+      if (slice_rx[open_slice][vc] - baseline != 1 || count_mask[0] - dropped != 2)
+        fail($sformatf("slice %0d received %0d flits of VC %0d and %0d were dropped, expected 1 and 2",
+                       open_slice, slice_rx[open_slice][vc] - baseline, vc, count_mask[0] - dropped));
+      check_counters();
+
+      mask_pools(1'b1);
+      slice_buffer[held_slice][vc] = DEFAULT_BUFFER;
+      core_reset(10);
+      wait_credits_back(800);
+    endtask
+
     static task run_drops();
       logic [31:0] value;
       int          vc;
@@ -2588,6 +2667,10 @@ module cobia_xbar_tb;
       for (int round = 0; round < 8; round++)
         mask_in_flight(round);
       check_counters();
+
+      // a slice leaves the mask and returns while flits for it wait behind
+      // the window
+      mask_behind_window();
 
       mixed_traffic(1);
       cycles(200);
