@@ -238,7 +238,8 @@ Every flit accepted on a port has one of the outcomes below.
      - dropped
      - returned
      - ``DROP_NO_SLICE``
-   * - destination slice leaves the instance's mask before the flit is sent
+   * - destination slice leaves the instance's mask before the flit is sent,
+       even if it returns before then
      - dropped
      - returned
      - ``DROP_MASK``
@@ -315,9 +316,11 @@ The cases below are those in which two requests meet on one resource.
    * - a grant and a slice credit for one counter in one cycle
      - both apply, and the counter is unchanged. The cap applies to the sum.
    * - a commit against traffic
-     - slice masks take effect in one cycle of ``clk``, and flits accepted
-       before it follow the new masks if they have not been sent. Pool bounds
-       and credit limits take effect only when the core leaves reset.
+     - slice masks take effect in one cycle of ``clk``. A flit accepted
+       before the commit keeps its slice, and is dropped if that slice left
+       its instance's mask before the flit was sent, whatever later commits
+       do. Pool bounds and credit limits take effect only when the core
+       leaves reset.
    * - a ring read of a register being committed
      - the read returns the value in the ring register, which is the value
        last written. The core copy is not visible to the ring.

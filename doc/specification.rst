@@ -191,9 +191,10 @@ decides what to do with it.
 -----------------------------------
 
 Each VC owns a circular pool of entries between its base and base + size. Its
-state is a head, a tail and a refill pointer, each with a lap bit. The slice
-of each entry and a mark for an entry that is already settled are kept in a
-destination table of 128 four-bit entries per port, written with the flit.
+state is a head, a tail and a refill pointer, each with a lap bit. The
+instance and slice of each entry, a mark for an entry that is already settled
+and a mark for one dropped for its mask are kept in a destination table of 128
+six-bit entries per port, written with the flit.
 
 4.3 Request window
 ------------------
@@ -223,15 +224,27 @@ which is then requested again.
 -----------------------------
 
 A commit can take a slice out of an instance's mask while entries of that
-instance are queued for it. A window entry whose slice is out of its mask is
-never requested again. Once no request of its VC for that slice is in flight,
-the port drops such entries, the oldest first, one per port and cycle, marks
-them sent and counts them. A request already in flight settles first: a grant
-that reads such an entry sends an empty slot, with ``sw_flit_valid`` low, and
-the switch restores the slice credit that the grant took (section 5.4). A
-grant that finds no unsent entry for its VC and slice is answered the same
-way. So every grant is answered by exactly one slot, and no slice credit
-is lost.
+instance are queued for it. Every such entry is dropped, counted in
+``DROP_MASK`` and credited, even if the slice returns to the mask before the
+entry reaches the window. In the cycle after the load, the ring node names
+the slices that left each mask, and every destination table entry whose slice
+left its own instance's mask is marked. A marked entry enters the window
+already sent, and its drop is counted then.
+
+Each VC of that instance also holds the slice closed in its window until no
+unsent entry for it remains there, and no entry joins that window meanwhile.
+A held slice is not requested. Once no request of the VC for it is in flight,
+its entries are dropped, the oldest first, one per port and cycle, marked
+sent and counted. A request already in flight settles first: a grant that
+reads such an entry sends an empty slot, with ``sw_flit_valid`` low, and the
+switch restores the slice credit that the grant took (section 5.4). A grant
+that finds no unsent entry for its VC and slice is answered the same way, so
+every grant is answered by exactly one slot and no slice credit is lost.
+
+A port counts at most one mask drop per cycle. A drop that meets another is
+counted in a later cycle, and refills and window drops wait until it is.
+Flits accepted after the load follow the new mask, so a flit sent after its
+slice has returned is delivered.
 
 4.5 Read path
 -------------
