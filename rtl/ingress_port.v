@@ -179,17 +179,50 @@ module ingress_port (
   // whose slice leaves its instance's mask is marked settled with bit 4
   // set, and is dropped and counted when it reaches the window. Settled
   // entries stay in the pool so that their credits return in order.
-  reg [5:0]   destination_q [0:127];
-  reg [127:0] destination_mark;
+  reg [5:0] destination_q [0:127];
 
   wire [1:0] flit_instance = flit_no_slice ? 2'd0 : port_flit_q[163:162];
 
+  // Removed slices are marked one slice a cycle, so every removal is marked
+  // within eight cycles. The ring handshake keeps loads at least twelve
+  // cycles apart, so a slice is marked before a later commit can restore
+  // it. The refill looks up the removals not yet marked.
+  reg [2:0]  sweep_slice_q;
+  reg [31:0] sweep_pending_q;
+
+  wire [31:0] sweep_due = sweep_pending_q | slice_removed;
+
+  reg [3:0]  sweep_instances;
+  reg [31:0] sweep_done;
+
   integer entry;
+  integer instance;
+
+  always @(*) begin
+    sweep_done = 32'd0;
+    for (instance = 0; instance < 4; instance = instance + 1) begin
+      sweep_instances[instance] = sweep_due[8*instance + sweep_slice_q];
+      sweep_done[8*instance + sweep_slice_q] = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clear) begin
+      sweep_slice_q <= 3'd0;
+      sweep_pending_q <= 32'd0;
+    end else begin
+      sweep_slice_q <= sweep_slice_q + 3'd1;
+      sweep_pending_q <= sweep_due & ~sweep_done;
+    end
+  end
+
+  reg [127:0] destination_mark;
 
   always @(*) begin
     for (entry = 0; entry < 128; entry = entry + 1)
-      destination_mark[entry] = ~destination_q[entry][3] &
-                                slice_removed[{destination_q[entry][5:4], destination_q[entry][2:0]}];
+      destination_mark[entry] = ~destination_q[entry][3] &&
+                                destination_q[entry][2:0] == sweep_slice_q &&
+                                sweep_instances[destination_q[entry][5:4]];
   end
 
   always @(posedge clk) begin
@@ -202,7 +235,9 @@ module ingress_port (
   end
 
   wire [5:0] refill_entry = destination_q[refill_addr_q];
-  wire       refill_drop = refill_valid_q & refill_entry[4] & refill_entry[3];
+  wire       refill_doomed = ~refill_entry[3] & sweep_due[{refill_entry[5:4], refill_entry[2:0]}];
+  wire       refill_settled = refill_entry[3] | refill_doomed;
+  wire       refill_drop = refill_valid_q & ((refill_entry[4] & refill_entry[3]) | refill_doomed);
 
   // --------------------------------------------------------------------------
   // Window refill, one entry per cycle
@@ -309,7 +344,7 @@ module ingress_port (
 
       wire       insert_refill = refill_pending[vc];
       wire       insert = direct[vc] | insert_refill;
-      wire       insert_sent = insert_refill ? refill_entry[3] : flit_no_slice;
+      wire       insert_sent = insert_refill ? refill_settled : flit_no_slice;
       wire [2:0] insert_slice = insert_refill ? refill_entry[2:0] : flit_slice;
 
       ingress_window u_window (
