@@ -227,9 +227,13 @@ A commit can take a slice out of an instance's mask while entries of that
 instance are queued for it. Every such entry is dropped, counted in
 ``DROP_MASK`` and credited, even if the slice returns to the mask before the
 entry reaches the window. In the cycle after the load, the ring node names
-the slices that left each mask, and every destination table entry whose slice
-left its own instance's mask is marked. A marked entry enters the window
-already sent, and its drop is counted then.
+the slices that left each mask. The port sweeps its destination table one
+slice per cycle and marks every entry of that slice whose instance lost it,
+so every removal is marked within eight cycles. A marked entry, or one that
+is refilled before its slice comes round, enters the window already sent, and
+its drop is counted then. The sweep relies on loads being at least twelve
+cycles of ``clk`` apart, which the commit handshake ensures (section 7.2)
+as long as ``ring_clk`` is not faster than ``clk``.
 
 Each VC of that instance also holds the slice closed in its window until no
 unsent entry for it remains there, and no entry joins that window meanwhile.

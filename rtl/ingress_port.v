@@ -196,13 +196,13 @@ module ingress_port (
   reg [31:0] sweep_done;
 
   integer entry;
-  integer instance;
+  integer owner;
 
   always @(*) begin
     sweep_done = 32'd0;
-    for (instance = 0; instance < 4; instance = instance + 1) begin
-      sweep_instances[instance] = sweep_due[8*instance + sweep_slice_q];
-      sweep_done[8*instance + sweep_slice_q] = 1'b1;
+    for (owner = 0; owner < 4; owner = owner + 1) begin
+      sweep_instances[owner] = sweep_due[8*owner + sweep_slice_q];
+      sweep_done[8*owner + sweep_slice_q] = 1'b1;
     end
   end
 

@@ -269,6 +269,7 @@ module cobia_xbar_tb;
   int          ring_ready_rise;
   int          ring_first_beat;
   int unsigned ring_sent_last;
+  int          commit_taken  [NODES];
 
   // ==========================================================================
   // Utility tasks
@@ -971,6 +972,17 @@ module cobia_xbar_tb;
                        request.beat[47:44], beat, request.beat));
     end else if (beat[43:32] !== request.beat[43:32])
       fail($sformatf("ring response %h does not match request %h", beat, request.beat));
+
+    // The ingress sweeps removed slices for eight cycles after a load, so
+    // loads must stay twelve core cycles apart
+    if (request.beat[47:44] == OP_WRITE && int'(request.beat[39:32]) == REG_COMMIT &&
+        beat[47:44] == OP_WRITE_RSP && int'(request.beat[43:40]) >= NODE_INGRESS &&
+        int'(request.beat[43:40]) < NODES) begin
+      if (cycle - commit_taken[request.beat[43:40]] < 13)
+        fail($sformatf("commits of node %0d taken %0d core cycles apart",
+                       request.beat[43:40], cycle - commit_taken[request.beat[43:40]]));
+      commit_taken[request.beat[43:40]] = cycle;
+    end
     ring_response[request.id] = beat;
   endfunction
 
@@ -1662,6 +1674,8 @@ module cobia_xbar_tb;
       ring_ready_rise      = -1;
       ring_first_beat      = -1;
       ring_sent_last       = 0;
+      for (int n = 0; n < NODES; n++)
+        commit_taken[n] = -1000;
       learn_pool           = 1'b0;
       await_switch         = 1;
 
