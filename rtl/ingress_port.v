@@ -143,13 +143,14 @@ module ingress_port (
   wire [VCS-1:0] refill_pending = refill_select_q & {VCS{refill_valid_q}};
 
   reg [1:0] drop_owed_q;
+  wire      sweep_busy;
 
   always @(*) begin
     for (v = 0; v < VCS; v = v + 1) begin
       vc_match[v] = flit_class_ok && flit_vc == v[VCW-1:0];
       accept[v] = port_valid_q && vc_match[v] && !pool_full[v];
       direct[v] = accept[v] && !pool_backlog[v] && !refill_pending[v] && room_one[v] && !holding[v];
-      refill_need[v] = pool_backlog[v] && !holding[v] && drop_owed_q == 2'd0 &&
+      refill_need[v] = pool_backlog[v] && !holding[v] && !sweep_busy && drop_owed_q == 2'd0 &&
                        (refill_pending[v] ? room_two[v] : room_one[v]);
       grant_hit[v] = grant_valid_q && grant_vc_q == v[VCW-1:0];
     end
@@ -186,7 +187,8 @@ module ingress_port (
   // Removed slices are marked one slice a cycle, so every removal is marked
   // within eight cycles. The ring handshake keeps loads at least twelve
   // cycles apart, so a slice is marked before a later commit can restore
-  // it. The refill looks up the removals not yet marked.
+  // it. Refills wait for the sweep, and the window holds the removed slices
+  // of an entry read in the cycle of the removal.
   reg [2:0]  sweep_slice_q;
   reg [31:0] sweep_pending_q;
 
@@ -235,9 +237,9 @@ module ingress_port (
   end
 
   wire [5:0] refill_entry = destination_q[refill_addr_q];
-  wire       refill_doomed = ~refill_entry[3] & sweep_due[{refill_entry[5:4], refill_entry[2:0]}];
-  wire       refill_settled = refill_entry[3] | refill_doomed;
-  wire       refill_drop = refill_valid_q & ((refill_entry[4] & refill_entry[3]) | refill_doomed);
+  wire       refill_drop = refill_valid_q & refill_entry[4] & refill_entry[3];
+
+  assign sweep_busy = |sweep_due;
 
   // --------------------------------------------------------------------------
   // Window refill, one entry per cycle
@@ -344,7 +346,7 @@ module ingress_port (
 
       wire       insert_refill = refill_pending[vc];
       wire       insert = direct[vc] | insert_refill;
-      wire       insert_sent = insert_refill ? refill_settled : flit_no_slice;
+      wire       insert_sent = insert_refill ? refill_entry[3] : flit_no_slice;
       wire [2:0] insert_slice = insert_refill ? refill_entry[2:0] : flit_slice;
 
       ingress_window u_window (

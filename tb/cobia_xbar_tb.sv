@@ -2597,6 +2597,108 @@ module cobia_xbar_tb;
       wait_credits_back(800);
     endtask
 
+    // In one of four rounds, every table entry of both ports of ingress 0
+    // holds a flit outside the window for a slice that leaves the mask and
+    // returns before the flit is refilled. The held slice has no credits,
+    // so its flits fill the windows. Slices 7 and 0 alternate as the slice
+    // that leaves, and each round moves every pool on by five entries.
+    // Pools of ten entries, as at 12 VCs, leave no entry outside the window,
+    // and mask_behind_window covers that size instead.
+    static task mask_every_entry();
+      int held_slice;
+      int open_slice;
+      int in_window;
+      int behind;
+      int after;
+      int limit;
+      int waited;
+      int missing;
+      int received [VCS];
+      int taken [VCS];
+      int dropped [2];
+
+      in_window = (DEFAULT_POOL > 10) ? 10 : DEFAULT_POOL;
+      behind    = (DEFAULT_POOL > 11) ? DEFAULT_POOL - 11 : 0;
+      after     = (behind > 0) ? 1 : 0;
+      for (int round = 0; round < 4; round++) begin
+        open_slice = (round % 2 == 0) ? 7 : 0;
+        held_slice = 7 - open_slice;
+        quiesce(2000);
+
+        // take every credit of the held slice through port 2
+        for (int v = 0; v < VCS; v++) begin
+          slice_stall[held_slice][v] = 1'b1;
+          taken[v] = slice_rx[held_slice][v];
+          limit = (slice_buffer[held_slice][v] < core_limit[v]) ? slice_buffer[held_slice][v] : core_limit[v];
+          for (int n = 0; n < limit; n++)
+            push_flit(2, v / CLASSES, v % CLASSES, held_slice, 1'b0, 1'b0, 1'b0);
+        end
+        wait_forced(2000);
+        waited = 0;
+        do begin
+          missing = 0;
+          for (int v = 0; v < VCS; v++) begin
+            limit = (slice_buffer[held_slice][v] < core_limit[v]) ? slice_buffer[held_slice][v] : core_limit[v];
+            missing += limit - (slice_rx[held_slice][v] - taken[v]);
+          end
+          if (missing != 0) begin
+            @(posedge clk);
+            waited++;
+            if (waited > 600) begin
+              fail($sformatf("%0d flits did not reach stalled slice %0d", missing, held_slice));
+              return;
+            end
+          end
+        end while (missing != 0);
+
+        // full windows for the held slice, then flits for the open one
+        for (int v = 0; v < VCS; v++)
+          received[v] = slice_rx[open_slice][v];
+        for (int p = 0; p < 2; p++) begin
+          dropped[p] = count_mask[p];
+          for (int v = 0; v < VCS; v++) begin
+            for (int n = 0; n < in_window; n++)
+              push_flit(p, v / CLASSES, v % CLASSES, held_slice, 1'b0, 1'b0, 1'b0);
+            for (int n = 0; n < behind; n++)
+              push_flit(p, v / CLASSES, v % CLASSES, open_slice, 1'b0, 1'b0, 1'b0);
+          end
+        end
+        wait_forced(1000);
+        cycles(40);
+
+        for (int i = 0; i < INSTANCES; i++)
+          write_mask(0, i, 8'hFF & ~8'(1 << open_slice));
+        commit(6'b000100);
+        for (int i = 0; i < INSTANCES; i++)
+          write_mask(0, i, 8'hFF);
+        commit(6'b000100);
+        for (int p = 0; p < 2; p++)
+          for (int v = 0; v < VCS; v++)
+            for (int n = 0; n < after; n++)
+              push_flit(p, v / CLASSES, v % CLASSES, open_slice, 1'b0, 1'b0, 1'b0);
+        wait_forced(200);
+
+        for (int v = 0; v < VCS; v++)
+          release_stall(held_slice, v);
+        quiesce(3000);
+        for (int v = 0; v < VCS; v++)
+          if (slice_rx[open_slice][v] - received[v] != 2 * after)
+            fail($sformatf("slice %0d received %0d flits of VC %0d in round %0d, expected %0d",
+                           open_slice, slice_rx[open_slice][v] - received[v], v, round, 2 * after));
+        for (int p = 0; p < 2; p++)
+          if (count_mask[p] - dropped[p] != behind * VCS)
+            fail($sformatf("port %0d dropped %0d flits in round %0d, expected %0d",
+                           p, count_mask[p] - dropped[p], round, behind * VCS));
+
+        for (int p = 0; p < 2; p++)
+          for (int v = 0; v < VCS; v++)
+            for (int n = 0; n < 5; n++)
+              push_flit(p, v / CLASSES, v % CLASSES, 3, 1'b0, 1'b0, 1'b0);
+        wait_forced(600);
+      end
+      check_counters();
+    endtask
+
     static task run_drops();
       logic [31:0] value;
       int          vc;
@@ -2685,6 +2787,7 @@ module cobia_xbar_tb;
       // a slice leaves the mask and returns while flits for it wait behind
       // the window
       mask_behind_window();
+      mask_every_entry();
 
       mixed_traffic(1);
       cycles(200);
