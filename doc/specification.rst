@@ -229,11 +229,11 @@ instance are queued for it. Every such entry is dropped, counted in
 entry reaches the window. In the cycle after the load, the ring node names
 the slices that left each mask. The port sweeps its destination table one
 slice per cycle and marks every entry of that slice whose instance lost it,
-so every removal is marked within eight cycles. A marked entry, or one that
-is refilled before its slice comes round, enters the window already sent, and
-its drop is counted then. The sweep relies on loads being at least twelve
-cycles of ``clk`` apart, which the commit handshake ensures (section 7.2)
-as long as ``ring_clk`` is not faster than ``clk``.
+so every removal is marked within eight cycles. Refills wait for the sweep.
+A marked entry enters the window already sent, and its drop is counted then.
+The sweep relies on loads being at least twelve cycles of ``clk`` apart,
+which the commit handshake ensures (section 7.2) as long as ``ring_clk`` is
+not faster than ``clk``.
 
 Each VC of that instance also holds the slice closed in its window until no
 unsent entry for it remains there, and no entry joins that window meanwhile.
