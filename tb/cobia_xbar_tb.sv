@@ -269,6 +269,7 @@ module cobia_xbar_tb;
   int          ring_ready_rise;
   int          ring_first_beat;
   int unsigned ring_sent_last;
+  int          commit_taken  [NODES];
 
   // ==========================================================================
   // Utility tasks
@@ -971,6 +972,17 @@ module cobia_xbar_tb;
                        request.beat[47:44], beat, request.beat));
     end else if (beat[43:32] !== request.beat[43:32])
       fail($sformatf("ring response %h does not match request %h", beat, request.beat));
+
+    // The ingress sweeps removed slices for eight cycles after a load, so
+    // loads must stay twelve core cycles apart
+    if (request.beat[47:44] == OP_WRITE && int'(request.beat[39:32]) == REG_COMMIT &&
+        beat[47:44] == OP_WRITE_RSP && int'(request.beat[43:40]) >= NODE_INGRESS &&
+        int'(request.beat[43:40]) < NODES) begin
+      if (cycle - commit_taken[request.beat[43:40]] < 13)
+        fail($sformatf("commits of node %0d taken %0d core cycles apart",
+                       request.beat[43:40], cycle - commit_taken[request.beat[43:40]]));
+      commit_taken[request.beat[43:40]] = cycle;
+    end
     ring_response[request.id] = beat;
   endfunction
 
@@ -1662,6 +1674,8 @@ module cobia_xbar_tb;
       ring_ready_rise      = -1;
       ring_first_beat      = -1;
       ring_sent_last       = 0;
+      for (int n = 0; n < NODES; n++)
+        commit_taken[n] = -1000;
       learn_pool           = 1'b0;
       await_switch         = 1;
 
@@ -2571,6 +2585,187 @@ module cobia_xbar_tb;
       probe_credits(slice, vcs[1], 5);
     endtask
 
+    // Pools of class 0 take 24 entries and the other VCs 4, so that ten
+    // flits for a slice without credits fill the window of VC 0 on port 0
+    // and the flits behind them wait in the destination table.
+    static task mask_pools(input bit defaults);
+      int          base;
+      int          size;
+      int unsigned id;
+      int unsigned ids [$];
+      logic [47:0] beat;
+
+      for (int p = 0; p < PORTS; p++) begin
+        base = 0;
+        for (int v = 0; v < VCS; v++) begin
+          size = defaults ? DEFAULT_POOL : (v % CLASSES == 0) ? 24 : 4;
+          ring_post(OP_WRITE, NODE_INGRESS + p / 2, REG_POOL + 16 * (p % 2) + v,
+                    {16'd0, 8'(size), 1'b0, 7'(base)}, id);
+          ids.push_back(id);
+          base += size;
+        end
+      end
+      foreach (ids[i]) begin
+        ring_collect(ids[i], beat);
+        if (beat[47:44] != OP_WRITE_RSP)
+          fail($sformatf("pool write answered %h", beat));
+        model_write(int'(beat[43:40]), int'(beat[39:32]), beat[31:0]);
+      end
+    endtask
+
+    // Two flits for slice 1 wait behind the window while slice 1 leaves the
+    // mask and returns. Both must be dropped, and a flit sent after the
+    // return must be delivered.
+    static task mask_behind_window();
+      int held_slice;
+      int open_slice;
+      int vc;
+      int baseline;
+      int dropped;
+
+      held_slice = 0;
+      open_slice = 1;
+      vc         = vc_of(0, 0);
+      quiesce(2000);
+      mask_pools(1'b0);
+      slice_buffer[held_slice][vc] = 0;
+      core_reset(10);
+      wait_credits_back(800);
+
+      baseline = slice_rx[open_slice][vc];
+      dropped  = count_mask[0];
+      for (int n = 0; n < 10; n++)
+        push_flit(0, 0, 0, held_slice, 1'b0, 1'b0, 1'b0);
+      push_flit(0, 0, 0, open_slice, 1'b0, 1'b0, 1'b0);
+      push_flit(0, 0, 0, open_slice, 1'b0, 1'b0, 1'b0);
+      wait_forced(100);
+      cycles(100);
+
+      write_mask(0, 0, 8'hFF & ~8'(1 << open_slice));
+      commit(6'b000100);
+      cycles(300);
+      write_mask(0, 0, 8'hFF);
+      commit(6'b000100);
+      push_flit(0, 0, 0, open_slice, 1'b0, 1'b0, 1'b0);
+      wait_forced(100);
+      cycles(200);
+
+      slice_buffer[held_slice][vc] = 10;
+      slice_to_adv[held_slice][vc] = 10;
+      quiesce(2000);
+      if (slice_rx[open_slice][vc] - baseline != 1 || count_mask[0] - dropped != 2)
+        fail($sformatf("slice %0d received %0d flits of VC %0d and %0d were dropped, expected 1 and 2",
+                       open_slice, slice_rx[open_slice][vc] - baseline, vc, count_mask[0] - dropped));
+      check_counters();
+
+      mask_pools(1'b1);
+      slice_buffer[held_slice][vc] = DEFAULT_BUFFER;
+      core_reset(10);
+      wait_credits_back(800);
+    endtask
+
+    // In one of four rounds, every table entry of both ports of ingress 0
+    // holds a flit outside the window for a slice that leaves the mask and
+    // returns before the flit is refilled. The held slice has no credits,
+    // so its flits fill the windows. Slices 7 and 0 alternate as the slice
+    // that leaves, and each round moves every pool on by five entries.
+    // Pools of ten entries, as at 12 VCs, leave no entry outside the window,
+    // and mask_behind_window covers that size instead.
+    static task mask_every_entry();
+      int held_slice;
+      int open_slice;
+      int in_window;
+      int behind;
+      int after;
+      int limit;
+      int waited;
+      int missing;
+      int received [VCS];
+      int taken [VCS];
+      int dropped [2];
+
+      in_window = (DEFAULT_POOL > 10) ? 10 : DEFAULT_POOL;
+      behind    = (DEFAULT_POOL > 11) ? DEFAULT_POOL - 11 : 0;
+      after     = (behind > 0) ? 1 : 0;
+      for (int round = 0; round < 4; round++) begin
+        open_slice = (round % 2 == 0) ? 7 : 0;
+        held_slice = 7 - open_slice;
+        quiesce(2000);
+
+        // take every credit of the held slice through port 2
+        for (int v = 0; v < VCS; v++) begin
+          slice_stall[held_slice][v] = 1'b1;
+          taken[v] = slice_rx[held_slice][v];
+          limit = (slice_buffer[held_slice][v] < core_limit[v]) ? slice_buffer[held_slice][v] : core_limit[v];
+          for (int n = 0; n < limit; n++)
+            push_flit(2, v / CLASSES, v % CLASSES, held_slice, 1'b0, 1'b0, 1'b0);
+        end
+        wait_forced(2000);
+        waited = 0;
+        do begin
+          missing = 0;
+          for (int v = 0; v < VCS; v++) begin
+            limit = (slice_buffer[held_slice][v] < core_limit[v]) ? slice_buffer[held_slice][v] : core_limit[v];
+            missing += limit - (slice_rx[held_slice][v] - taken[v]);
+          end
+          if (missing != 0) begin
+            @(posedge clk);
+            waited++;
+            if (waited > 600) begin
+              fail($sformatf("%0d flits did not reach stalled slice %0d", missing, held_slice));
+              return;
+            end
+          end
+        end while (missing != 0);
+
+        // full windows for the held slice, then flits for the open one
+        for (int v = 0; v < VCS; v++)
+          received[v] = slice_rx[open_slice][v];
+        for (int p = 0; p < 2; p++) begin
+          dropped[p] = count_mask[p];
+          for (int v = 0; v < VCS; v++) begin
+            for (int n = 0; n < in_window; n++)
+              push_flit(p, v / CLASSES, v % CLASSES, held_slice, 1'b0, 1'b0, 1'b0);
+            for (int n = 0; n < behind; n++)
+              push_flit(p, v / CLASSES, v % CLASSES, open_slice, 1'b0, 1'b0, 1'b0);
+          end
+        end
+        wait_forced(1000);
+        cycles(40);
+
+        for (int i = 0; i < INSTANCES; i++)
+          write_mask(0, i, 8'hFF & ~8'(1 << open_slice));
+        commit(6'b000100);
+        for (int i = 0; i < INSTANCES; i++)
+          write_mask(0, i, 8'hFF);
+        commit(6'b000100);
+        for (int p = 0; p < 2; p++)
+          for (int v = 0; v < VCS; v++)
+            for (int n = 0; n < after; n++)
+              push_flit(p, v / CLASSES, v % CLASSES, open_slice, 1'b0, 1'b0, 1'b0);
+        wait_forced(200);
+
+        for (int v = 0; v < VCS; v++)
+          release_stall(held_slice, v);
+        quiesce(3000);
+        for (int v = 0; v < VCS; v++)
+          if (slice_rx[open_slice][v] - received[v] != 2 * after)
+            fail($sformatf("slice %0d received %0d flits of VC %0d in round %0d, expected %0d",
+                           open_slice, slice_rx[open_slice][v] - received[v], v, round, 2 * after));
+        for (int p = 0; p < 2; p++)
+          if (count_mask[p] - dropped[p] != behind * VCS)
+            fail($sformatf("port %0d dropped %0d flits in round %0d, expected %0d",
+                           p, count_mask[p] - dropped[p], round, behind * VCS));
+
+        for (int p = 0; p < 2; p++)
+          for (int v = 0; v < VCS; v++)
+            for (int n = 0; n < 5; n++)
+              push_flit(p, v / CLASSES, v % CLASSES, 3, 1'b0, 1'b0, 1'b0);
+        wait_forced(600);
+      end
+      check_counters();
+    endtask
+
     static task run_drops();
       logic [31:0] value;
       int          vc;
@@ -2655,6 +2850,11 @@ module cobia_xbar_tb;
       for (int round = 0; round < 8; round++)
         mask_in_flight(round);
       check_counters();
+
+      // a slice leaves the mask and returns while flits for it wait behind
+      // the window
+      mask_behind_window();
+      mask_every_entry();
 
       mixed_traffic(1);
       cycles(200);
