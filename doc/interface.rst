@@ -317,8 +317,11 @@ The cases below are those in which two requests meet on one resource.
      - Outcome
    * - two ports send to one slice in one cycle
      - both are delivered, one per cycle, in an order that is free. Each
-       slice serves its requesting ports round-robin, so a port waits at most
-       seven grants of that slice.
+       slice grants first the requesting port that it served least recently,
+       so a port waits at most seven grants of that slice made while its
+       request is at the switch and its VC holds a credit at the slice. While
+       its VC has no credit there, the wait is set by the slice's credit
+       returns.
    * - two VCs of one port have flits for one slice
      - the port requests them round-robin, so the order between the VCs is
        free. Order within each VC is kept.

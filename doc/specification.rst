@@ -277,19 +277,27 @@ Each switch input keeps one request queue for each slice, four entries deep,
 each holding a VC. A request is queued at edge 4 and stays until it is granted
 and accepted, or returned. A request is returned only when its VC has no
 credit at its slice while it is at the head of its queue. Requests are never
-withdrawn for losing an arbitration, so round-robin arbitration is fair and no
-input is starved.
+withdrawn for losing an arbitration.
 
 5.2 Allocation
 --------------
 
-The allocator runs one iSLIP iteration per cycle. A queue head requests its
-slice if the slice counter of its VC is not zero. Each slice grants one
-requesting input, round-robin from its grant pointer. Each input accepts one
-granting slice, round-robin from its accept pointer. Both pointers move only
-on an accepted grant, to one beyond the input or slice chosen. An accepted
-grant pops the queue, takes one slice credit and is registered at edge 5,
-together with every returned request.
+The allocator runs one grant and accept iteration per cycle. A queue head
+requests its slice if the slice counter of its VC is not zero. Each slice
+grants the requesting input that it served least recently. Each input accepts
+one granting slice, round-robin from its accept pointer. A slice's order and an
+input's pointer change only on an accepted grant: the input goes to the back
+of the slice's order, and the pointer moves to one beyond the slice chosen.
+An accepted grant pops the queue, takes one slice credit and is registered at
+edge 5, together with every returned request.
+
+A requesting input is passed only by inputs ahead of it in the slice's order,
+and each of them goes behind it once served, so it waits for at most seven
+grants of the slice that are made while it requests. Requests are masked by
+credit, so a round-robin grant pointer shared by the VCs of a slice gives no
+such bound: between two credits of one VC, a grant to an input of another VC
+can move the pointer past an input of the first VC every time, and the next
+credit then goes to the input of that VC that follows the pointer.
 
 5.3 Slice credit counters
 -------------------------
@@ -862,7 +870,9 @@ sign-off limits read. Its runs are listed below.
      - back-to-back drops of every kind and parity errors, read through the
        ring
    * - ``starvation``
-     - inputs 1 to 4 flood one slice while input 0 sends one flit to it
+     - inputs 1 to 4 flood one slice while input 0 sends one flit to it, then
+       ports sharing one VC at a slice that returns a credit every 2 to 6
+       cycles, each port must take an even part of that VC's flits
    * - ``reset_cross``
      - a ring reset while the full commit after a core reset is pending, a
        core reset during a partial commit, and core resets from a commit's

@@ -519,6 +519,10 @@ class Switch:
         self.config = config
         self.queue = [[deque() for _ in range(SLICES)] for _ in range(PORTS)]
         self.counter = [[0] * vcs for _ in range(SLICES)]
+        # Each slice's inputs, the one it served least recently first. The
+        # withdraw mode models the earlier design of review finding SR-1,
+        # whose slices granted round-robin from a pointer.
+        self.grant_order = [list(range(PORTS)) for _ in range(SLICES)]
         self.grant_pointer = [0] * SLICES
         self.accept_pointer = [0] * PORTS
         self.steer = [[None] * (STEER_DELAY + 1) for _ in range(SLICES)]
@@ -612,9 +616,11 @@ class Switch:
         # grant per slice
         granted = [[] for _ in range(PORTS)]
         for s in range(SLICES):
-            start = self.grant_pointer[s]
-            for k in range(PORTS):
-                i = (start + k) % PORTS
+            if config.withdraw:
+                order = [(self.grant_pointer[s] + k) % PORTS for k in range(PORTS)]
+            else:
+                order = self.grant_order[s]
+            for i in order:
                 if requesting[i][s]:
                     granted[i].append(s)
                     break
@@ -628,6 +634,8 @@ class Switch:
             v = self.queue[i][s].popleft()
             self.counter[s][v] -= 1
             check(self.counter[s][v] >= 0, f"slice {s} VC {v} counter below zero")
+            self.grant_order[s].remove(i)
+            self.grant_order[s].append(i)
             self.grant_pointer[s] = (i + 1) % PORTS
             self.accept_pointer[i] = (s + 1) % SLICES
             grants[i] = (s, v)

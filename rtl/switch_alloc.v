@@ -1,5 +1,11 @@
 // ============================================================================
-// switch_alloc.v : single-iteration iSLIP allocator
+// switch_alloc.v : single-iteration separable allocator
+//
+// Each slice grants the requesting input that it served least recently, and
+// each input accepts one of its grants round-robin, as in iSLIP. Requests are
+// masked by credit, so a grant pointer shared by the VCs of a slice could
+// pass an input whose VC had no credit and reach it again only after inputs
+// of another VC; the least-recently-served order cannot be passed that way.
 // ============================================================================
 
 `include "xbar_config.vh"
@@ -41,10 +47,7 @@ module switch_alloc (
   wire [63:0]       slice_accept;
   wire [7:0]        input_accepted;
 
-  wire [63:0]       grant_pointer;
   wire [63:0]       accept_pointer;
-  reg  [63:0]       grant_held_q;
-  reg  [63:0]       grant_moved_q;
   reg  [63:0]       accept_held_q;
   reg  [63:0]       accept_moved_q;
 
@@ -85,11 +88,14 @@ module switch_alloc (
   endgenerate
 
   // Grant and accept arbiters
+  // A slice's order moves only on an accepted grant.
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_grant
-      switch_rr_arbiter u_grant (
+      switch_lru_arbiter u_grant (
+        .clk     (clk),
+        .rst_n   (rst_n),
         .request (slice_request[8*s +: 8]),
-        .pointer (grant_pointer[8*s +: 8]),
+        .served  (slice_accept[8*s +: 8]),
         .grant   (grant[8*s +: 8])
       );
     end
@@ -122,26 +128,11 @@ module switch_alloc (
     end
   endgenerate
 
-  // Pointers move one beyond the accepted input or slice
+  // Accept pointers move one beyond the accepted slice
   // The rotated accept is registered as it is, and the pointer is picked
   // from it or from the held copy at the start of the next cycle. This keeps
   // the move off the end of the allocation path.
   generate
-    for (s = 0; s < 8; s = s + 1) begin : g_grant_pointer
-      assign grant_pointer[8*s +: 8] = (|grant_moved_q[8*s +: 8]) ? grant_moved_q[8*s +: 8] : grant_held_q[8*s +: 8];
-
-      always @(posedge clk) begin
-        if (!rst_n)
-          grant_held_q[8*s +: 8] <= 8'b0000_0001;
-        else
-          grant_held_q[8*s +: 8] <= grant_pointer[8*s +: 8];
-      end
-
-      always @(posedge clk) begin
-        grant_moved_q[8*s +: 8] <= {8{rst_n}} & {slice_accept[8*s +: 7], slice_accept[8*s+7]};
-      end
-    end
-
     for (i = 0; i < 8; i = i + 1) begin : g_accept_pointer
       assign accept_pointer[8*i +: 8] = (|accept_moved_q[8*i +: 8]) ? accept_moved_q[8*i +: 8] : accept_held_q[8*i +: 8];
 

@@ -181,6 +181,10 @@ module cobia_xbar_tb;
   int          slice_rx        [SLICES][VCS];
   int          latency_max;
   int          latency_last;
+  int          slice_port_rx   [SLICES][PORTS];
+  int          slice_passed    [SLICES][PORTS];
+  bit          slice_queued    [SLICES][PORTS];
+  int          slice_wait_max  [SLICES][PORTS];
 
   // drop counts kept by the bench
   int          count_no_slice  [PORTS];
@@ -255,6 +259,8 @@ module cobia_xbar_tb;
   int          slice_rr        [SLICES];
   int          slice_delay_min;
   int          slice_delay_max;
+  int          slice_pace      [SLICES];
+  int          slice_last_free [SLICES];
   logic [FLIT-1:0] last_flit   [SLICES];
   bit          last_ready      [SLICES];
 
@@ -591,6 +597,18 @@ module cobia_xbar_tb;
     cls  = int'(flit[161:160]);
     delivered_inst[inst]++;
     slice_rx[s][vc_of(inst, cls)]++;
+
+    // flits of other ports between two of this port's, while it had one queued
+    slice_port_rx[s][entry.port]++;
+    for (int p = 0; p < PORTS; p++)
+      slice_passed[s][p]++;
+    if (slice_queued[s][entry.port] && slice_passed[s][entry.port] - 1 > slice_wait_max[s][entry.port])
+      slice_wait_max[s][entry.port] = slice_passed[s][entry.port] - 1;
+    slice_passed[s][entry.port] = 0;
+    slice_queued[s][entry.port] = 1'b0;
+    for (int v = 0; v < VCS; v++)
+      if (order_q[queue_index(entry.port, v, s)].size() != 0)
+        slice_queued[s][entry.port] = 1'b1;
     if (entry.timed) begin
       latency_last = cycle - int'(entry.cycle);
       if (latency_last > latency_max)
@@ -796,6 +814,9 @@ module cobia_xbar_tb;
       due = cycle + slice_delay_min + rand_below(slice_delay_max - slice_delay_min + 1);
       if (free_due[s].size() != 0 && due < free_due[s][$])
         due = free_due[s][$];
+      if (slice_pace[s] > 0 && due < slice_last_free[s] + slice_pace[s])
+        due = slice_last_free[s] + slice_pace[s];
+      slice_last_free[s] = due;
       free_due[s].push_back(due);
       free_vc[s].push_back(vc);
     end
@@ -1725,6 +1746,8 @@ module cobia_xbar_tb;
         slice_rise[s]         = -1;
         slice_first[s] = -1;
         slice_rr[s]           = 0;
+        slice_pace[s]         = 0;
+        slice_last_free[s]    = 0;
         last_flit[s]          = '0;
         last_ready[s]         = 1'b0;
         for (int v = 0; v < VCS; v++) begin
@@ -1732,6 +1755,12 @@ module cobia_xbar_tb;
           slice_stall[s][v]   = 1'b0;
           slice_trickle[s][v] = 0;
           slice_rx[s][v]      = 0;
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          slice_port_rx[s][p]  = 0;
+          slice_passed[s][p]   = 0;
+          slice_queued[s][p]   = 1'b0;
+          slice_wait_max[s][p] = 0;
         end
         slice_discard(s);
       end
@@ -2862,6 +2891,79 @@ module cobia_xbar_tb;
 
     // ---- starvation -------------------------------------------------------
 
+    static function int fewest(input logic [7:0] ports, input int count [PORTS]);
+      fewest = -1;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p] && (fewest < 0 || count[p] < fewest))
+          fewest = count[p];
+    endfunction
+
+    // The ports in shared send VC vc and those in others one VC each, from
+    // the next VC up, all to slice s. With pace set, the slice frees one entry at most
+    // every pace cycles, and with delay set up to delay cycles after it
+    // arrived. It returns the credits in the order of the flits. Every shared
+    // port must get at least share percent of an even part of the flits of
+    // VC vc. With bound set, no port may see more than bound flits of others
+    // between two of its own while it has one queued.
+    static task scarce_share(input int s, input int vc, input int pace, input int delay,
+                             input logic [7:0] shared, input logic [7:0] others,
+                             input int share, input int bound);
+      int baseline [PORTS];
+      int count    [PORTS];
+      int other_vc;
+      int total;
+      int shared_count;
+      int delay_min;
+      int delay_max;
+
+      other_vc = vc;
+      for (int p = 0; p < PORTS; p++)
+        if (shared[p])
+          stream(p, 0, 1, 0, 16'(1 << vc), 8'(1 << s), -1);
+        else if (others[p]) begin
+          other_vc = (other_vc + 1) % VCS;
+          stream(p, 0, 1, 0, 16'(1 << other_vc), 8'(1 << s), -1);
+        end
+      delay_min     = slice_delay_min;
+      delay_max     = slice_delay_max;
+      slice_pace[s] = pace;
+      if (delay > 0) begin
+        slice_delay_min = 0;
+        slice_delay_max = delay;
+      end
+      cycles(300);
+      for (int p = 0; p < PORTS; p++) begin
+        baseline[p]          = slice_port_rx[s][p];
+        slice_wait_max[s][p] = 0;
+      end
+      cycles(1200);
+
+      total        = 0;
+      shared_count = $countones(shared);
+      for (int p = 0; p < PORTS; p++) begin
+        count[p] = slice_port_rx[s][p] - baseline[p];
+        if (shared[p])
+          total += count[p];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (shared[p] && 100 * shared_count * count[p] < share * total)
+          fail($sformatf("port %0d sent %0d of the %0d flits of VC %0d to slice %0d, pace %0d",
+                         p, count[p], total, vc, s, pace));
+        if (others[p] && count[p] == 0)
+          fail($sformatf("port %0d sent no flit to slice %0d, pace %0d", p, s, pace));
+        if (bound >= 0 && (shared[p] || others[p]) && slice_wait_max[s][p] > bound)
+          fail($sformatf("port %0d waited %0d flits of slice %0d, at most %0d allowed, pace %0d",
+                         p, slice_wait_max[s][p], s, bound, pace));
+      end
+      $display("starvation: slice %0d pace %0d, %0d flits of VC %0d, fewest %0d from one port",
+               s, pace, total, vc, fewest(shared, count));
+
+      slice_pace[s]   = 0;
+      slice_delay_min = delay_min;
+      slice_delay_max = delay_max;
+      quiesce(3000);
+    endtask
+
     static task run_starvation();
       int slice;
       slice = 3;
@@ -2881,6 +2983,18 @@ module cobia_xbar_tb;
         cycles(11 + n);
       end
       $display("starvation: worst latency %0d cycles", latency_max);
+
+      // credits of VC 0 scarce, then eight VCs with credits to spare
+      quiesce(1500);
+      scarce_share(5, 0, 3, 0, 8'b0000_0011, 8'b0000_0100, 95, -1);
+      scarce_share(2, 0, 2, 0, 8'b0100_1001, 8'b1011_0110, 50, -1);
+      scarce_share(6, 0, 6, 60, 8'b0000_1111, 8'b1111_0000, 50, -1);
+      scarce_share(1, 0, 0, 0, 8'b0000_0001, 8'b1111_1110, 100, 7);
+
+      // three ports sharing a VC on every slice
+      for (int s = 0; s < SLICES; s++)
+        scarce_share(s, s % VCS, 3, 0, 8'((1 << s) | (1 << ((s + 2) % 8)) | (1 << ((s + 4) % 8))),
+                     8'(1 << ((s + 1) % 8)), 85, -1);
 
       // Two VCs of one port share a slice with a third VC of the next port.
       // The slice serves each port every other cycle, so the port's request
