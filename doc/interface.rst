@@ -302,7 +302,7 @@ A flit that enters an empty VC with no other traffic leaves on its slice port
 12 cycles after the cycle in which it was presented, against a limit of 14. A
 port sustains one flit per cycle when every port sends to its own slice, and
 each VC keeps its ten oldest entries visible for requests, so a port with one
-VC sustains at least 0.60 flits per cycle with random slices (0.59 at 12 VCs
+VC typically sustains 0.59 flits per cycle with random slices (0.58 at 12 VCs
 with the default pools of 10 entries).
 
 7 Conflicts and order

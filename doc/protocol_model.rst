@@ -166,6 +166,10 @@ the specification are modelled: one refill, one head move and one mask drop
 per port and cycle, the limit of requests in flight, and a new flit that goes
 straight into a window with room.
 
+With two inputs, a grant pointer that moves one beyond the accepted input
+gives the same order as the switch's least-recently-served grant, so the model
+keeps the pointer.
+
 The sizes are listed below.
 
 .. list-table:: Pipeline model sizes

@@ -69,8 +69,8 @@ The main sizes follow.
      - every VC gets an equal share
    * - request window ``W``
      - 10 entries per VC
-     - the reference model gives 0.617 flits per cycle for one VC with random
-       slices at this size, and 0.595 at 8 (section 13.2)
+     - the reference model gives 0.594 flits per cycle for one VC with random
+       slices at this size, and 0.585 at 8 (section 13.2)
    * - requests in flight per port and slice
      - 4
      - the request loop is 3 cycles, so 4 keeps one slice at full rate
@@ -777,15 +777,15 @@ the requests in flight and the switch queues in every cycle. Its figures, over
      - at least 1.0
    * - ``uniform``, one instance and class
      - ``uniform_flits_per_port``
-     - 0.602 at W = 8, 0.620 at W = 10
+     - 0.584 at W = 8, 0.602 at W = 10
      - at least 0.55
    * - ``uniform_all``, every VC
      - ``uniform_all_flits_per_port``
-     - 0.857
+     - 0.651
      - 
    * - ``isolation``
      - ``isolation_change_pct``
-     - 0.000
+     - 0.025
      - under 5
    * - ``latency``
      - ``empty_vc_latency_cycles``
@@ -793,7 +793,7 @@ the requests in flight and the switch queues in every cycle. Its figures, over
      - at most 14
    * - ``starvation``, requests held
      - ``starvation_wait_cycles``
-     - 15
+     - 12
      - 
    * - ``starvation --withdraw``, requests retried
      - ``starvation_wait_cycles``
@@ -814,19 +814,20 @@ seed 2.
    * - ``W``
      - Flits per cycle and port
    * - 2
-     - 0.278
+     - 0.279
    * - 4
      - 0.485
    * - 6
-     - 0.565
+     - 0.557
    * - 8
-     - 0.598
+     - 0.585
    * - 10
-     - 0.615
+     - 0.594
    * - 12
-     - 0.630
+     - 0.604
 
-Ten entries is the smallest window that reaches 0.60 over long runs.
+Ten entries give 0.59 over long runs, above the 0.55 required, and twelve
+would add only 0.01.
 
 13.3 Testbench
 --------------

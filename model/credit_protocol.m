@@ -266,24 +266,24 @@ rule "ingress returns a credit"
 var chosen : vc_t;
 var found  : boolean;
 begin
-  -- head moves take the output ahead of the initial return
+  -- the initial return holds the output until every pool is back
   found := false;
   for v : vc_t do
-    if !found & credit_due[v] > 0 then
+    if !found & initial_return[v] > 0 then
       chosen := v;
       found  := true;
     end;
   end;
   if found then
-    credit_due[chosen] := credit_due[chosen] - 1;
+    initial_return[chosen] := initial_return[chosen] - 1;
   else
     for v : vc_t do
-      if !found & initial_return[v] > 0 then
+      if !found & credit_due[v] > 0 then
         chosen := v;
         found  := true;
       end;
     end;
-    initial_return[chosen] := initial_return[chosen] - 1;
+    credit_due[chosen] := credit_due[chosen] - 1;
   end;
   push(to_cluster, Credit, chosen);
 end;
