@@ -2589,10 +2589,13 @@ module cobia_xbar_tb;
       end while (missing != 0);
 
       // entries of both VCs on both ports, fed by a trickle of credits
+      // Twelve of each, or the whole pool if it is smaller (10 entries at 12
+      // VCs), because no entry is freed before its grant.
       for (int p = 4; p <= 5; p++)
         for (int m = 0; m < 12; m++)
           foreach (vcs[n])
-            push_flit(p, 2, n, slice, 1'b0, 1'b0, 1'b0);
+            if (m < core_size[p][vcs[n]])
+              push_flit(p, 2, n, slice, 1'b0, 1'b0, 1'b0);
       wait_forced(600);
       foreach (vcs[n])
         slice_trickle[slice][vcs[n]] = 8;
