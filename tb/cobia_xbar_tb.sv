@@ -2545,10 +2545,10 @@ module cobia_xbar_tb;
       commit_all();
     endtask
 
-    // Slice 6 returns a credit of VCs 4 and 5 once in 8 cycles, while both
-    // VCs of ports 4 and 5 hold entries for it. Each credit draws requests
-    // from four VCs, and those not granted wait at the switch behind a zero
-    // counter until they are returned. The round moves the mask change
+    // Slice 6 returns a credit of both VCs of instance 2 once in 8 cycles,
+    // while both VCs of ports 4 and 5 hold entries for it. Each credit draws
+    // requests from four VCs, and those not granted wait at the switch behind
+    // a zero counter until they are returned. The round moves the mask change
     // across the phases of that trickle.
     static task mask_in_flight(input int round);
       int slice;
