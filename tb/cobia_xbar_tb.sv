@@ -1923,16 +1923,26 @@ module cobia_xbar_tb;
 
     // ---- latency ----------------------------------------------------------
 
+    // The interface gives an empty VC's latency as exactly 12 cycles.
+    static task expect_empty_latency(input int port);
+      if (latency_last != 12)
+        fail($sformatf("port %0d: empty VC latency %0d cycles, 12 expected", port, latency_last));
+    endtask
+
     static task run_latency();
       latency_max = 0;
       send_timed(0, 0, 0, 0, 14, "empty VC");
       cycles(30);
+      expect_empty_latency(0);
       send_timed(3, 2, CLASSES - 1, 6, 14, "empty VC");
       cycles(30);
+      expect_empty_latency(3);
       send_timed(6, 3, 0, 1, 14, "empty VC");
       cycles(30);
+      expect_empty_latency(6);
       send_timed(7, 1, CLASSES - 1, 7, 14, "empty VC");
       cycles(30);
+      expect_empty_latency(7);
       $display("FIGURE empty_vc_latency_cycles %0d", latency_max);
       if (latency_max > 14)
         fail($sformatf("empty VC latency %0d cycles, at most 14 allowed", latency_max));
