@@ -1943,6 +1943,15 @@ module cobia_xbar_tb;
       send_timed(7, 1, CLASSES - 1, 7, 14, "empty VC");
       cycles(30);
       expect_empty_latency(7);
+
+      // every VC of every port once
+      for (int p = 0; p < PORTS; p++)
+        for (int inst = 0; inst < INSTANCES; inst++)
+          for (int cls = 0; cls < CLASSES; cls++) begin
+            send_timed(p, inst, cls, (p + inst + cls) % SLICES, 14, "empty VC");
+            cycles(20);
+            expect_empty_latency(p);
+          end
       $display("FIGURE empty_vc_latency_cycles %0d", latency_max);
       if (latency_max > 14)
         fail($sformatf("empty VC latency %0d cycles, at most 14 allowed", latency_max));
