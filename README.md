@@ -6,7 +6,7 @@ L2 slices on its north edge at 1.0 GHz in ASAP7, keeping the traffic of up to
 four isolated instances apart. It is built as four hardened ingress
 partitions (`xbar_ingress`, two cluster ports and six 128x64 register-file
 macros each), one switch partition (`xbar_switch`, request queues, a
-one-iteration iSLIP allocator, slice credit counters and the 8x8 crossbar)
+one-iteration allocator that grants the input served least recently, slice credit counters and the 8x8 crossbar)
 and the top (`cobia_xbar`, slice stations, credit return, the configuration
 ring and both clock trees).
 
@@ -108,10 +108,10 @@ timing that passes through a register file is an estimate.
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | ingress sign-off +19.6 ps; switch sign-off +12.1 ps (after 239 Vt swaps); top sign-off +62.1 ps; flat +15.0 ps, a credit path inside the switch (`u_credit.credit_avail_q[9]` to `g_slice[2].drop_less_q`) | 012, switch, top and flat 016 |
 | Hold at SS and FF | closed flat | ingress sign-off +4.0 ps (FF); switch +5.5 ps (FF); top sign-off +4.3 ps with the views' early delays derated by 0.855; flat -6.9 ps at SS on 1 endpoint, the input `slc_credit_valid[7]`, whose port budget flat timing takes at `u_ingress_2`'s `port_flit_q[118]` (512.5 ps at SS) while its register is clocked at 623.7 ps, and at FF -2.1 ps on the output `scan_out[4]` (`ring_clk`, budget at `ring_out_data[42]`; the top's sign-off takes `ring_out_data[7]`) and -1.1 ps on the same input; run 014: -0.5 ps at FF on 1 endpoint | 012, switch, top and flat 016 |
 | DRC and LVS | no class beyond a stock block's | every level: drc, routing and lvs pass (the top traces the partitions to their pins); the switch's route ends clean after 22 passes (17 in run 015, 3 markers left in run 012) | 012, switch and top 016 |
-| Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation` |
-| Uniform random throughput | at least 0.55 | 0.623 | bench `uniform` |
-| Isolation, change under a flooding instance | under 5% | 0.05% | bench `isolation` |
-| Empty-VC latency | at most 14 cycles | 12 | bench `latency` |
+| Permutation throughput | 1.0 flit per cycle and port | 1.000 | bench `permutation`, 019 |
+| Uniform random throughput | at least 0.55 | 0.596 (0.583 at 12 VCs) | bench `uniform`, 019 |
+| Isolation, change under a flooding instance | under 5% | 0.1% | bench `isolation`, 019 |
+| Empty-VC latency | at most 14 cycles | 12, every VC of every port | bench `latency`, 019 |
 | Outline | about 1.5:1, long edges north and south | 423.504 x 282.420 um (1.4996:1), 119,605 um2, from the 50% plan; north strip 15.6 um with the switch at 45% | 009 |
 | Utilization in the partitions | 50% | ingress 50.0% of the core by the synthesized cells with scan; switch 45.0% (as built, against 50%: its repaired global route did not converge at 50% or 47%); 53.4% and 57.3% final | 008, 009, switch final 016 |
 | Channels between partitions | at most 12 um | 12.000, 11.976, 12.000 um between ingresses, 11.892 um below the switch | 009 |
