@@ -123,9 +123,9 @@ has no target, falls by a quarter. The reference model shows the same
 4 Sign-off on the RTL
 =====================
 
-``signoff run -j 4 --only lock,design,bench,coverage,mutants`` ran at
-each level (switch and top at commit 9293b77's RTL, the ingress again after
-the latency checks at commit 34f918a).
+The figures below are those of the CI dry run at commit fb6db3e
+(``signoff run --only lock,design,bench,coverage,mutants`` at each level,
+section 8), on the frozen RTL and the final testbench.
 
 .. list-table:: RTL checks, run 019
    :header-rows: 1
@@ -140,13 +140,13 @@ the latency checks at commit 34f918a).
      - 16 of 16
      - 353 of 353
      - 132 of 132
-     - RESULT_INGRESS
-     - RESULT_INGRESS_CONTROL
+     - 26 of 30
+     - 17 of 20
    * - ``xbar_switch``
      - 16 of 16
      - 206 of 208
      - 84 of 85
-     - 26 of 30
+     - 27 of 30
      - 16 of 20
    * - ``cobia_xbar``
      - 16 of 16
@@ -206,9 +206,90 @@ request_pipeline 1,025,588 states in 110 s, 83 MB).
 6 Layout of the partitions
 ==========================
 
-LAYOUT
+Both partitions were built from an empty build folder with ``make
+FLOW_THREADS=7 abstract-xbar_ingress`` and ``make FLOW_THREADS=7
+abstract-xbar_switch``, side by side, from RTL commit 58d4192 and the
+scripts of run 017. The stage times of the ingress are listed below.
+
+.. list-table:: Ingress stages, run 019
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - place, tree, global route
+     - 371, 336 and 782 s
+     - global route: setup +5.2 ps on the flow's estimate, no overflow
+   * - detailed route
+     - 2,559 s
+     - markers by pass 16,975, 2,998, 2,421, 85, 8, 8, 0
+   * - ECO
+     - 2,501 s
+     - extracted setup -18.6 ps, hold +3.2 ps; one round, 773 cells new,
+       resized or moved, every net routed again on its guides, clean after
+       seven passes
+   * - Vt swap, final, GDS, views
+     - 80, 82, 9 and 115 s
+     - 13 swaps, setup +10.3 ps and hold +3.0 ps on the flow's parasitics
+
+``signoff run -j 7 --record signoff/xbar_ingress.toml`` (919 s) reads
+**SIGNOFF PASS**, 27 checks (``excerpts/019_xbar_ingress_signoff.txt``).
+
+.. list-table:: Ingress sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 012 (RTL before the freeze)
+     - Run 019
+   * - setup, SS
+     - +19.6 ps
+     - +4.0 ps, ``flit_q[4]`` to the output ``sw_flit_data[4]``
+   * - hold, FF, ``func``
+     - +4.0 ps
+     - +1.0 ps, the input ``sw_credit_avail[11]``
+   * - hold, ``shift``
+     - 
+     - +0.3 ps, ``scan_in[2]`` to ``port_flit_q[159]``
+   * - cells after synthesis
+     - 38,456
+     - 43,795
+   * - cell area, final
+     - 5,719.3 um2
+     - 6,604.2 um2 (core 15,528.4 um2, 53.8%)
+   * - ``clk`` at SS, mean and spread
+     - 241.8 ps, 21.1 ps
+     - 251.1 ps, 43.8 ps (237.6 to 281.4 ps)
+   * - power, ``workload``, TT
+     - 56.4 mW
+     - 57.6 mW
+   * - IR drop, VDD and VSS
+     - 0.22%, 0.23%
+     - 0.28%, 0.33%
+
+The hold margins are below the 4 to 6 ps by which flat timing read hold
+inside a partition worse than alone in run 016, so flat hold at FF may
+miss once a top is built. The spread of ``clk`` doubled, against the
+15 ps budget (pending row ``ingress_clock_spread``); sign-off's own
+clock checks pass. The final database is drawn in
+``images/xbar_ingress_019_final.png``.
+
+``make floorplan-check`` passes on the ingress's placed and final
+database (11 and 12 items) and on the switch's placement (8 items), and
+``make scan-shift-xbar_ingress SCAN_STAGE=6_final`` passes its five
+chains. ``make design-checks-xbar_ingress`` passes (SLVT 20.0%, hold
+buffers 2.6% of cell area, 50.0% of the core at the floorplan), all in
+``excerpts/019_own_checks.txt``.
+
+The switch's detailed route had 37,846, 20,585, 20,633, 6,192, 3,582,
+2,591, 1,826, 1,626, 1,270, 1,003, 519, 350, 308, 281, 273 and 258
+markers in its first sixteen passes (run 017: 48 after pass 14), and was
+still running when this part of the record was written.
 
 7 Not run and next steps
 ========================
 
-NEXT
+* The switch's layout and sign-off from the frozen RTL.
+* The top built on both partitions, its sign-off, flat timing with the
+  ``ring_clk`` skew, and the top's own scripts.
+* The pending rows of the switch and the top are of run 016 and 017 and
+  are judged again once they are built.

@@ -400,6 +400,24 @@ standard-cell area without macros.
      - not run
      - not run
      - 6,537 ingress, 4,837 switch (synthesis)
+   * - 019
+     - ``xbar_ingress``
+     - RTL frozen at 58d4192 (least-recently-served grant, mask drops behind the window); ingress built and signed off, SIGNOFF PASS
+     - +4.0
+     - 0
+     - +1.0 (fast, ``func``); +0.3 (``shift``)
+     - 0
+     - pass
+     - 6,604.2
+   * - 019
+     - ``xbar_switch``
+     - built again from the frozen RTL; detailed route not finished in the run
+     - -18.2 (global route estimate)
+     - 
+     - 
+     - 0
+     - not run
+     - 4,969 (synthesis)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -415,7 +433,8 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``014_switch_slew_at_grt_and_pin_budget.rst``,
 ``015_switch_slew_scale_and_flat_hold.rst``,
 ``016_switch_second_repair_and_top_rebuild.rst``,
-``017_rebuild_and_top_clock_layers.rst`` and ``018_rtl_repairs.rst``, with sign-off excerpts in
+``017_rebuild_and_top_clock_layers.rst``, ``018_rtl_repairs.rst`` and
+``019_rtl_freeze_and_partitions.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
