@@ -280,10 +280,29 @@ chains. ``make design-checks-xbar_ingress`` passes (SLVT 20.0%, hold
 buffers 2.6% of cell area, 50.0% of the core at the floorplan), all in
 ``excerpts/019_own_checks.txt``.
 
-The switch's detailed route had 37,846, 20,585, 20,633, 6,192, 3,582,
-2,591, 1,826, 1,626, 1,270, 1,003, 519, 350, 308, 281, 273 and 258
-markers in its first sixteen passes (run 017: 48 after pass 14), and was
-still running when this part of the record was written.
+The switch's global route took 1,196 s (no overflow, 60.29% of the
+tracks, setup -18.2 ps on the flow's estimate). Its detailed route (seven
+threads, 30 passes at most) had the markers below by pass, and was
+stopped at pass 24, about 3.5 hours in, because it could not have ended
+and been signed off before this session's time for a landing. The passes
+after 20 took about ten minutes each on what was in effect one thread.
+
+   37,846, 20,585, 20,633, 6,192, 3,582, 2,591, 1,826, 1,626, 1,270,
+   1,003, 519, 350, 308, 281, 273, 258, 195, 195, 166, 142, 113, 104, 98
+
+Run 017's route of the switch, on the RTL before the freeze, had 48
+markers after pass 14 and 2 at its cap. At pass 19 of this one, the 142
+markers were M1 metal spacing (40), M3 spacing (36), end-of-line keep-out
+on M3 and M4 (27), shorts on M2 and M3 (15) and cut spacing on V3 and V4
+(6). No cause has been traced. The congestion map of the global route
+(``make congestion-map-xbar_switch``, worst gcell share 1.65 against 1.69
+in run 017) is drawn in ``images/xbar_switch_019_grt_congestion.png``:
+the demand is highest in two lobes across the northern half, toward the
+slice outputs, and at the south-west corner, where runs 012 and 017 left
+their last markers. The placed cells at global route are drawn in
+``images/xbar_switch_019_grt.png``. The route stage's stamp was not written,
+so the next ``make`` starts the switch again from its global route, whose
+database is kept in the build folder of this machine.
 
 7 Not run and next steps
 ========================
@@ -291,5 +310,12 @@ still running when this part of the record was written.
 * The switch's layout and sign-off from the frozen RTL.
 * The top built on both partitions, its sign-off, flat timing with the
   ``ring_clk`` skew, and the top's own scripts.
+* A weakness found by reasoning and not tested: each port's request for a
+  slice picks one VC round-robin among those with an entry and a credit
+  shown for that slice, and the credit shown is shared with the other
+  ports. By the argument of fault 1, a VC whose credit is shown only in
+  the cycles in which a VC before it from the pointer also qualifies,
+  while a third VC moves the pointer past it in between, could wait
+  longer than the round-robin suggests. No bench case was built for it.
 * The pending rows of the switch and the top are of run 016 and 017 and
   are judged again once they are built.

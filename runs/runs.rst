@@ -411,12 +411,12 @@ standard-cell area without macros.
      - 6,604.2
    * - 019
      - ``xbar_switch``
-     - built again from the frozen RTL; detailed route not finished in the run
+     - built again from the frozen RTL; detailed route stopped at pass 24 with 98 markers after pass 23
      - -18.2 (global route estimate)
      - 
      - 
      - 0
-     - not run
+     - 98 markers
      - 4,969 (synthesis)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,

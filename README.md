@@ -29,7 +29,7 @@ Layout from the frozen RTL (run 019, `runs/019_rtl_freeze_and_partitions.rst`):
   below the 4 to 6 ps by which flat timing has read hold inside a
   partition worse than alone (run 016).
 - The switch's layout from the frozen RTL is not finished: its detailed
-  route was still converging when this was written (run 019). Its
+  route still had 98 markers at pass 23 of 30 and was stopped (run 019). Its
   figures below are of run 016, on the RTL before the freeze, where it
   read SIGNOFF OPEN, open only on the slew limit; run 017 built it again
   with the current scripts and it missed setup by 12.2 ps with 2 routing
