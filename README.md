@@ -6,19 +6,20 @@ L2 slices on its north edge at 1.0 GHz in ASAP7, keeping the traffic of up to
 four isolated instances apart. It is built as four hardened ingress
 partitions (`xbar_ingress`, two cluster ports and six 128x64 register-file
 macros each), one switch partition (`xbar_switch`, request queues, a
-one-iteration allocator that grants the input served least recently, slice credit counters and the 8x8 crossbar)
-and the top (`cobia_xbar`, slice stations, credit return, the configuration
+one-iteration allocator that grants the input served least recently, slice
+credit counters and the 8x8 crossbar) and the top (`cobia_xbar`, slice stations, credit return, the configuration
 ring and both clock trees).
 
 ![Routed top, run 016, RTL before the freeze](runs/images/cobia_xbar_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 58d4192
-(run 019), which mends the four RTL faults found in runs 018 and 019: the
-initial cluster credits take the credit output ahead of head moves, the
-commit link captures the counter snapshot once per request, each slice
-grants the input that it served least recently, and a flit queued behind
-the request window is dropped when its slice leaves its instance's mask,
-even if the slice returns before the flit is refilled. Every level passes
+(run 019). Runs 018 and 019 mended the four RTL faults found after the
+first freeze at commit 5c912e1: the initial cluster credits take the
+credit output ahead of head moves, the commit link captures the counter
+snapshot once per request, each slice grants the input that it served
+least recently, and a flit queued behind the request window is dropped
+when its slice leaves its instance's mask, even if the slice returns
+before the flit is refilled. Every level passes
 bench, coverage and mutants on that RTL.
 
 Layout from the frozen RTL (run 019, `runs/019_rtl_freeze_and_partitions.rst`):
@@ -29,8 +30,8 @@ Layout from the frozen RTL (run 019, `runs/019_rtl_freeze_and_partitions.rst`):
   below the 4 to 6 ps by which flat timing has read hold inside a
   partition worse than alone (run 016).
 - The switch's layout from the frozen RTL is not finished: its detailed
-  route still had 98 markers at pass 23 of 30 and was stopped (run 019). Its
-  figures below are of run 016, on the RTL before the freeze, where it
+  route still had 98 markers at pass 23 of 30 and was stopped (run 019).
+  Its figures below are of run 016, on the RTL before the freeze, where it
   read SIGNOFF OPEN, open only on the slew limit; run 017 built it again
   with the current scripts and it missed setup by 12.2 ps with 2 routing
   markers.
@@ -43,8 +44,8 @@ Layout from the frozen RTL (run 019, `runs/019_rtl_freeze_and_partitions.rst`):
 
 The own scripts on the frozen RTL: `scripts/check_floorplan.tcl`, scan
 shift and the design checks pass on the ingress's final database, and the
-floorplan check on the switch's placement (`runs/excerpts/019_own_checks.txt`). The floorplan
-check of the top (keep-out, pin sides, layers), flat timing with the
+floorplan check on the switch's placement
+(`runs/excerpts/019_own_checks.txt`). The floorplan check of the top (keep-out, pin sides, layers), flat timing with the
 `ring_clk` skew across the boundaries, four-state simulation, the design
 checks and the IR split need a top and have not run on it. Since run 017
 the top's clock nets above the leaves route on M6 and M7 and every sink is
