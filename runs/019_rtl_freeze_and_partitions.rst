@@ -319,3 +319,10 @@ database is kept in the build folder of this machine.
   longer than the round-robin suggests. No bench case was built for it.
 * The pending rows of the switch and the top are of run 016 and 017 and
   are judged again once they are built.
+
+8 CI
+====
+
+``.ci/run`` on a clean clone with an empty HOME (``make ci``): 13 passed,
+0 failed, at commit fb6db3e and again at commit d73d5f9 (the README and
+this record). The commit after it adds only this section.
