@@ -19,7 +19,7 @@
     "rtl/ingress_ring_node.v",
     "rtl/xbar_ingress.v",
     "rtl/switch_rr_arbiter.v",
-    "rtl/switch_lru_arbiter.v",
+    "rtl/switch_grant_arbiter.v",
     "rtl/switch_alloc.v",
     "rtl/switch_credit.v",
     "rtl/switch_crossbar.v",

@@ -50,7 +50,7 @@
     "top": "cobia_xbar_tb",
     "files": [
       "rtl/switch_rr_arbiter.v",
-      "rtl/switch_lru_arbiter.v",
+      "rtl/switch_grant_arbiter.v",
       "rtl/switch_alloc.v",
       "rtl/switch_credit.v",
       "rtl/switch_crossbar.v",

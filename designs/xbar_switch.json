@@ -7,7 +7,7 @@
     "rtl/xbar_commit_link.v",
     "rtl/xbar_event_counters.v",
     "rtl/switch_rr_arbiter.v",
-    "rtl/switch_lru_arbiter.v",
+    "rtl/switch_grant_arbiter.v",
     "rtl/switch_alloc.v",
     "rtl/switch_credit.v",
     "rtl/switch_crossbar.v",

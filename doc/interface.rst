@@ -204,10 +204,11 @@ returns the whole pool of every VC as credits in ascending VC order. The
 credits of one VC come one per cycle, and one idle cycle follows the last
 credit of each VC. The number of credits for a VC equals its pool size (16 by
 default at 8 VCs, 10 at 12 VCs). The first initial credit arrives two cycles
-after the first cycle in which ``clu_ready[p]`` is high, and the last one
-exactly N cycles after that cycle, where N is the sum of the pool sizes plus
-the number of VCs (136 with the default pools at 8 VCs, 132 at 12 VCs). This
-holds whatever the cluster sends on the VCs that already hold credits, because
+after the first cycle in which ``clu_ready[p]`` is high. Every VC, an empty
+one included, takes one cycle more than its pool, so the return ends N cycles
+after that cycle, where N is the sum of the pool sizes plus the number of VCs
+(136 with the default pools at 8 VCs, 132 at 12 VCs), with its last credit
+then if the last VC's pool is not empty. This holds whatever the cluster sends on the VCs that already hold credits, because
 credits of entries freed during the initial return are held until it has
 ended.
 
@@ -301,9 +302,10 @@ and returns no credit.
 A flit that enters an empty VC with no other traffic leaves on its slice port
 12 cycles after the cycle in which it was presented, against a limit of 14. A
 port sustains one flit per cycle when every port sends to its own slice, and
-each VC keeps its ten oldest entries visible for requests, so a port with one
-VC typically sustains 0.59 flits per cycle with random slices (0.58 at 12 VCs
-with the default pools of 10 entries).
+each VC keeps its ten oldest entries visible for requests, so with random
+slices a port with one VC sustains at least 0.60 flits per cycle (0.59 at 12
+VCs with the default pools of 10 entries), and a port with all of its VCs at
+least 0.84, when every slice returns each credit within two cycles of its flit.
 
 7 Conflicts and order
 =====================
@@ -317,11 +319,12 @@ The cases below are those in which two requests meet on one resource.
      - Outcome
    * - two ports send to one slice in one cycle
      - both are delivered, one per cycle, in an order that is free. Each
-       slice grants first the requesting port that it served least recently,
-       so a port waits at most seven grants of that slice made while its
-       request is at the switch and its VC holds a credit at the slice. While
-       its VC has no credit there, the wait is set by the slice's credit
-       returns.
+       slice grants round-robin, and first a port that the round-robin passed
+       while the port waited for it. A port with flits for a slice waits at
+       most fourteen of the slice's grants made while the slice holds a
+       credit of the port's VC, counted from the sixth cycle after that
+       credit was on ``slc_credit_valid[s]``, so it is never passed over
+       without end while the slice returns credits of its VC.
    * - two VCs of one port have flits for one slice
      - the port requests them round-robin, so the order between the VCs is
        free. Order within each VC is kept.

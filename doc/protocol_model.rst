@@ -31,15 +31,15 @@ The last runs gave the figures below, with rumur 2025.02.02 on two threads.
      - Memory
      - Result
    * - ``credit_protocol``
-     - 2,675,760
-     - 19,628,032
-     - 69 s
-     - 162 MB
+     - 2,622,768
+     - 19,225,568
+     - 65 s
+     - 159 MB
      - no error, liveness proved, 5 covers hit
    * - ``request_pipeline``
      - 1,025,588
      - 4,576,790
-     - 117 s
+     - 116 s
      - 83 MB
      - no error, 2 covers hit
 
@@ -166,9 +166,10 @@ the specification are modelled: one refill, one head move and one mask drop
 per port and cycle, the limit of requests in flight, and a new flit that goes
 straight into a window with room.
 
-With two inputs, a grant pointer that moves one beyond the accepted input
-gives the same order as the switch's least-recently-served grant, so the model
-keeps the pointer.
+The model grants from a round-robin pointer alone and leaves out the held
+inputs of the switch (Cobia-XBAR specification, section 5.2), so its bounded
+wait below is that of the pointer. The held inputs and their bound are checked
+by the cycle-level reference model instead.
 
 The sizes are listed below.
 

@@ -69,8 +69,8 @@ The main sizes follow.
      - every VC gets an equal share
    * - request window ``W``
      - 10 entries per VC
-     - the reference model gives 0.594 flits per cycle for one VC with random
-       slices at this size, and 0.585 at 8 (section 13.2)
+     - the reference model gives 0.615 flits per cycle for one VC with random
+       slices at this size, and 0.598 at 8 (section 13.2)
    * - requests in flight per port and slice
      - 4
      - the request loop is 3 cycles, so 4 keeps one slice at full rate
@@ -284,20 +284,40 @@ withdrawn for losing an arbitration.
 
 The allocator runs one grant and accept iteration per cycle. A queue head
 requests its slice if the slice counter of its VC is not zero. Each slice
-grants the requesting input that it served least recently. Each input accepts
-one granting slice, round-robin from its accept pointer. A slice's order and an
-input's pointer change only on an accepted grant: the input goes to the back
-of the slice's order, and the pointer moves to one beyond the slice chosen.
-An accepted grant pops the queue, takes one slice credit and is registered at
-edge 5, together with every returned request.
+grants round-robin from its grant pointer, except that held inputs that
+request are granted first, the one served least recently first. Each input
+accepts one granting slice, round-robin from its accept pointer. Pointers and
+held inputs change only on an accepted grant: a grant taken from the pointer
+moves it one beyond the input, a grant taken by a held input leaves it in
+place, and the accept pointer moves one beyond the slice chosen. An accepted
+grant pops the queue, takes one slice credit and is registered at edge 5,
+together with every returned request.
 
-A requesting input is passed only by inputs ahead of it in the slice's order,
-and each of them goes behind it once served, so it waits for at most seven
-grants of the slice that are made while it requests. Requests are masked by
-credit, so a round-robin grant pointer shared by the VCs of a slice gives no
-such bound: between two credits of one VC, a grant to an input of another VC
-can move the pointer past an input of the first VC every time, and the next
-credit then goes to the input of that VC that follows the pointer.
+An input waits for a slice from a cycle in which it requests the slice without
+taking its grant until it takes one. Requests are masked by credit, so a
+waiting input whose VC has no credit at the slice requests nothing until a
+credit returns. A pointer alone could pass it every time: between two credits
+of one VC, a grant to an input of another VC moves the pointer past it, and the
+next credit goes to the input of that VC that follows the pointer. The pointer
+therefore holds each waiting input that it passes. With no input held, the
+slices grant as iSLIP does, and their pointers spread their choices apart
+under load; a least-recently-served order in each slice kept the slices'
+choices alike and cost a quarter of the throughput with every VC in use
+(section 13.1).
+
+While an input waits, each other input takes at most two of the slice's grants
+made in cycles in which the waiting input requests: the pointer never passes a
+requesting input, so another input can take a grant from the pointer ahead of
+it once before the pointer reaches it, and as a held input once more, or twice
+if the pointer passes it again without passing the waiting input. The pointer
+cannot pass the waiting input without holding it, and an input served while it
+waited is behind it among held inputs. A waiting input is therefore passed by
+at most fourteen grants made while it requests, and by at most seven where no
+input is held, as in iSLIP. An input whose VC regains a credit at the slice
+requests again within six cycles of the credit's arrival on the slice port, so
+no input with a flit for a slice is starved while the slice returns credits of
+its VC. The reference model checks in every cycle that no input passes a
+waiting input more than twice (section 13.1).
 
 5.3 Slice credit counters
 -------------------------
@@ -761,8 +781,10 @@ points of the M9 straps under a 16 um pad. Each SRAM macro is taken at
 12-edge pipeline, cluster models that send whenever they hold a credit, and
 slice models that return each credit one cycle after delivery. It checks
 order, loss, duplicates, credit conservation on both sides, the counter cap,
-the requests in flight and the switch queues in every cycle. Its figures, over
-2,000 cycles after 500 of warm-up with seed 1, are given below.
+the requests in flight and the switch queues in every cycle, and that no
+switch input takes a slice's grant more than twice while another input waits
+for that slice and requests it (section 5.2). Its figures, over 2,000 cycles
+after 500 of warm-up with seed 1 and a window of 10 entries, are given below.
 
 .. list-table:: Reference model figures
    :header-rows: 1
@@ -777,15 +799,19 @@ the requests in flight and the switch queues in every cycle. Its figures, over
      - at least 1.0
    * - ``uniform``, one instance and class
      - ``uniform_flits_per_port``
-     - 0.584 at W = 8, 0.602 at W = 10
-     - at least 0.55
+     - 0.620 (0.602 at 12 VCs)
+     - at least 0.60 (0.59 at 12 VCs)
    * - ``uniform_all``, every VC
      - ``uniform_all_flits_per_port``
-     - 0.651
-     - 
+     - 0.864 (0.890 at 12 VCs)
+     - at least 0.84
+   * - ``uniform_all``, every VC
+     - ``grant_wait_max``, grants taken while a waiting input requests
+     - 9 (9 at 12 VCs)
+     - at most 14
    * - ``isolation``
      - ``isolation_change_pct``
-     - 0.025
+     - 0.000
      - under 5
    * - ``latency``
      - ``empty_vc_latency_cycles``
@@ -793,7 +819,7 @@ the requests in flight and the switch queues in every cycle. Its figures, over
      - at most 14
    * - ``starvation``, requests held
      - ``starvation_wait_cycles``
-     - 12
+     - 15
      - 
    * - ``starvation --withdraw``, requests retried
      - ``starvation_wait_cycles``
@@ -804,9 +830,8 @@ the requests in flight and the switch queues in every cycle. Its figures, over
 ----------------
 
 The window size was chosen with the ``sizing`` scenario, which repeats the
-uniform run for several window sizes. A 64-entry pool gives the same rates,
-so the window alone limits them. The rates below are for 20,000 cycles with
-seed 2.
+uniform run for several window sizes. The rates below are for 20,000 cycles
+with seed 2.
 
 .. list-table:: Uniform rate against window size
    :header-rows: 1
@@ -814,20 +839,20 @@ seed 2.
    * - ``W``
      - Flits per cycle and port
    * - 2
-     - 0.279
+     - 0.278
    * - 4
      - 0.485
    * - 6
-     - 0.557
+     - 0.565
    * - 8
-     - 0.585
+     - 0.598
    * - 10
-     - 0.594
+     - 0.615
    * - 12
-     - 0.604
+     - 0.630
 
-Ten entries give 0.59 over long runs, above the 0.55 required, and twelve
-would add only 0.01.
+Ten entries are the smallest window that reaches 0.60 over long runs, above
+the 0.55 required, and twelve would add only 0.015.
 
 13.3 Testbench
 --------------
@@ -848,7 +873,9 @@ sign-off limits read. Its runs are listed below.
    * - ``permutation``
      - every port to its own slice in every cycle
    * - ``uniform``
-     - one instance and class, random slices
+     - every port on one VC, then on all of its VCs, random slices; at
+       least 0.60 flits per cycle and port on one VC (0.59 at 12 VCs) and
+       0.84 on all VCs
    * - ``isolation``
      - instance 1 at 0.25 flits per cycle and port, then instance 0 floods
        one of its slices

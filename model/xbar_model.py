@@ -17,7 +17,7 @@ SLICES        = 8
 INSTANCES     = 4
 VCS_PER_PORT  = 8
 POOL_ENTRIES  = 128
-WINDOW        = 8
+WINDOW        = 10
 REQ_LIMIT     = 4
 QUEUE_DEPTH   = 4
 CREDIT_LIMIT  = 16
@@ -519,11 +519,20 @@ class Switch:
         self.config = config
         self.queue = [[deque() for _ in range(SLICES)] for _ in range(PORTS)]
         self.counter = [[0] * vcs for _ in range(SLICES)]
-        # Each slice's inputs, the one it served least recently first. The
+        # Each slice grants round-robin from its pointer, except that held
+        # inputs that request go first, the one served least recently first.
+        # An input waits from a request that was not served until it is
+        # served, and a waiting input that the pointer passes is held. The
         # withdraw mode models the earlier design of review finding SR-1,
-        # whose slices granted round-robin from a pointer.
+        # whose slices returned every request that was not accepted.
         self.grant_order = [list(range(PORTS)) for _ in range(SLICES)]
         self.grant_pointer = [0] * SLICES
+        self.waiting = [[False] * PORTS for _ in range(SLICES)]
+        self.held = [[False] * PORTS for _ in range(SLICES)]
+        # Grants taken by each other input while a waiting input requested,
+        # for the bound of the interface (two each, fourteen in all).
+        self.passed_by = [[[0] * PORTS for _ in range(PORTS)] for _ in range(SLICES)]
+        self.wait_grants_max = 0
         self.accept_pointer = [0] * PORTS
         self.steer = [[None] * (STEER_DELAY + 1) for _ in range(SLICES)]
         self.credit_drop = [0] * SLICES
@@ -615,15 +624,19 @@ class Switch:
 
         # grant per slice
         granted = [[] for _ in range(PORTS)]
+        by_held = [False] * SLICES
         for s in range(SLICES):
-            if config.withdraw:
-                order = [(self.grant_pointer[s] + k) % PORTS for k in range(PORTS)]
-            else:
-                order = self.grant_order[s]
-            for i in order:
+            held = [i for i in self.grant_order[s] if requesting[i][s] and self.held[s][i]]
+            if held and not config.withdraw:
+                granted[held[0]].append(s)
+                by_held[s] = True
+                continue
+            for k in range(PORTS):
+                i = (self.grant_pointer[s] + k) % PORTS
                 if requesting[i][s]:
                     granted[i].append(s)
                     break
+        requested = [row[:] for row in requesting]
 
         # accept per input
         for i in range(PORTS):
@@ -636,12 +649,34 @@ class Switch:
             check(self.counter[s][v] >= 0, f"slice {s} VC {v} counter below zero")
             self.grant_order[s].remove(i)
             self.grant_order[s].append(i)
-            self.grant_pointer[s] = (i + 1) % PORTS
+            if not by_held[s]:
+                k = self.grant_pointer[s]
+                while k != i:
+                    if requested[k][s] or self.waiting[s][k]:
+                        self.held[s][k] = True
+                    k = (k + 1) % PORTS
+                self.grant_pointer[s] = (i + 1) % PORTS
+            self.held[s][i] = False
             self.accept_pointer[i] = (s + 1) % SLICES
             grants[i] = (s, v)
             steered[s] = (i, v)
             requesting[i][s] = False
             self.grants += 1
+
+        for s in range(SLICES):
+            served = steered[s][0] if steered[s] is not None else None
+            for k in range(PORTS):
+                if k == served:
+                    self.waiting[s][k] = False
+                    self.passed_by[s][k] = [0] * PORTS
+                elif requested[k][s]:
+                    self.waiting[s][k] = True
+                    if served is not None and not config.withdraw:
+                        count = self.passed_by[s][k][served] + 1
+                        self.passed_by[s][k][served] = count
+                        check(count <= 2, f"input {served} took slice {s} from waiting input {k} {count} times")
+                        total = sum(self.passed_by[s][k])
+                        self.wait_grants_max = max(self.wait_grants_max, total)
 
         # Withdraw mode keeps no request across cycles, so every request that
         # was not accepted goes back to its port.
@@ -875,7 +910,10 @@ def uniform_all(args):
         cluster.streams = [Stream(v, range(SLICES)) for v in range(model.config.vcs)]
     delivered = delivered_in_window(model, args, lambda: model.scoreboard.delivered)
     model.drain()
-    return {"uniform_all_flits_per_port": delivered / (PORTS * args.cycles)}
+    return {
+        "uniform_all_flits_per_port": delivered / (PORTS * args.cycles),
+        "grant_wait_max": model.switch.wait_grants_max,
+    }
 
 
 def isolation(args):
@@ -962,7 +1000,7 @@ def starvation(args):
 def sizing(args):
     pool = POOL_ENTRIES // args.vcs
     return {f"uniform_flits_per_port_w{window}": uniform_rate(args, window)
-            for window in (2, 4, 6, 8, 12) if window <= pool}
+            for window in (2, 4, 6, 8, 10, 12) if window <= pool}
 
 
 def mask_change(args):

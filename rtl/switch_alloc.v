@@ -1,11 +1,12 @@
 // ============================================================================
 // switch_alloc.v : single-iteration separable allocator
 //
-// Each slice grants the requesting input that it served least recently, and
-// each input accepts one of its grants round-robin, as in iSLIP. Requests are
-// masked by credit, so a grant pointer shared by the VCs of a slice could
-// pass an input whose VC had no credit and reach it again only after inputs
-// of another VC; the least-recently-served order cannot be passed that way.
+// Each slice grants round-robin from a pointer, as in iSLIP, except that an
+// input the pointer passed while it waited for the slice is granted first
+// (switch_grant_arbiter.v), and each input accepts one of its grants
+// round-robin. Requests are masked by credit, so an input whose VC has no
+// credit at a slice drops its request until a credit returns; the held
+// inputs keep such an input from being passed without end.
 // ============================================================================
 
 `include "xbar_config.vh"
@@ -88,10 +89,10 @@ module switch_alloc (
   endgenerate
 
   // Grant and accept arbiters
-  // A slice's order moves only on an accepted grant.
+  // A slice's pointer and held inputs move only on an accepted grant.
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_grant
-      switch_lru_arbiter u_grant (
+      switch_grant_arbiter u_grant (
         .clk     (clk),
         .rst_n   (rst_n),
         .request (slice_request[8*s +: 8]),

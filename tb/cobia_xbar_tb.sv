@@ -1859,12 +1859,15 @@ module cobia_xbar_tb;
 
     // ---- uniform ----------------------------------------------------------
 
-    static task run_uniform();
-      int  baseline [PORTS];
-      real rate;
+    // Every port sends on one VC and then on all of its VCs, to
+    // random slices, with credits returned one cycle after each flit. One VC
+    // must reach the rate of the request window given in interface section
+    // 6, and all VCs the rate given there for the allocator.
+    static task uniform_rate(input logic all, output real rate);
+      int baseline [PORTS];
 
       for (int p = 0; p < PORTS; p++)
-        stream(p, 0, 1, 0, 16'(1 << vc_of(0, 0)), 8'hFF, -1);
+        stream(p, 0, 1, 0, all ? all_vcs() : 16'(1 << vc_of(0, 0)), 8'hFF, -1);
       cycles(500);
       foreach (baseline[p])
         baseline[p] = accepted_count[p];
@@ -1873,10 +1876,29 @@ module cobia_xbar_tb;
       foreach (baseline[p])
         rate += real'(accepted_count[p] - baseline[p]);
       rate = rate / real'(PORTS) / 2000.0;
+    endtask
+
+    static task run_uniform();
+      real rate;
+      real one_min;
+      real all_min;
+
+      one_min = (VCS > 8) ? 0.59 : 0.60;
+      all_min = 0.84;
+      uniform_rate(1'b0, rate);
       $display("FIGURE uniform_flits_per_port %0.4f", rate);
       if (rate < 0.55)
         fail($sformatf("uniform traffic moved %0.4f flits per cycle per port, at least 0.55 needed",
                        rate));
+      if (rate < one_min)
+        fail($sformatf("uniform traffic on one VC moved %0.4f flits per cycle per port, at least %0.2f needed",
+                       rate, one_min));
+      quiesce(3000);
+      uniform_rate(1'b1, rate);
+      $display("FIGURE uniform_all_vcs_flits_per_port %0.4f", rate);
+      if (rate < all_min)
+        fail($sformatf("uniform traffic on every VC moved %0.4f flits per cycle per port, at least %0.2f needed",
+                       rate, all_min));
     endtask
 
     // ---- isolation --------------------------------------------------------

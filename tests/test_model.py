@@ -25,12 +25,13 @@ def test_permutation_full_rate():
 
 def test_uniform_one_vc():
     figures = model.run_scenario("uniform", **SHORT)
-    assert figures["uniform_flits_per_port"] >= 0.55
+    assert figures["uniform_flits_per_port"] >= 0.60
 
 
 def test_uniform_every_vc():
     figures = model.run_scenario("uniform_all", **SHORT)
-    assert figures["uniform_all_flits_per_port"] >= 0.55
+    assert figures["uniform_all_flits_per_port"] >= 0.84
+    assert figures["grant_wait_max"] <= 14
 
 
 def test_isolation():
@@ -62,7 +63,8 @@ def test_mask_change_settles():
 def test_queued_requests_are_served():
     figures = model.run_scenario("starvation", warmup=200, cycles=300)
     assert figures["starvation_starved_phases"] == 0
-    # pipeline latency plus at most seven grants of the slice
+    # pipeline latency plus at most seven grants of the slice, since the four
+    # streaming inputs request in every cycle and none is held
     assert figures["starvation_wait_cycles"] <= 12 + 7
 
 
@@ -131,3 +133,16 @@ def test_extra_cluster_credit_is_caught():
     with pytest.raises(model.ModelError):
         for cycle in range(crossbar.config.pool_size[0] + 1):
             cluster.step(cycle + 1, 0)
+
+
+def test_grant_pass_count_is_caught():
+    # A slice whose pointer never moves grants by fixed priority, so input 0
+    # takes the slice again and again while input 3 waits.
+    crossbar = model.Crossbar()
+    for p in (0, 3):
+        crossbar.clusters[p].streams = [model.Stream(0, [5])]
+    with pytest.raises(model.ModelError, match="took slice 5 from waiting input 3"):
+        for _ in range(400):
+            crossbar.switch.grant_pointer[5] = 0
+            crossbar.switch.held[5] = [False] * model.PORTS
+            crossbar.step()

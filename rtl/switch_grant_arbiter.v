@@ -1,0 +1,149 @@
+// ============================================================================
+// switch_grant_arbiter.v : grant arbiter of one slice
+// ============================================================================
+//
+// The slice grants round-robin from a pointer that moves to one beyond the
+// input whose grant was taken, as in iSLIP, so the slices' choices spread
+// under load. Requests are masked by credit, so an input whose VC has no
+// credit at the slice drops its request until a credit returns, and the
+// pointer could pass it every time. An input waits from a cycle in which it
+// requests without taking this slice's grant until it takes one. A waiting
+// input that the pointer passes is held, and held inputs that request are
+// granted first, the one served least recently first. A grant taken by a
+// held input leaves the pointer where it is.
+//
+// Bound: while an input waits, each other input takes at most two of the
+// slice's grants made in cycles in which the waiting input requests, so it
+// waits for at most fourteen of them. The pointer never passes a requesting
+// input, so another input can take a grant ahead of it from the pointer once
+// before the pointer reaches it, and, while it is not held, once more as a
+// held input for each time the pointer passes that input; the pointer passes
+// an input ahead of it at most once before it passes the waiting input,
+// which then holds it. Held inputs are served least recently first, and an
+// input served while the waiting input waited is behind it in that order.
+// With no input held, a waiting input that requests in every cycle waits
+// for at most seven grants, as in iSLIP.
+//
+// The served input, the kind of grant and the inputs that requested or
+// waited are registered, and the pointer, the held set and the order are
+// moved at the start of the next cycle, off the end of the allocation path.
+
+module switch_grant_arbiter (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire [7:0] request,
+  input  wire [7:0] served,
+  output wire [7:0] grant
+);
+
+  // older_q[B(i,j)] for i < j: input i was served less recently than j.
+  // Reset gives the lowest input the front.
+  localparam PAIRS = 28;
+
+  reg  [PAIRS-1:0] older_q;
+  reg  [7:0]       pointer_q;
+  reg  [7:0]       held_q;
+  reg  [7:0]       served_q;
+  reg  [7:0]       waiting_q;
+  reg  [7:0]       live_q;
+  reg              held_grant_q;
+
+  wire [PAIRS-1:0] older;
+  wire [63:0]      ahead;
+  wire [7:0]       pointer;
+  wire [7:0]       passed;
+  wire [7:0]       held;
+  wire [7:0]       held_request;
+  wire [7:0]       held_first;
+  wire [7:0]       round_robin;
+  wire             moved;
+  wire             held_any;
+
+  function integer pair_index(input integer i, input integer j);
+    pair_index = i*7 - (i*(i-1))/2 + (j - i - 1);
+  endfunction
+
+  // A round-robin grant moves the pointer one beyond the served input, and
+  // the inputs from the old pointer up to the served one are passed.
+  assign moved   = |served_q & ~held_grant_q;
+  assign pointer = moved ? {served_q[6:0], served_q[7]} : pointer_q;
+
+  genvar i;
+  genvar j;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_passed
+      wire [7:0] from;
+
+      // from[a]: the old pointer is at a and no served input lies in a..i
+      for (j = 0; j < 8; j = j + 1) begin : g_from
+        localparam A = j;
+        localparam N = (i - A + 8) % 8;
+        wire [7:0] span;
+        genvar d;
+        for (d = 0; d < 8; d = d + 1) begin : g_span
+          if (d <= N) begin : g_in
+            assign span[d] = served_q[(A + d) % 8];
+          end else begin : g_out
+            assign span[d] = 1'b0;
+          end
+        end
+        assign from[j] = pointer_q[A] & ~|span;
+      end
+
+      assign passed[i] = moved & |from;
+    end
+  endgenerate
+
+  assign held = (held_q | (passed & live_q)) & ~served_q;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_row
+      for (j = 0; j < 8; j = j + 1) begin : g_col
+        if (i < j) begin : g_upper
+          localparam B = pair_index(i, j);
+
+          // The input served last goes to the back.
+          assign older[B]     = served_q[j] | (~served_q[i] & older_q[B]);
+          assign ahead[8*i+j] = older[B];
+        end else if (i > j) begin : g_lower
+          assign ahead[8*i+j] = ~older[pair_index(j, i)];
+        end else begin : g_self
+          assign ahead[8*i+j] = 1'b1;
+        end
+      end
+
+      assign held_first[i] = held_request[i] & &(ahead[8*i +: 8] | ~held_request);
+    end
+  endgenerate
+
+  assign held_request = request & held;
+  assign held_any     = |held_request;
+
+  switch_rr_arbiter u_round_robin (
+    .request (request),
+    .pointer (pointer),
+    .grant   (round_robin)
+  );
+
+  assign grant = held_any ? held_first : round_robin;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      older_q   <= {PAIRS{1'b1}};
+      pointer_q <= 8'b0000_0001;
+      held_q    <= 8'd0;
+    end else begin
+      older_q   <= older;
+      pointer_q <= pointer;
+      held_q    <= held;
+    end
+  end
+
+  always @(posedge clk) begin
+    served_q     <= {8{rst_n}} & served;
+    waiting_q    <= {8{rst_n}} & (waiting_q | request) & ~served;
+    live_q       <= {8{rst_n}} & (waiting_q | request);
+    held_grant_q <= rst_n & held_any;
+  end
+
+endmodule
