@@ -3093,9 +3093,6 @@ module cobia_xbar_tb;
       write_mask(2, 1, (lag == 1) ? 8'h3C : 8'hC3);
       write_pool(5, 2, 2 * DEFAULT_POOL, DEFAULT_POOL - 2 * lag);
       ring_write(NODE_SWITCH, REG_LIMIT + 3, 32'(DEFAULT_LIMIT - 2 * lag));
-      for (int k = 0; k < INGRESSES; k++)
-        load_ingress(k);
-      load_switch();
 
       core_wait = (lag < 2) ? 2 - lag : 0;
       ring_wait = core_wait + lag - 2;
@@ -3103,7 +3100,13 @@ module cobia_xbar_tb;
       fork
         begin
           repeat (core_wait) @(posedge ring_clk);
+          // The core takes the new values only through the full commit
+          // after the reset, so flits sent before the reset are expected
+          // on the old masks.
           assert_core_reset();
+          for (int k = 0; k < INGRESSES; k++)
+            load_ingress(k);
+          load_switch();
           for (int k = 0; k < INGRESSES; k++)
             await_ingress[k] = 0;
           await_switch = 0;
