@@ -3034,6 +3034,8 @@ module cobia_xbar_tb;
       scarce_share(2, 0, 2, 0, 8'b0100_1001, 8'b1011_0110, 50, -1);
       scarce_share(6, 0, 6, 60, 8'b0000_1111, 8'b1111_0000, 50, -1);
       scarce_share(1, 0, 0, 0, 8'b0000_0001, 8'b1111_1110, 100, 7);
+      // the smallest case again, with the pointer passing port 3 at slice 0
+      scarce_share(0, 0, 3, 0, 8'b0000_1100, 8'b0001_0000, 95, -1);
 
       // three ports sharing a VC on every slice
       for (int s = 0; s < SLICES; s++)
