@@ -153,8 +153,11 @@ detailed_placement
 # ------------------------------------------------------------------------------
 
 # The tree builder hangs the clock gates on a short tree of their own, so the
-# flops behind a gate come out some 20 ps ahead of the rest. Buffers ahead of
-# the gate's clock pin bring them back to the mean.
+# flops behind a gate come out ahead of the rest. A BUFx4 ahead of the gate's
+# clock pin brings them back, and adds about 25 ps (runs 019 and 020), so a
+# buffer goes in only where the branch is more than half of that early: with
+# a first guess of 15 ps, run 019 put one before branches 9 and 17 ps early
+# and left them 9 and 18 ps late.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -185,8 +188,9 @@ foreach gate [$block getInsts] {
   if {$arrival == 0.0} {
     continue
   }
+  set before $arrival
   lassign [$gate getLocation] gate_x gate_y
-  set step 15.0
+  set step 25.0
   set added 0
   while {$arrival < $mean - $step / 2 && $added < 6} {
     insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
@@ -199,8 +203,8 @@ foreach gate [$block getInsts] {
     set arrival [gated_arrival $gate]
     set step [expr {$arrival - $previous}]
   }
-  utl::report "[$gate getName]: gated flops at [format %.1f $arrival] ps against a mean of\
-    [format %.1f $mean] ps after $added buffers"
+  utl::report "[$gate getName]: gated flops at [format %.1f $arrival] ps (from\
+    [format %.1f $before]) against a mean of [format %.1f $mean] ps after $added buffers"
   incr gate_index
 }
 
@@ -247,6 +251,108 @@ if {abs($insertion - $insertion_budget) > $budget_tolerance} {
   utl::warn FLOW 1 "clk insertion [format %.1f $insertion] ps misses the budget of\
     $insertion_budget ps by more than $budget_tolerance ps"
 }
+
+# ------------------------------------------------------------------------------
+# Leaf sizes
+# ------------------------------------------------------------------------------
+
+# The tree builder balances its levels but not the leaves' loads, and in run
+# 019 the ingress's registers spread over 29.9 ps after the tree (43.8 ps after
+# routing), against 21.1 ps before the destination table grew. Leaf buffers
+# whose registers sit more than trim_tolerance from the mean are resized in
+# rounds, one size a round towards the mean, all at once so that each round
+# costs two timing updates; a leaf that a step takes further from the mean
+# goes back and stays.
+set trim_tolerance 3.0
+set trim_rounds 5
+set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# {leaf buffer name {clock pins}} for the register and macro clock pins
+proc leaf_groups {} {
+  set groups [dict create]
+  foreach pin [concat [sta::all_registers -clock_pins] [macro_clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend groups [[$driver getInst] getName] $pin
+  }
+  return $groups
+}
+
+# {leaf mean} of clk at the slow corner, after one update of the arrivals;
+# leaves of ring_clk alone are left out
+proc leaf_arrivals {groups} {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  dict for {leaf pins} $groups {
+    set times {}
+    foreach pin $pins {
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $arrival clk slow]} {
+        lappend times [expr {1e12 * [dict get $arrival clk slow]}]
+      }
+    }
+    if {[llength $times]} {
+      dict set found $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $found
+}
+
+lassign [insertion_summary [clock_arrivals clk slow]] target least greatest
+utl::report "clk before leaf sizing: mean [format %.1f $target], least [format %.1f $least],\
+  greatest [format %.1f $greatest] ps"
+set groups [leaf_groups]
+set frozen [dict create]
+set started [clock seconds]
+for {set round 0} {$round < $trim_rounds} {incr round} {
+  set target [lindex [insertion_summary [clock_arrivals clk slow]] 0]
+  set before [leaf_arrivals $groups]
+  set stepped {}
+  dict for {leaf arrival} $before {
+    if {[dict exists $frozen $leaf] || abs($arrival - $target) <= $trim_tolerance} {
+      continue
+    }
+    set inst [$block findInst $leaf]
+    set size [[$inst getMaster] getName]
+    set index [lsearch -exact $leaf_sizes $size]
+    # A weaker buffer delays its registers, a stronger one brings them forward.
+    set next [expr {$index + ($arrival < $target ? -1 : 1)}]
+    if {$index < 0 || $next < 0 || $next >= [llength $leaf_sizes]} {
+      dict set frozen $leaf 1
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $next]]
+    lappend stepped [list $leaf $inst $size]
+  }
+  if {![llength $stepped]} {
+    break
+  }
+  set after [leaf_arrivals $groups]
+  set kept 0
+  foreach entry $stepped {
+    lassign $entry leaf inst size
+    if {abs([dict get $after $leaf] - $target) >= abs([dict get $before $leaf] - $target)} {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      dict set frozen $leaf 1
+    } else {
+      incr kept
+    }
+  }
+  utl::report "leaf sizing round [expr {$round + 1}]: $kept of [llength $stepped] steps kept"
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [insertion_summary [clock_arrivals clk slow]] mean least greatest
+utl::report "clk after leaf sizing of [dict size $groups] leaves in\
+  [expr {[clock seconds] - $started}] s: mean [format %.1f $mean], least [format %.1f $least],\
+  greatest [format %.1f $greatest] ps"
 
 # ------------------------------------------------------------------------------
 # Repair with the tree in place
