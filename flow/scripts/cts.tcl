@@ -75,17 +75,21 @@ proc leaf_buffers {net_name} {
   return $leaves
 }
 
-# Each register file clock pin (25 fF) gets a strong buffer of its own at the
-# pin, driven from the net above the nearest leaf. On a shared leaf the two
-# pins would slow it and every flop on it by some 40 ps.
+# Each register file clock pin (25 fF) gets a buffer of its own at the pin,
+# driven from the net one level above the nearest leaf, and sized below. On a
+# shared leaf the two pins would slow it and every flop on it by some 40 ps.
 set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set sram_index 0
+set sram_buffers {}
 foreach entry $sram_pins {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest {}
   set best_distance inf
   foreach leaf [leaf_buffers $net_name] {
+    if {[string match clkbuf_sram_* [$leaf getName]]} {
+      continue
+    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
@@ -97,7 +101,14 @@ foreach entry $sram_pins {
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_index]
   set net [odb::dbNet_create $block clknet_sram_$sram_index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  # One level above the leaf, since the pin's own buffer stands for it
+  set feed [[$nearest findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
+  lappend sram_buffers $buffer
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set side [expr {[lindex [$nearest getLocation] 0] > $pin_x ? 1 : -1}]
@@ -149,15 +160,66 @@ global_connect
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Register file clock buffers
+# ------------------------------------------------------------------------------
+
+# Fed one level above the leaves, the pins come some 20 ps early with the
+# strongest buffer and 15 ps late one level lower (run 020 trials). Each pin's
+# buffer takes the size that brings it nearest the registers' mean; all
+# buffers try each size together, one timing update a size.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+proc sram_pin_arrival {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $found clk slow]} {
+        return [expr {1e12 * [dict get $found clk slow]}]
+      }
+    }
+  }
+  return {}
+}
+set register_mean [lindex [insertion_summary [clock_arrivals clk slow]] 0]
+set best [dict create]
+foreach size $sram_sizes {
+  foreach buffer $sram_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+  }
+  sta::worst_slack_cmd max
+  foreach buffer $sram_buffers {
+    set arrival [sram_pin_arrival $buffer]
+    if {$arrival eq {}} {
+      continue
+    }
+    set error [expr {abs($arrival - $register_mean)}]
+    if {![dict exists $best [$buffer getName]] || $error < [lindex [dict get $best [$buffer getName]] 1]} {
+      dict set best [$buffer getName] [list $size $error $arrival]
+    }
+  }
+}
+foreach buffer $sram_buffers {
+  lassign [dict get $best [$buffer getName]] size error arrival
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  utl::report "[$buffer getName]: $size, [format %.1f $arrival] ps against a mean of\
+    [format %.1f $register_mean] ps"
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Gated branches
 # ------------------------------------------------------------------------------
 
 # The tree builder hangs the clock gates on a short tree of their own, so the
-# flops behind a gate come out ahead of the rest. A BUFx4 ahead of the gate's
-# clock pin brings them back, and adds about 25 ps (runs 019 and 020), so a
-# buffer goes in only where the branch is more than half of that early: with
-# a first guess of 15 ps, run 019 put one before branches 9 and 17 ps early
-# and left them 9 and 18 ps late.
+# flops behind a gate come out ahead of the rest. A buffer ahead of the gate's
+# clock pin brings them back. A BUFx4 there adds about 25 ps (runs 019 and
+# 020), so a buffer goes in only where the branch is more than half of that
+# early, and then takes the size that leaves the branch nearest the mean: with
+# a first guess of 15 ps and BUFx4 alone, run 019 put one before branches 9
+# and 17 ps early and left them 9 and 18 ps late.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -178,6 +240,8 @@ proc gated_arrival {gate} {
   return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
 }
 
+set gate_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set mean [lindex [insertion_summary [clock_arrivals clk slow]] 0]
 set gate_index 0
 foreach gate [$block getInsts] {
@@ -198,10 +262,25 @@ foreach gate [$block getInsts] {
       -buffer_name clk_gate_${gate_index}_$added
     incr added
     detailed_placement
+    # The buffer then takes the size that leaves the branch nearest the mean.
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set best_size {}
+    foreach size $gate_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set trial [gated_arrival $gate]
+      if {$best_size eq {} || abs($trial - $mean) < $best_error} {
+        set best_size $size
+        set best_error [expr {abs($trial - $mean)}]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_size]
+    detailed_placement
     estimate_parasitics -placement
     set previous $arrival
     set arrival [gated_arrival $gate]
     set step [expr {$arrival - $previous}]
+    utl::report "[$gate getName]: [$buffer getName] as $best_size"
   }
   utl::report "[$gate getName]: gated flops at [format %.1f $arrival] ps (from\
     [format %.1f $before]) against a mean of [format %.1f $mean] ps after $added buffers"
@@ -253,25 +332,16 @@ if {abs($insertion - $insertion_budget) > $budget_tolerance} {
 }
 
 # ------------------------------------------------------------------------------
-# Leaf sizes
+# Early leaves
 # ------------------------------------------------------------------------------
 
-# The tree builder balances its levels but not the leaves' loads, and in run
-# 019 the ingress's registers spread over 29.9 ps after the tree (43.8 ps after
-# routing), against 21.1 ps before the destination table grew. Leaf buffers
-# whose registers sit more than trim_tolerance from the mean are resized in
-# rounds, one size a round towards the mean, all at once so that each round
-# costs two timing updates; a leaf that a step takes further from the mean
-# goes back and stays.
-set trim_tolerance 3.0
-set trim_rounds 5
-set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-
-# {leaf buffer name {clock pins}} for the register and macro clock pins
+# The tree builder leaves some leaves 10 to 13 ps ahead of the mean (run 020,
+# the ingress's destination table). A BUFx2 ahead of such a leaf adds about
+# that; one that takes its registers further from the mean is taken out.
+set early_limit 8.0
 proc leaf_groups {} {
   set groups [dict create]
-  foreach pin [concat [sta::all_registers -clock_pins] [macro_clock_pins]] {
+  foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
@@ -284,9 +354,6 @@ proc leaf_groups {} {
   }
   return $groups
 }
-
-# {leaf mean} of clk at the slow corner, after one update of the arrivals;
-# leaves of ring_clk alone are left out
 proc leaf_arrivals {groups} {
   sta::worst_slack_cmd max
   set found [dict create]
@@ -304,55 +371,52 @@ proc leaf_arrivals {groups} {
   }
   return $found
 }
-
-lassign [insertion_summary [clock_arrivals clk slow]] target least greatest
-utl::report "clk before leaf sizing: mean [format %.1f $target], least [format %.1f $least],\
-  greatest [format %.1f $greatest] ps"
+proc take_out_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+set target [lindex [insertion_summary [clock_arrivals clk slow]] 0]
 set groups [leaf_groups]
-set frozen [dict create]
-set started [clock seconds]
-for {set round 0} {$round < $trim_rounds} {incr round} {
-  set target [lindex [insertion_summary [clock_arrivals clk slow]] 0]
-  set before [leaf_arrivals $groups]
-  set stepped {}
-  dict for {leaf arrival} $before {
-    if {[dict exists $frozen $leaf] || abs($arrival - $target) <= $trim_tolerance} {
-      continue
-    }
-    set inst [$block findInst $leaf]
-    set size [[$inst getMaster] getName]
-    set index [lsearch -exact $leaf_sizes $size]
-    # A weaker buffer delays its registers, a stronger one brings them forward.
-    set next [expr {$index + ($arrival < $target ? -1 : 1)}]
-    if {$index < 0 || $next < 0 || $next >= [llength $leaf_sizes]} {
-      dict set frozen $leaf 1
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $next]]
-    lappend stepped [list $leaf $inst $size]
+set before [leaf_arrivals $groups]
+set added {}
+set index 0
+dict for {leaf arrival} $before {
+  if {$arrival > $target - $early_limit} {
+    continue
   }
-  if {![llength $stepped]} {
-    break
+  set inst [$block findInst $leaf]
+  lassign [$inst getLocation] x y
+  set name clk_early_$index
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name
+  lappend added [list $leaf [[[[$inst findITerm A] getNet] getFirstOutput] getInst]]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+set after [leaf_arrivals $groups]
+set kept 0
+foreach entry $added {
+  lassign $entry leaf buffer
+  if {abs([dict get $after $leaf] - $target) >= abs([dict get $before $leaf] - $target)} {
+    take_out_buffer $buffer
+  } else {
+    incr kept
   }
-  set after [leaf_arrivals $groups]
-  set kept 0
-  foreach entry $stepped {
-    lassign $entry leaf inst size
-    if {abs([dict get $after $leaf] - $target) >= abs([dict get $before $leaf] - $target)} {
-      $inst swapMaster [[ord::get_db] findMaster $size]
-      dict set frozen $leaf 1
-    } else {
-      incr kept
-    }
-  }
-  utl::report "leaf sizing round [expr {$round + 1}]: $kept of [llength $stepped] steps kept"
 }
 detailed_placement
 estimate_parasitics -placement
 lassign [insertion_summary [clock_arrivals clk slow]] mean least greatest
-utl::report "clk after leaf sizing of [dict size $groups] leaves in\
-  [expr {[clock seconds] - $started}] s: mean [format %.1f $mean], least [format %.1f $least],\
-  greatest [format %.1f $greatest] ps"
+utl::report "early leaves: $kept of [llength $added] delayed; clk mean [format %.1f $mean],\
+  least [format %.1f $least], greatest [format %.1f $greatest] ps"
 
 # ------------------------------------------------------------------------------
 # Repair with the tree in place
