@@ -418,6 +418,24 @@ standard-cell area without macros.
      - 0
      - 98 markers
      - 4,969 (synthesis)
+   * - 020
+     - ``xbar_ingress``
+     - RTL f764860 (round-robin grants with held inputs); built twice, the second time from the tree stage of eff21d4; SIGNOFF FAIL on one hold endpoint and one slew pin
+     - +15.3
+     - 0
+     - -6.55 (fast, ``func`` and ``shift``)
+     - 0
+     - pass
+     - 6,599.7
+   * - 020
+     - ``xbar_switch``
+     - placed from RTL f764860; tree stage done on its third start (4,275 s, the first two stopped after over 90 minutes in setup repair); global route stopped in its setup repair
+     - -9.9 (tree stage estimate)
+     - -15.0
+     - +4.2 (fast, estimate)
+     - 
+     - not routed
+     - 5,132 (synthesis)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -433,8 +451,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``014_switch_slew_at_grt_and_pin_budget.rst``,
 ``015_switch_slew_scale_and_flat_hold.rst``,
 ``016_switch_second_repair_and_top_rebuild.rst``,
-``017_rebuild_and_top_clock_layers.rst``, ``018_rtl_repairs.rst`` and
-``019_rtl_freeze_and_partitions.rst``, with sign-off excerpts in
+``017_rebuild_and_top_clock_layers.rst``, ``018_rtl_repairs.rst``,
+``019_rtl_freeze_and_partitions.rst`` and
+``020_allocator_and_partitions.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -452,4 +471,5 @@ Run 016 replaced all four again. Run 017 added
 ``xbar_switch_017_grt_congestion.png`` (the switch's global route of run
 017, not routed in detail) and ``cobia_xbar_017_trial_grt_congestion.png``
 (the global route of the top's tree-stage trial t80), and
-``xbar_switch_017_final.png`` (the switch's final database of run 017).
+``xbar_switch_017_final.png`` (the switch's final database of run 017). Run 020 added ``xbar_ingress_020_final.png``
+(the ingress's final database of run 020's second build).
