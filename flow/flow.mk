@@ -47,7 +47,7 @@ stage_env = env FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) \
   BUILD_DIR=$(BUILD_DIR) SIGNOFF_MODE=func QT_QPA_PLATFORM=offscreen
 
 .PHONY: flow $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) pdn-$(l) place-$(l)) \
-        $(foreach l,$(LEVELS),cts-$(l) grt-$(l) route-$(l) eco-$(l) swap-$(l) finish-$(l)) \
+        $(foreach l,$(LEVELS),cts-$(l) grt-$(l) route-$(l) eco-$(l) trim-$(l) swap-$(l) finish-$(l)) \
         $(foreach p,$(PARTITIONS),abstract-$(p))
 
 flow: finish-cobia_xbar
@@ -193,6 +193,10 @@ $(foreach l,$(LEVELS),$(eval $(call cts_rule,$(l))))
 # new routes of rounds 1 and 2 left -3.5 and -9.2 ps at FF, and the third
 # ended at +0.4 ps with no round left, so a fourth is allowed. A round runs
 # only while a miss is left.
+# The trim stage (trim_apply.tcl) mends the ingress's last clock, hold and
+# slew misses with a route of the touched nets only; the other levels pass
+# their ECO database through it unchanged.
+trim_xbar_ingress          := 1
 route_end_iter_xbar_switch := 30
 eco_rounds_xbar_switch     := 0
 eco_rounds_cobia_xbar      := 4
@@ -223,10 +227,20 @@ eco-$(1): route-$(1)
 	  $(if $(route_end_iter_$(1)),ROUTE_END_ITER=$(route_end_iter_$(1))) \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
 
-swap-$(1): eco-$(1)
+trim-$(1): eco-$(1)
+	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/trim $(BUILD_DIR)/$(1)/5_3_trim.odb \
+	  $(BUILD_DIR)/$(1)/logs/5_3_trim.log \
+	  $(BUILD_DIR)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(FLOW_SCRIPTS)/trim.tcl $(FLOW_SCRIPTS)/trim_apply.tcl $(timing_views_$(1)) -- \
+	  $(call stage_env,$(1)) $(if $(trim_$(1)),TRIM=1) \
+	  $(if $(route_end_iter_$(1)),ROUTE_END_ITER=$(route_end_iter_$(1))) \
+	  bash -c '$(if $(trim_$(1)),$(OPENROAD) $(FLOW_SCRIPTS)/trim.tcl && )\
+	    $(OPENROAD) $(FLOW_SCRIPTS)/trim_apply.tcl'
+
+swap-$(1): trim-$(1)
 	@$(STAGE) $(BUILD_DIR)/$(1)/.stamp/swap $(BUILD_DIR)/$(1)/5_4_swap.odb \
 	  $(BUILD_DIR)/$(1)/logs/5_4_swap.log \
-	  $(BUILD_DIR)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) $(common_scripts) \
+	  $(BUILD_DIR)/$(1)/5_3_trim.odb $(call sdc_file,$(1)) $(common_scripts) \
 	  $(FLOW_SCRIPTS)/swap.tcl $(FLOW_SCRIPTS)/swap_apply.tcl $(timing_views_$(1)) -- \
 	  $(call stage_env,$(1)) bash -c '$(OPENROAD) $(FLOW_SCRIPTS)/swap.tcl && \
 	    $(OPENROAD) $(FLOW_SCRIPTS)/swap_apply.tcl'

@@ -13,6 +13,16 @@ load_stage 4_cts.odb
 # ps worse in flat timing, so repair here keeps some of that in hand.
 set setup_margin 20
 set hold_margin  10
+# The switch's setup repair here takes about 5 s an iteration on its 52,000
+# cells, since every move is routed again incrementally. With 20 ps in hand,
+# 290 endpoints of the credit counters came into it after the allocator of
+# run 020 (worst -6.7 ps without the margin), and 80 iterations took the
+# worst from -26.7 to -18.7 ps in seven minutes; the stage had not ended
+# after an hour. Its setup after routing is taken by the Vt swaps of the
+# swap stage, so it keeps 5 ps in hand here.
+if {$flow_level eq "xbar_switch"} {
+  set setup_margin 5
+}
 set congestion_report $flow_build/reports/5_1_grt_congestion.rpt
 
 # ------------------------------------------------------------------------------

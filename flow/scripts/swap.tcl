@@ -16,7 +16,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
 
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage 5_3_trim.odb
 set block [ord::get_db_block]
 file mkdir $flow_build/objects
 

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set flow_build $::env(FLOW_BUILD)
-read_db $flow_build/5_3_eco.odb
+read_db $flow_build/5_3_trim.odb
 set block [ord::get_db_block]
 
 set list [open $flow_build/objects/5_4_swaps.txt]
