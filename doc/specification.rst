@@ -642,6 +642,19 @@ stage now puts a buffer beside the partition edge that such a net's
 shortest L-shaped detour passes, halfway across it, when the net's load
 reads more than 90% of the 320 ps limit.
 
+After routing, the ingress's leaves drift from the tree stage's estimate:
+on run 020's routed ingress the ring node's and destination table's leaves
+came 11 to 13 ps ahead of the mean and some leaves and the register files'
+buffers 8 to 16 ps behind it (spread 29.3 ps). The trim stage
+(``trim_apply.tcl``, after the ECO stage) puts a BUFx2 ahead of each leaf
+more than 8 ps ahead of the mean and sizes up each leaf more than 8 ps
+behind it, where the registers' paths keep 30 ps of setup slack, and
+routes only the nets that it touched. The leaves of port 0's gated flit
+clock, whose registers stand in a column up to 55 um from the leaf, stay
+as built: a copy of a leaf beside its far registers and a leaf moved to
+the middle of its registers both ended later after routing (run 021
+trials).
+
 The switch budget was first 180 ps, with 320 ps in the top ahead of it. The
 switch tree of run 004 came out at 267.8 ps, because the tree builder
 balances the eight gated crossbar branches with a split and a delay buffer

@@ -436,6 +436,24 @@ standard-cell area without macros.
      - 
      - not routed
      - 5,132 (synthesis)
+   * - 021
+     - ``xbar_ingress``
+     - global and detailed route of run 020 again (byte-equal), then the new trim stage (20 leaf delays, 7 leaf size steps, 33 hold buffers, 140 nets routed again); SIGNOFF PASS
+     - +4.2
+     - 0
+     - +2.5 (fast, ``func`` and ``shift``)
+     - 0
+     - pass
+     - 6,604.3
+   * - 021
+     - ``xbar_switch``
+     - global route with 5 ps of setup margin (8,059 s); detailed route started
+     - -27.5 (global route estimate)
+     - -91.1
+     - -1.8 (fast, estimate)
+     - 0
+     - not routed when recorded
+     - 
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -452,8 +470,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``015_switch_slew_scale_and_flat_hold.rst``,
 ``016_switch_second_repair_and_top_rebuild.rst``,
 ``017_rebuild_and_top_clock_layers.rst``, ``018_rtl_repairs.rst``,
-``019_rtl_freeze_and_partitions.rst`` and
-``020_allocator_and_partitions.rst``, with sign-off excerpts in
+``019_rtl_freeze_and_partitions.rst``,
+``020_allocator_and_partitions.rst`` and
+``021_trim_stage_and_switch_route.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -472,4 +491,5 @@ Run 016 replaced all four again. Run 017 added
 017, not routed in detail) and ``cobia_xbar_017_trial_grt_congestion.png``
 (the global route of the top's tree-stage trial t80), and
 ``xbar_switch_017_final.png`` (the switch's final database of run 017). Run 020 added ``xbar_ingress_020_final.png``
-(the ingress's final database of run 020's second build).
+(the ingress's final database of run 020's second build). Run 021 added ``xbar_ingress_021_final.png`` (the ingress's final
+database after the trim stage).
