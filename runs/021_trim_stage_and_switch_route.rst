@@ -29,7 +29,7 @@ repair's required-time update each time.
 ``grt.tcl`` now keeps 5 ps in hand for the switch (180 endpoints), and 20
 ps for the other levels as before; the switch's setup misses after routing
 go to the Vt swaps of the swap stage. ``make FLOW_THREADS=8
-abstract-xbar_switch`` ran the stage in 8,059 s: the setup repair ended
+grt-xbar_switch`` ran the stage in 8,059 s: the setup repair ended
 after 935 iterations at +3.2 ps within its margin (2 endpoints left, 535
 cells resized, 103 buffers), hold repair put 2 buffers, and three rounds of
 slew repair on the scaled wires after the incremental route (326 pins,
@@ -176,8 +176,14 @@ run.
 6 Not run and next steps
 ========================
 
-* The switch's detailed route (started at eight threads), its ECO, trim,
-  swap and final stages, its views and its sign-off. Its global route
+* The switch's detailed route, started at eight threads from this
+  global route, read markers by pass 43,614, 24,937, 26,188, 10,849,
+  7,253, 4,883, 3,952, 3,389, 2,983, 2,444 and 1,774 (passes 0 to 10, the
+  later ones about 10 minutes each) and was stopped 2 h 10 min in, since
+  it could not end in time for the rest of this run; run 015's route had
+  31,227 markers after pass 0 and none after pass 22. Its route, ECO,
+  trim, swap and final stages, its views and its sign-off are still to
+  run. Its global route
   ends at -27.5 ps on the stage's estimate, on input paths whose capture
   registers are clocked early (spread 49.9 ps); the trim stage is not yet
   enabled for the switch.

@@ -447,12 +447,12 @@ standard-cell area without macros.
      - 6,604.3
    * - 021
      - ``xbar_switch``
-     - global route with 5 ps of setup margin (8,059 s); detailed route started
+     - global route with 5 ps of setup margin (8,059 s); detailed route stopped after pass 10 with 1,774 markers
      - -27.5 (global route estimate)
      - -91.1
      - -1.8 (fast, estimate)
      - 0
-     - not routed when recorded
+     - 1,774 markers (stopped)
      - 
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,

@@ -39,8 +39,8 @@ Layout from this RTL (runs 020 and 021, `runs/021_trim_stage_and_switch_route.rs
   this database (`runs/excerpts/021_own_checks.txt`).
 - The switch has been routed globally from this RTL (run 021: setup -27.5
   ps on the stage's estimate, at an input path, no overflow, clock spread
-  49.9 ps) and was in detailed routing when this record was written; it
-  has no sign-off on this RTL. Its figures below are of run 016, on the
+  49.9 ps); its detailed route was stopped at pass 10 with 1,774 markers,
+  and it has no sign-off on this RTL. Its figures below are of run 016, on the
   RTL before run 019's freeze, where it read SIGNOFF OPEN, open only on
   the slew limit; run 017 built it again and it missed setup by 12.2 ps
   with 2 routing markers.
