@@ -182,6 +182,7 @@ module cobia_xbar_tb;
   int          latency_max;
   int          latency_last;
   int          slice_port_rx   [SLICES][PORTS];
+  int          slice_port_vc_rx [SLICES][PORTS][VCS];
   int          slice_passed    [SLICES][PORTS];
   bit          slice_queued    [SLICES][PORTS];
   int          slice_wait_max  [SLICES][PORTS];
@@ -597,6 +598,7 @@ module cobia_xbar_tb;
     cls  = int'(flit[161:160]);
     delivered_inst[inst]++;
     slice_rx[s][vc_of(inst, cls)]++;
+    slice_port_vc_rx[s][entry.port][vc_of(inst, cls)]++;
 
     // flits of other ports between two of this port's, while it had one queued
     slice_port_rx[s][entry.port]++;
@@ -1761,6 +1763,8 @@ module cobia_xbar_tb;
           slice_passed[s][p]   = 0;
           slice_queued[s][p]   = 1'b0;
           slice_wait_max[s][p] = 0;
+          for (int v = 0; v < VCS; v++)
+            slice_port_vc_rx[s][p][v] = 0;
         end
         slice_discard(s);
       end
@@ -3008,6 +3012,57 @@ module cobia_xbar_tb;
       quiesce(3000);
     endtask
 
+    // Port 0 sends VCs vc and other_vc and port 1 VC vc alone, all to slice
+    // s, which frees its entries as in scarce_share. The slice then returns
+    // credits of the two VCs in turn.
+    static task mixed_share(input int s, input int vc, input int other_vc,
+                            input int pace, input int delay);
+      int baseline [2][2];
+      int count    [2][2];
+      int total;
+      int delay_min;
+      int delay_max;
+
+      stream(0, 0, 1, 0, 16'((1 << vc) | (1 << other_vc)), 8'(1 << s), -1);
+      stream(1, 0, 1, 0, 16'(1 << vc), 8'(1 << s), -1);
+      delay_min     = slice_delay_min;
+      delay_max     = slice_delay_max;
+      slice_pace[s] = pace;
+      if (delay > 0) begin
+        slice_delay_min = 0;
+        slice_delay_max = delay;
+      end
+      cycles(200);
+      for (int p = 0; p < 2; p++) begin
+        baseline[p][0] = slice_port_vc_rx[s][p][vc];
+        baseline[p][1] = slice_port_vc_rx[s][p][other_vc];
+      end
+      cycles(800);
+
+      for (int p = 0; p < 2; p++) begin
+        count[p][0] = slice_port_vc_rx[s][p][vc] - baseline[p][0];
+        count[p][1] = slice_port_vc_rx[s][p][other_vc] - baseline[p][1];
+      end
+      total = count[0][0] + count[1][0];
+
+      // A fair allocator gives each port close to half of VC vc. The floor of
+      // 40 percent leaves room for about ten of the hundred flits of VC vc
+      // that the window holds at pace 4.
+      for (int p = 0; p < 2; p++)
+        if (total == 0 || 100 * count[p][0] < 40 * total)
+          fail($sformatf("port %0d sent %0d of the %0d flits of VC %0d to slice %0d beside VC %0d, pace %0d",
+                         p, count[p][0], total, vc, s, other_vc, pace));
+      if (count[0][1] == 0)
+        fail($sformatf("port 0 sent no flit of VC %0d to slice %0d, pace %0d", other_vc, s, pace));
+      $display("starvation: slice %0d pace %0d, VC %0d %0d and %0d from ports 0 and 1, VC %0d %0d from port 0",
+               s, pace, vc, count[0][0], count[1][0], other_vc, count[0][1]);
+
+      slice_pace[s]   = 0;
+      slice_delay_min = delay_min;
+      slice_delay_max = delay_max;
+      quiesce(3000);
+    endtask
+
     static task run_starvation();
       int slice;
       slice = 3;
@@ -3041,6 +3096,12 @@ module cobia_xbar_tb;
       for (int s = 0; s < SLICES; s++)
         scarce_share(s, s % VCS, 3, 0, 8'((1 << s) | (1 << ((s + 2) % 8)) | (1 << ((s + 4) % 8))),
                      8'(1 << ((s + 1) % 8)), 85, -1);
+
+      // a second VC beside the shared one
+      mixed_share(4, vc_of(1, 0), vc_of(1, 1), 4, 0);
+      mixed_share(7, vc_of(3, CLASSES - 1), vc_of(0, 0), 4, 0);
+      mixed_share(4, vc_of(1, 0), vc_of(1, 1), 3, 40);
+      mixed_share(7, vc_of(3, CLASSES - 1), vc_of(0, 0), 3, 40);
 
       // Two VCs of one port share a slice with a third VC of the next port.
       // The slice serves each port every other cycle, so the port's request
