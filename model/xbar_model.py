@@ -520,17 +520,23 @@ class Switch:
         self.queue = [[deque() for _ in range(SLICES)] for _ in range(PORTS)]
         self.counter = [[0] * vcs for _ in range(SLICES)]
         # Each slice grants round-robin from its pointer, except that held
-        # inputs that request go first, the one served least recently first.
-        # An input waits from a request that was not served until it is
-        # served, and a waiting input that the pointer passes is held. The
-        # withdraw mode models the earlier design of review finding SR-1,
-        # whose slices returned every request that was not accepted.
+        # inputs that request on the VC they wait on go first, the one served
+        # least recently first. An input waits on a VC from a request that
+        # was not served until it is served on that VC, and moves its wait
+        # to another refused VC while the slice has no credit of the first.
+        # A waiting input that the pointer passes, or that takes a
+        # round-robin grant on another VC, is held. It keeps its place in the
+        # order until its wait ends. The withdraw mode models the earlier
+        # design of review finding SR-1, whose slices returned every request
+        # that was not accepted.
         self.grant_order = [list(range(PORTS)) for _ in range(SLICES)]
         self.grant_pointer = [0] * SLICES
         self.waiting = [[False] * PORTS for _ in range(SLICES)]
+        self.wait_vc = [[0] * PORTS for _ in range(SLICES)]
         self.held = [[False] * PORTS for _ in range(SLICES)]
-        # Grants taken by each other input while a waiting input requested,
-        # for the bound of the interface (two each, fourteen in all).
+        # Grants taken by each other input while a waiting input requested
+        # on the VC it waits on, for the bound of the interface (three each,
+        # twenty-one in all).
         self.passed_by = [[[0] * PORTS for _ in range(PORTS)] for _ in range(SLICES)]
         self.wait_grants_max = 0
         self.accept_pointer = [0] * PORTS
@@ -610,7 +616,9 @@ class Switch:
         steered = [None] * SLICES
 
         # queue heads, masked by the exact counters
+        avail = [[count != 0 for count in row] for row in self.counter]
         requesting = [[False] * SLICES for _ in range(PORTS)]
+        head = [[None] * SLICES for _ in range(PORTS)]
         for i in range(PORTS):
             for s in range(SLICES):
                 queue = self.queue[i][s]
@@ -618,15 +626,18 @@ class Switch:
                     continue
                 if self.counter[s][queue[0]]:
                     requesting[i][s] = True
+                    head[i][s] = queue[0]
                 else:
                     nacks[i][s] = queue.popleft()
                     self.nacks += 1
+        on_wait = [[requesting[i][s] and self.waiting[s][i] and head[i][s] == self.wait_vc[s][i]
+                    for s in range(SLICES)] for i in range(PORTS)]
 
         # grant per slice
         granted = [[] for _ in range(PORTS)]
         by_held = [False] * SLICES
         for s in range(SLICES):
-            held = [i for i in self.grant_order[s] if requesting[i][s] and self.held[s][i]]
+            held = [i for i in self.grant_order[s] if on_wait[i][s] and self.held[s][i]]
             if held and not config.withdraw:
                 granted[held[0]].append(s)
                 by_held[s] = True
@@ -647,8 +658,7 @@ class Switch:
             v = self.queue[i][s].popleft()
             self.counter[s][v] -= 1
             check(self.counter[s][v] >= 0, f"slice {s} VC {v} counter below zero")
-            self.grant_order[s].remove(i)
-            self.grant_order[s].append(i)
+            ended = not self.waiting[s][i] or v == self.wait_vc[s][i]
             if not by_held[s]:
                 k = self.grant_pointer[s]
                 while k != i:
@@ -656,7 +666,14 @@ class Switch:
                         self.held[s][k] = True
                     k = (k + 1) % PORTS
                 self.grant_pointer[s] = (i + 1) % PORTS
-            self.held[s][i] = False
+            if ended:
+                self.waiting[s][i] = False
+                self.held[s][i] = False
+                self.passed_by[s][i] = [0] * PORTS
+                self.grant_order[s].remove(i)
+                self.grant_order[s].append(i)
+            else:
+                self.held[s][i] = True
             self.accept_pointer[i] = (s + 1) % SLICES
             grants[i] = (s, v)
             steered[s] = (i, v)
@@ -666,17 +683,19 @@ class Switch:
         for s in range(SLICES):
             served = steered[s][0] if steered[s] is not None else None
             for k in range(PORTS):
-                if k == served:
-                    self.waiting[s][k] = False
-                    self.passed_by[s][k] = [0] * PORTS
-                elif requested[k][s]:
+                if not requested[k][s] or k == served:
+                    continue
+                if served is not None and on_wait[k][s] and not config.withdraw:
+                    count = self.passed_by[s][k][served] + 1
+                    self.passed_by[s][k][served] = count
+                    check(count <= 3, f"input {served} took slice {s} from waiting input {k} {count} times")
+                    total = sum(self.passed_by[s][k])
+                    self.wait_grants_max = max(self.wait_grants_max, total)
+                if not self.waiting[s][k]:
                     self.waiting[s][k] = True
-                    if served is not None and not config.withdraw:
-                        count = self.passed_by[s][k][served] + 1
-                        self.passed_by[s][k][served] = count
-                        check(count <= 2, f"input {served} took slice {s} from waiting input {k} {count} times")
-                        total = sum(self.passed_by[s][k])
-                        self.wait_grants_max = max(self.wait_grants_max, total)
+                    self.wait_vc[s][k] = head[k][s]
+                elif not on_wait[k][s] and not avail[s][self.wait_vc[s][k]]:
+                    self.wait_vc[s][k] = head[k][s]
 
         # Withdraw mode keeps no request across cycles, so every request that
         # was not accepted goes back to its port.

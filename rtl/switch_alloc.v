@@ -2,11 +2,11 @@
 // switch_alloc.v : single-iteration separable allocator
 //
 // Each slice grants round-robin from a pointer, as in iSLIP, except that an
-// input the pointer passed while it waited for the slice is granted first
-// (switch_grant_arbiter.v), and each input accepts one of its grants
-// round-robin. Requests are masked by credit, so an input whose VC has no
-// credit at a slice drops its request until a credit returns; the held
-// inputs keep such an input from being passed without end.
+// input the pointer passed while it waited for the slice on a VC is granted
+// first on that VC (switch_grant_arbiter.v), and each input accepts one of
+// its grants round-robin. Requests are masked by credit, so an input whose
+// VC has no credit at a slice drops its request until a credit returns; the
+// held inputs keep such an input from being passed without end.
 // ============================================================================
 
 `include "xbar_config.vh"
@@ -42,6 +42,9 @@ module switch_alloc (
   wire [63:0]       request;
   wire [63:0]       nack;
   wire [63:0]       slice_request;
+  wire [63:0]       slice_on_wait;
+  wire [64*VCW-1:0] slice_head_vc;
+  wire [64*VCW-1:0] slice_wait_vc;
   wire [63:0]       grant;
   wire [63:0]       offer;
   wire [63:0]       accept;
@@ -65,6 +68,9 @@ module switch_alloc (
         localparam Q = 8*i + s;
 
         wire [VCS-1:0] slice_avail;
+        wire [VCW-1:0] wait_vc;
+        wire           stored_wait;
+        wire           arrival_wait;
 
         for (v = 0; v < VCS; v = v + 1) begin : g_vc
           assign stored_onehot[Q*VCS+v]  = (stored_vc[Q*VCW +: VCW] == v);
@@ -78,10 +84,19 @@ module switch_alloc (
         assign request[Q] = (stored_valid[Q] & stored_credit[Q]) | (arrival_valid[Q] & arrival_credit[Q]);
         assign nack[Q]    = (stored_valid[Q] & ~stored_credit[Q]) | (arrival_valid[Q] & ~arrival_credit[Q]);
 
+        // Request on the VC the input waits on at the slice
+        assign wait_vc      = slice_wait_vc[(8*s+i)*VCW +: VCW];
+        assign stored_wait  = (stored_vc[Q*VCW +: VCW] == wait_vc);
+        assign arrival_wait = (arrival_vc[Q*VCW +: VCW] == wait_vc);
+
+        assign slice_on_wait[8*s+i] = (stored_valid[Q] & stored_credit[Q] & stored_wait) |
+                                      (arrival_valid[Q] & arrival_credit[Q] & arrival_wait);
+
         assign head_vc[Q*VCW +: VCW]     = stored_valid[Q] ? stored_vc[Q*VCW +: VCW] : arrival_vc[Q*VCW +: VCW];
         assign head_onehot[Q*VCS +: VCS] = stored_valid[Q] ? stored_onehot[Q*VCS +: VCS] : arrival_onehot[Q*VCS +: VCS];
 
-        assign slice_request[8*s+i] = request[Q];
+        assign slice_request[8*s+i]                = request[Q];
+        assign slice_head_vc[(8*s+i)*VCW +: VCW]   = head_vc[Q*VCW +: VCW];
         assign offer[Q]             = grant[8*s+i];
         assign slice_accept[8*s+i]  = accept[Q];
       end
@@ -93,11 +108,15 @@ module switch_alloc (
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_grant
       switch_grant_arbiter u_grant (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (slice_request[8*s +: 8]),
-        .served  (slice_accept[8*s +: 8]),
-        .grant   (grant[8*s +: 8])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .request         (slice_request[8*s +: 8]),
+        .request_on_wait (slice_on_wait[8*s +: 8]),
+        .request_vc      (slice_head_vc[8*s*VCW +: 8*VCW]),
+        .credit_avail    (credit_avail[s*VCS +: VCS]),
+        .served          (slice_accept[8*s +: 8]),
+        .grant           (grant[8*s +: 8]),
+        .wait_vc         (slice_wait_vc[8*s*VCW +: 8*VCW])
       );
     end
 

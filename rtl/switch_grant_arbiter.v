@@ -6,45 +6,61 @@
 // input whose grant was taken, as in iSLIP, so the slices' choices spread
 // under load. Requests are masked by credit, so an input whose VC has no
 // credit at the slice drops its request until a credit returns, and the
-// pointer could pass it every time. An input waits from a cycle in which it
-// requests without taking this slice's grant until it takes one. A waiting
-// input that the pointer passes is held, and held inputs that request are
-// granted first, the one served least recently first. A grant taken by a
-// held input leaves the pointer where it is.
+// pointer could pass it every time.
 //
-// Bound: while an input waits, each other input takes at most two of the
-// slice's grants made in cycles in which the waiting input requests, so it
-// waits for at most fourteen of them. The pointer never passes a requesting
-// input, so another input can take a grant ahead of it from the pointer once
-// before the pointer reaches it, and, while it is not held, once more as a
-// held input for each time the pointer passes that input; the pointer passes
-// an input ahead of it at most once before it passes the waiting input,
-// which then holds it. Held inputs are served least recently first, and an
-// input served while the waiting input waited is behind it in that order.
-// With no input held, a waiting input that requests in every cycle waits
-// for at most seven grants, as in iSLIP.
+// An input waits on a VC from a cycle in which it requests the slice on that
+// VC without taking its grant, until it takes a grant on that VC. If it is
+// refused on another VC while the slice has no credit of the VC it waits on,
+// it waits on the refused VC instead. A waiting input that the pointer
+// passes, or that takes a round-robin grant on another VC, is held. Held
+// inputs that request on the VC they wait on are granted first, the one
+// served least recently first, and such a grant leaves the pointer where it
+// is. An input keeps its place in that order while it takes grants on other
+// VCs, and goes to the back when its wait ends or when it does not wait.
+//
+// Bound: while an input waits on a VC, each other input takes at most three
+// of the slice's grants made in cycles in which the waiting input requests
+// that VC, so it waits for at most twenty-one of them. The pointer never
+// passes a requesting input, so another input can take a round-robin grant
+// ahead of it once before the pointer reaches or passes it, which holds it.
+// Until then the other input can be held at most twice, once from before
+// the wait and once when the pointer reaches it, and each of its held grants
+// ends its own wait and puts it behind the waiting input in the order. With
+// no input held, a waiting input that requests in every cycle waits for at
+// most seven grants, as in iSLIP.
 //
 // The served input, the kind of grant and the inputs that requested or
 // waited are registered, and the pointer, the held set and the order are
 // moved at the start of the next cycle, off the end of the allocation path.
 
+`include "xbar_config.vh"
+
 module switch_grant_arbiter (
-  input  wire       clk,
-  input  wire       rst_n,
-  input  wire [7:0] request,
-  input  wire [7:0] served,
-  output wire [7:0] grant
+  input  wire                         clk,
+  input  wire                         rst_n,
+  input  wire [7:0]                   request,
+  input  wire [7:0]                   request_on_wait,
+  input  wire [8*`XBAR_VCW-1:0]       request_vc,
+  input  wire [`XBAR_VCS_PER_PORT-1:0] credit_avail,
+  input  wire [7:0]                   served,
+  output wire [7:0]                   grant,
+  output wire [8*`XBAR_VCW-1:0]       wait_vc
 );
+
+  localparam VCS   = `XBAR_VCS_PER_PORT;
+  localparam VCW   = `XBAR_VCW;
+  localparam PAIRS = 28;
 
   // older_q[B(i,j)] for i < j: input i was served less recently than j.
   // Reset gives the lowest input the front.
-  localparam PAIRS = 28;
-
   reg  [PAIRS-1:0] older_q;
   reg  [7:0]       pointer_q;
   reg  [7:0]       held_q;
   reg  [7:0]       served_q;
+  reg  [7:0]       ended_q;
+  reg  [7:0]       kept_q;
   reg  [7:0]       waiting_q;
+  reg  [8*VCW-1:0] wait_vc_q;
   reg  [7:0]       live_q;
   reg              held_grant_q;
 
@@ -56,6 +72,9 @@ module switch_grant_arbiter (
   wire [7:0]       held_request;
   wire [7:0]       held_first;
   wire [7:0]       round_robin;
+  wire [7:0]       ended;
+  wire [7:0]       wait_load;
+  wire [7:0]       wait_avail;
   wire             moved;
   wire             held_any;
 
@@ -94,7 +113,7 @@ module switch_grant_arbiter (
     end
   endgenerate
 
-  assign held = (held_q | (passed & live_q)) & ~served_q;
+  assign held = (held_q | (passed & live_q) | kept_q) & ~ended_q;
 
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_row
@@ -102,8 +121,8 @@ module switch_grant_arbiter (
         if (i < j) begin : g_upper
           localparam B = pair_index(i, j);
 
-          // The input served last goes to the back.
-          assign older[B]     = served_q[j] | (~served_q[i] & older_q[B]);
+          // An input whose wait ended goes to the back.
+          assign older[B]     = ended_q[j] | (~ended_q[i] & older_q[B]);
           assign ahead[8*i+j] = older[B];
         end else if (i > j) begin : g_lower
           assign ahead[8*i+j] = ~older[pair_index(j, i)];
@@ -116,7 +135,7 @@ module switch_grant_arbiter (
     end
   endgenerate
 
-  assign held_request = request & held;
+  assign held_request = request_on_wait & held;
   assign held_any     = |held_request;
 
   switch_rr_arbiter u_round_robin (
@@ -126,6 +145,35 @@ module switch_grant_arbiter (
   );
 
   assign grant = held_any ? held_first : round_robin;
+
+  // Wait state
+  // A refused request starts a wait on its VC, or moves the wait there when
+  // the slice has no credit of the VC waited on. A grant on the VC waited
+  // on, or to an input that does not wait, ends the wait.
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_wait
+      wire [VCS-1:0] wait_onehot;
+      genvar v;
+
+      for (v = 0; v < VCS; v = v + 1) begin : g_vc
+        assign wait_onehot[v] = (wait_vc_q[i*VCW +: VCW] == v);
+      end
+
+      assign wait_avail[i] = |(wait_onehot & credit_avail);
+      assign wait_load[i]  = request[i] & ~served[i] &
+                             (~waiting_q[i] | (~request_on_wait[i] & ~wait_avail[i]));
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          wait_vc_q[i*VCW +: VCW] <= {VCW{1'b0}};
+        else if (wait_load[i])
+          wait_vc_q[i*VCW +: VCW] <= request_vc[i*VCW +: VCW];
+      end
+    end
+  endgenerate
+
+  assign ended   = served & (~waiting_q | request_on_wait);
+  assign wait_vc = wait_vc_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -141,7 +189,9 @@ module switch_grant_arbiter (
 
   always @(posedge clk) begin
     served_q     <= {8{rst_n}} & served;
-    waiting_q    <= {8{rst_n}} & (waiting_q | request) & ~served;
+    ended_q      <= {8{rst_n}} & ended;
+    kept_q       <= {8{rst_n}} & served & ~ended;
+    waiting_q    <= {8{rst_n}} & (waiting_q | request) & ~ended;
     live_q       <= {8{rst_n}} & (waiting_q | request);
     held_grant_q <= rst_n & held_any;
   end

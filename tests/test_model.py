@@ -31,7 +31,7 @@ def test_uniform_one_vc():
 def test_uniform_every_vc():
     figures = model.run_scenario("uniform_all", **SHORT)
     assert figures["uniform_all_flits_per_port"] >= 0.84
-    assert figures["grant_wait_max"] <= 14
+    assert figures["grant_wait_max"] <= 21
 
 
 def test_isolation():
