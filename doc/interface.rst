@@ -320,11 +320,17 @@ The cases below are those in which two requests meet on one resource.
    * - two ports send to one slice in one cycle
      - both are delivered, one per cycle, in an order that is free. Each
        slice grants round-robin, and first a port that the round-robin passed
-       while the port waited for it. A port with flits for a slice waits at
-       most fourteen of the slice's grants made while the slice holds a
-       credit of the port's VC, counted from the sixth cycle after that
-       credit was on ``slc_credit_valid[s]``, so it is never passed over
-       without end while the slice returns credits of its VC.
+       while the port waited for it on a VC, when it requests that VC. While
+       a port waits for a slice on a VC, each other port takes at most three
+       of the slice's grants made in cycles in which the port requests that
+       VC, so it waits at most twenty-one of them, and at most seven while no
+       port is held at the slice (for example eight ports on different VCs
+       with credits to spare). A port requests from the sixth cycle after a
+       credit of its VC was on ``slc_credit_valid[s]``, so a port whose flits
+       for the slice are all of one VC is never passed over without end
+       while the slice returns credits of that VC. The wait moves to another
+       VC when the port is refused there while the slice has no credit of
+       the first, and its count starts again.
    * - two VCs of one port have flits for one slice
      - the port requests them round-robin, so the order between the VCs is
        free. Order within each VC is kept.

@@ -285,39 +285,58 @@ withdrawn for losing an arbitration.
 The allocator runs one grant and accept iteration per cycle. A queue head
 requests its slice if the slice counter of its VC is not zero. Each slice
 grants round-robin from its grant pointer, except that held inputs that
-request are granted first, the one served least recently first. Each input
-accepts one granting slice, round-robin from its accept pointer. Pointers and
-held inputs change only on an accepted grant: a grant taken from the pointer
-moves it one beyond the input, a grant taken by a held input leaves it in
-place, and the accept pointer moves one beyond the slice chosen. An accepted
-grant pops the queue, takes one slice credit and is registered at edge 5,
-together with every returned request.
+request on the VC they wait on are granted first, the one served least
+recently first. Each input accepts one granting slice, round-robin from its
+accept pointer. Pointers and held inputs change only on an accepted grant: a
+grant taken from the pointer moves it one beyond the input, a grant taken by a
+held input leaves it in place, and the accept pointer moves one beyond the
+slice chosen. An accepted grant pops the queue, takes one slice credit and is
+registered at edge 5, together with every returned request.
 
-An input waits for a slice from a cycle in which it requests the slice without
-taking its grant until it takes one. Requests are masked by credit, so a
-waiting input whose VC has no credit at the slice requests nothing until a
-credit returns. A pointer alone could pass it every time: between two credits
-of one VC, a grant to an input of another VC moves the pointer past it, and the
-next credit goes to the input of that VC that follows the pointer. The pointer
-therefore holds each waiting input that it passes. With no input held, the
-slices grant as iSLIP does, and their pointers spread their choices apart
-under load; a least-recently-served order in each slice kept the slices'
-choices alike and cost a quarter of the throughput with every VC in use
-(section 13.1).
+An input waits for a slice on a VC from a cycle in which it requests the slice
+on that VC without taking its grant, until it takes a grant on that VC.
+Requests are masked by credit, so a waiting input whose VC has no credit at the
+slice requests nothing on it until a credit returns. A pointer alone could
+pass it every time: between two credits of one VC, a grant of another VC moves
+the pointer past it, and the next credit goes to the input of that VC that
+follows the pointer. The pointer therefore holds each waiting input that it
+passes. A grant taken from the pointer on another VC moves the pointer past
+the waiting input as well, so it also holds the input, and leaves its wait in
+place. A held input keeps its place in the least-recently-served order until
+its wait ends, and then goes to the back. If a waiting input is refused on
+another VC while the slice has no credit of the VC it waits on, its wait
+moves to the refused VC. With no input held, the slices grant as iSLIP does,
+and their pointers spread their choices apart under load; a
+least-recently-served order in each slice kept the slices' choices alike and
+cost a quarter of the throughput with every VC in use (section 13.1).
 
-While an input waits, each other input takes at most two of the slice's grants
-made in cycles in which the waiting input requests: the pointer never passes a
-requesting input, so another input can take a grant from the pointer ahead of
-it once before the pointer reaches it, and as a held input once more, or twice
-if the pointer passes it again without passing the waiting input. The pointer
-cannot pass the waiting input without holding it, and an input served while it
-waited is behind it among held inputs. A waiting input is therefore passed by
-at most fourteen grants made while it requests, and by at most seven where no
-input is held, as in iSLIP. An input whose VC regains a credit at the slice
-requests again within six cycles of the credit's arrival on the slice port, so
-no input with a flit for a slice is starved while the slice returns credits of
-its VC. The reference model checks in every cycle that no input passes a
-waiting input more than twice (section 13.1).
+While an input waits on a VC, each other input takes at most three of the
+slice's grants made in cycles in which the waiting input requests that VC. The
+pointer never passes a requesting input, so another input can take a grant from
+the pointer ahead of it once, and the pointer cannot reach or pass the waiting
+input again without holding it. Until then another input can be held twice,
+once from before the wait and once when the pointer reaches it, and each of
+its held grants ends its own wait and puts it behind the waiting input in the
+order. Once the waiting input is held, every grant made while it requests is
+a held grant, and only inputs still ahead of it in the order take one. A
+waiting input is therefore passed by at most twenty-one grants made while it
+requests the VC it waits on, and by at most seven where no input is held, as
+in iSLIP. The reference model checks in every cycle that no input passes a
+waiting input more than three times (section 13.1).
+
+A credit on ``slc_credit_valid[s]`` in cycle 0 passes six registers before a
+new request for it reaches the allocator: the top's slice credit register,
+the switch's credit input register, the counter with the credit-available
+register, the ingress copy of that vector, the ingress request register and
+the queue's arrival register. Heads already queued at the switch request in
+cycle 3. A port requests in cycle 6 if it holds an unrequested flit of the VC
+for the slice, has fewer than four requests in flight to the slice and has no
+other VC eligible there. An input whose flits for a slice are all of one VC
+therefore requests it from the sixth cycle after each credit arrives, and is
+not starved while the slice returns credits of its VC. An input with flits of
+several VCs for one slice requests them round-robin, and the bound above holds
+for each wait. A wait that moves to another VC before it is served starts its
+count again on the new VC, and no bound is derived across such moves.
 
 5.3 Slice credit counters
 -------------------------
@@ -795,8 +814,8 @@ points of the M9 straps under a 16 um pad. Each SRAM macro is taken at
 slice models that return each credit one cycle after delivery. It checks
 order, loss, duplicates, credit conservation on both sides, the counter cap,
 the requests in flight and the switch queues in every cycle, and that no
-switch input takes a slice's grant more than twice while another input waits
-for that slice and requests it (section 5.2). Its figures, over 2,000 cycles
+switch input takes a slice's grant more than three times while another input
+waits for that slice and requests the VC it waits on (section 5.2). Its figures, over 2,000 cycles
 after 500 of warm-up with seed 1 and a window of 10 entries, are given below.
 
 .. list-table:: Reference model figures
@@ -816,12 +835,12 @@ after 500 of warm-up with seed 1 and a window of 10 entries, are given below.
      - at least 0.60 (0.59 at 12 VCs)
    * - ``uniform_all``, every VC
      - ``uniform_all_flits_per_port``
-     - 0.864 (0.890 at 12 VCs)
+     - 0.868 (0.885 at 12 VCs)
      - at least 0.84
    * - ``uniform_all``, every VC
      - ``grant_wait_max``, grants taken while a waiting input requests
-     - 9 (9 at 12 VCs)
-     - at most 14
+     - 8 (8 at 12 VCs)
+     - at most 21
    * - ``isolation``
      - ``isolation_change_pct``
      - 0.000
@@ -913,7 +932,9 @@ sign-off limits read. Its runs are listed below.
    * - ``starvation``
      - inputs 1 to 4 flood one slice while input 0 sends one flit to it, then
        ports sharing one VC at a slice that returns a credit every 2 to 6
-       cycles, each port must take an even part of that VC's flits
+       cycles, each port must take an even part of that VC's flits, and a
+       port that sends a second VC beside the shared one must still take a
+       third of the shared VC
    * - ``reset_cross``
      - a ring reset while the full commit after a core reset is pending, a
        core reset during a partial commit, and core resets from a commit's
