@@ -534,6 +534,7 @@ class Switch:
         self.waiting = [[False] * PORTS for _ in range(SLICES)]
         self.wait_vc = [[0] * PORTS for _ in range(SLICES)]
         self.held = [[False] * PORTS for _ in range(SLICES)]
+        self.last_taker = [[None] * vcs for _ in range(SLICES)]
         # Grants taken by each other input while a waiting input requested
         # on the VC it waits on, for the bound of the interface (three each,
         # twenty-one in all).
@@ -642,9 +643,13 @@ class Switch:
                 granted[held[0]].append(s)
                 by_held[s] = True
                 continue
+            # An input that took the slice's last credit of a VC goes after
+            # the other requests on it until it is refused.
+            fresh = [requesting[i][s] and self.last_taker[s][head[i][s]] != i for i in range(PORTS)]
+            eligible = fresh if any(fresh) else [requesting[i][s] for i in range(PORTS)]
             for k in range(PORTS):
                 i = (self.grant_pointer[s] + k) % PORTS
-                if requesting[i][s]:
+                if eligible[i]:
                     granted[i].append(s)
                     break
         requested = [row[:] for row in requesting]
@@ -674,6 +679,7 @@ class Switch:
                 self.grant_order[s].append(i)
             else:
                 self.held[s][i] = True
+            self.last_taker[s][v] = i if self.counter[s][v] == 0 else None
             self.accept_pointer[i] = (s + 1) % SLICES
             grants[i] = (s, v)
             steered[s] = (i, v)
@@ -691,6 +697,8 @@ class Switch:
                     check(count <= 3, f"input {served} took slice {s} from waiting input {k} {count} times")
                     total = sum(self.passed_by[s][k])
                     self.wait_grants_max = max(self.wait_grants_max, total)
+                if self.last_taker[s][head[k][s]] == k:
+                    self.last_taker[s][head[k][s]] = None
                 if not self.waiting[s][k]:
                     self.waiting[s][k] = True
                     self.wait_vc[s][k] = head[k][s]

@@ -6,7 +6,8 @@
 // first on that VC (switch_grant_arbiter.v), and each input accepts one of
 // its grants round-robin. Requests are masked by credit, so an input whose
 // VC has no credit at a slice drops its request until a credit returns; the
-// held inputs keep such an input from being passed without end.
+// held inputs keep such an input from being passed without end. The input
+// that took a slice's last credit of a VC goes after the others on it.
 // ============================================================================
 
 `include "xbar_config.vh"
@@ -19,6 +20,7 @@ module switch_alloc (
   input  wire [63:0]                     arrival_valid,
   input  wire [64*`XBAR_VCW-1:0]         arrival_vc,
   input  wire [8*`XBAR_VCS_PER_PORT-1:0] credit_avail,
+  input  wire [8*`XBAR_VCS_PER_PORT-1:0] credit_one,
   output wire [63:0]                     pop,
   output wire [8*`XBAR_VCS_PER_PORT-1:0] take,
   output reg  [7:0]                      grant_valid_q,
@@ -43,6 +45,8 @@ module switch_alloc (
   wire [63:0]       nack;
   wire [63:0]       slice_request;
   wire [63:0]       slice_on_wait;
+  wire [63:0]       slice_fresh;
+  wire [64*VCS-1:0] taken_last;
   wire [64*VCW-1:0] slice_head_vc;
   wire [64*VCW-1:0] slice_wait_vc;
   wire [63:0]       grant;
@@ -71,6 +75,9 @@ module switch_alloc (
         wire [VCW-1:0] wait_vc;
         wire           stored_wait;
         wire           arrival_wait;
+        wire [VCS-1:0] last_taken;
+        wire           stored_fresh;
+        wire           arrival_fresh;
 
         for (v = 0; v < VCS; v = v + 1) begin : g_vc
           assign stored_onehot[Q*VCS+v]  = (stored_vc[Q*VCW +: VCW] == v);
@@ -92,6 +99,14 @@ module switch_alloc (
         assign slice_on_wait[8*s+i] = (stored_valid[Q] & stored_credit[Q] & stored_wait) |
                                       (arrival_valid[Q] & arrival_credit[Q] & arrival_wait);
 
+        // Request on a VC whose last credit at the slice the input did not take
+        assign last_taken    = taken_last[(8*s+i)*VCS +: VCS];
+        assign stored_fresh  = ~|(stored_onehot[Q*VCS +: VCS] & last_taken);
+        assign arrival_fresh = ~|(arrival_onehot[Q*VCS +: VCS] & last_taken);
+
+        assign slice_fresh[8*s+i] = (stored_valid[Q] & stored_credit[Q] & stored_fresh) |
+                                    (arrival_valid[Q] & arrival_credit[Q] & arrival_fresh);
+
         assign head_vc[Q*VCW +: VCW]     = stored_valid[Q] ? stored_vc[Q*VCW +: VCW] : arrival_vc[Q*VCW +: VCW];
         assign head_onehot[Q*VCS +: VCS] = stored_valid[Q] ? stored_onehot[Q*VCS +: VCS] : arrival_onehot[Q*VCS +: VCS];
 
@@ -112,6 +127,7 @@ module switch_alloc (
         .rst_n           (rst_n),
         .request         (slice_request[8*s +: 8]),
         .request_on_wait (slice_on_wait[8*s +: 8]),
+        .request_fresh   (slice_fresh[8*s +: 8]),
         .request_vc      (slice_head_vc[8*s*VCW +: 8*VCW]),
         .credit_avail    (credit_avail[s*VCS +: VCS]),
         .served          (slice_accept[8*s +: 8]),
@@ -134,16 +150,41 @@ module switch_alloc (
   assign pop = accept | nack;
 
   // Credit taken at each slice and VC
+  // The input that takes a slice's last credit of a VC requests it after the
+  // other inputs until it is refused on it, so scarce credits of one VC
+  // alternate between the inputs that share it.
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_take
       for (v = 0; v < VCS; v = v + 1) begin : g_vc
         wire [7:0] accepted_vc;
+        wire [7:0] refused_vc;
+        wire [2:0] taker;
+        reg  [2:0] taker_q;
+        reg        taker_valid_q;
 
         for (i = 0; i < 8; i = i + 1) begin : g_input
           assign accepted_vc[i] = accept[8*i+s] & head_onehot[(8*i+s)*VCS+v];
+          assign refused_vc[i]  = request[8*i+s] & ~accept[8*i+s] & head_onehot[(8*i+s)*VCS+v];
+
+          assign taken_last[(8*s+i)*VCS+v] = taker_valid_q & (taker_q == i);
         end
 
         assign take[s*VCS+v] = |accepted_vc;
+        assign taker         = {|accepted_vc[7:4], |(accepted_vc & 8'hCC), |(accepted_vc & 8'hAA)};
+
+        always @(posedge clk) begin
+          if (!rst_n)
+            taker_valid_q <= 1'b0;
+          else if (take[s*VCS+v])
+            taker_valid_q <= credit_one[s*VCS+v];
+          else if (refused_vc[taker_q])
+            taker_valid_q <= 1'b0;
+        end
+
+        always @(posedge clk) begin
+          if (take[s*VCS+v])
+            taker_q <= taker;
+        end
       end
     end
   endgenerate

@@ -15,6 +15,7 @@ module switch_credit (
   input  wire [8*`XBAR_VCS_PER_PORT-1:0]                 take,
   output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 credit_avail_q,
   output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 port_avail_q,
+  output wire [8*`XBAR_VCS_PER_PORT-1:0]                 credit_one,
   output wire [7:0]                                      credit_drop
 );
 
@@ -96,6 +97,8 @@ module switch_credit (
         assign at_limit     = (count == credit_limit[v*CB +: CB]);
         assign near_limit   = (count == limit_less[v*CB +: CB]);
         assign count_one    = (count == {{(CB-1){1'b0}}, 1'b1});
+
+        assign credit_one[s*VCS+v] = count_one;
         assign count_up     = count + 1'b1;
         assign count_up_two = count + {{(CB-2){1'b0}}, 2'd2};
 

@@ -17,6 +17,9 @@
 // served least recently first, and such a grant leaves the pointer where it
 // is. An input keeps its place in that order while it takes grants on other
 // VCs, and goes to the back when its wait ends or when it does not wait.
+// Round-robin requests on a VC whose last credit the input took at the
+// slice go after the others (switch_alloc.v), so that scarce credits of one
+// VC alternate between the inputs that share it.
 //
 // Bound: while an input waits on a VC, each other input takes at most three
 // of the slice's grants made in cycles in which the waiting input requests
@@ -25,9 +28,11 @@
 // ahead of it once before the pointer reaches or passes it, which holds it.
 // Until then the other input can be held at most twice, once from before
 // the wait and once when the pointer reaches it, and each of its held grants
-// ends its own wait and puts it behind the waiting input in the order. With
-// no input held, a waiting input that requests in every cycle waits for at
-// most seven grants, as in iSLIP.
+// ends its own wait and puts it behind the waiting input in the order. A
+// waiting input is never last taker of the VC it waits on, since its refusal
+// clears that mark, so the pointer still never passes it. With no input
+// held and no last credit taken, a waiting input that requests in every
+// cycle waits for at most seven grants, as in iSLIP.
 //
 // The served input, the kind of grant and the inputs that requested or
 // waited are registered, and the pointer, the held set and the order are
@@ -40,6 +45,7 @@ module switch_grant_arbiter (
   input  wire                         rst_n,
   input  wire [7:0]                   request,
   input  wire [7:0]                   request_on_wait,
+  input  wire [7:0]                   request_fresh,
   input  wire [8*`XBAR_VCW-1:0]       request_vc,
   input  wire [`XBAR_VCS_PER_PORT-1:0] credit_avail,
   input  wire [7:0]                   served,
@@ -72,6 +78,8 @@ module switch_grant_arbiter (
   wire [7:0]       held_request;
   wire [7:0]       held_first;
   wire [7:0]       round_robin;
+  wire [7:0]       round_robin_all;
+  wire [7:0]       round_robin_fresh;
   wire [7:0]       ended;
   wire [7:0]       wait_load;
   wire [7:0]       wait_avail;
@@ -138,11 +146,20 @@ module switch_grant_arbiter (
   assign held_request = request_on_wait & held;
   assign held_any     = |held_request;
 
+  // Requests on a VC whose last credit the input took go last
   switch_rr_arbiter u_round_robin (
     .request (request),
     .pointer (pointer),
-    .grant   (round_robin)
+    .grant   (round_robin_all)
   );
+
+  switch_rr_arbiter u_round_robin_fresh (
+    .request (request_fresh),
+    .pointer (pointer),
+    .grant   (round_robin_fresh)
+  );
+
+  assign round_robin = (|request_fresh) ? round_robin_fresh : round_robin_all;
 
   assign grant = held_any ? held_first : round_robin;
 

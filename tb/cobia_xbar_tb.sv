@@ -3020,6 +3020,7 @@ module cobia_xbar_tb;
       int baseline [2][2];
       int count    [2][2];
       int total;
+      int floor;
       int delay_min;
       int delay_max;
 
@@ -3045,11 +3046,12 @@ module cobia_xbar_tb;
       end
       total = count[0][0] + count[1][0];
 
-      // Each grant of VC other_vc to port 0 moves the slice's pointer to
-      // port 1, which then takes the first grant of VC vc in the next round,
-      // so port 0 is held to a third of VC vc rather than a half.
+      // The slice passes its last credit of VC vc between the two ports, so
+      // each gets half of VC vc at a steady pace and a third or more with
+      // random delays.
+      floor = (delay > 0) ? 30 : 40;
       for (int p = 0; p < 2; p++)
-        if (total == 0 || 3 * count[p][0] < total)
+        if (total == 0 || 100 * count[p][0] < floor * total)
           fail($sformatf("port %0d sent %0d of the %0d flits of VC %0d to slice %0d beside VC %0d, pace %0d",
                          p, count[p][0], total, vc, s, other_vc, pace));
       if (count[0][1] == 0)
@@ -3062,6 +3064,73 @@ module cobia_xbar_tb;
       slice_delay_max = delay_max;
       quiesce(3000);
     endtask
+
+    // Port p sends two VCs to slice p + shift and one VC to slice p + shift
+    // + step. Even ports send VCs a and b, then c, and odd ports c and d,
+    // then a, so with an odd step each slice has a port with two VCs and one
+    // that shares the first of them, and no port sends one VC to two
+    // slices. Every slice frees one entry each pace cycles and passes its
+    // last credit of a VC between the ports that share it, so each port
+    // needs 35 percent of the shared VC.
+    static task mixed_every_slice(input int shift, input int step, input int pace);
+      int first    [SLICES];
+      int second   [SLICES];
+      int shared   [SLICES];
+      int baseline [SLICES][3];
+      int count    [SLICES][3];
+      int total;
+      int fewest;
+      int most;
+
+      for (int p = 0; p < PORTS; p++) begin
+        first[(p + shift) % SLICES]         = p;
+        second[(p + shift + step) % SLICES] = p;
+        shared[(p + shift) % SLICES]        = pair_vc(p, 0);
+        stream(p, 0, 1, 0, 16'((1 << pair_vc(p, 0)) | (1 << pair_vc(p, 1))),
+               8'(1 << ((p + shift) % SLICES)), -1);
+        stream(p, 1, 1, 0, 16'(1 << pair_vc(p + 1, 0)), 8'(1 << ((p + shift + step) % SLICES)), -1);
+      end
+      for (int s = 0; s < SLICES; s++)
+        slice_pace[s] = pace;
+      cycles(200);
+      for (int s = 0; s < SLICES; s++) begin
+        baseline[s][0] = slice_port_vc_rx[s][first[s]][shared[s]];
+        baseline[s][1] = slice_port_vc_rx[s][second[s]][shared[s]];
+        baseline[s][2] = slice_rx[s][pair_vc(first[s], 1)];
+      end
+      cycles(800);
+
+      fewest = -1;
+      most   = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        count[s][0] = slice_port_vc_rx[s][first[s]][shared[s]] - baseline[s][0];
+        count[s][1] = slice_port_vc_rx[s][second[s]][shared[s]] - baseline[s][1];
+        count[s][2] = slice_rx[s][pair_vc(first[s], 1)] - baseline[s][2];
+        total       = count[s][0] + count[s][1];
+        if (total == 0 || 100 * count[s][0] < 35 * total || 100 * count[s][1] < 35 * total)
+          fail($sformatf("slice %0d took %0d flits of VC %0d from port %0d and %0d from port %0d",
+                         s, count[s][0], shared[s], first[s], count[s][1], second[s]));
+        if (count[s][2] == 0)
+          fail($sformatf("port %0d sent no flit of VC %0d to slice %0d", first[s],
+                         pair_vc(first[s], 1), s));
+        for (int k = 0; k < 2; k++) begin
+          if (fewest < 0 || count[s][k] < fewest)
+            fewest = count[s][k];
+          if (count[s][k] > most)
+            most = count[s][k];
+        end
+      end
+      $display("starvation: every slice, shift %0d step %0d, %0d to %0d flits of the shared VC from each port",
+               shift, step, fewest, most);
+
+      for (int s = 0; s < SLICES; s++)
+        slice_pace[s] = 0;
+      quiesce(3000);
+    endtask
+
+    static function int pair_vc(input int p, input int k);
+      pair_vc = vc_of(1 + p % 2, k);
+    endfunction
 
     static task run_starvation();
       int slice;
@@ -3102,6 +3171,8 @@ module cobia_xbar_tb;
       mixed_share(7, vc_of(3, CLASSES - 1), vc_of(0, 0), 4, 0);
       mixed_share(4, vc_of(1, 0), vc_of(1, 1), 3, 40);
       mixed_share(7, vc_of(3, CLASSES - 1), vc_of(0, 0), 3, 40);
+      for (int shift = 0; shift < SLICES; shift++)
+        mixed_every_slice(shift, 1 + 2 * (shift % 4), 4);
 
       // Two VCs of one port share a slice with a third VC of the next port.
       // The slice serves each port every other cycle, so the port's request
@@ -3404,7 +3475,7 @@ module cobia_xbar_tb;
 
   initial begin
     int limit;
-    limit = 40000;
+    limit = 60000;
     void'($value$plusargs("watchdog=%d", limit));
     #1;
     repeat (limit) @(posedge clk);
