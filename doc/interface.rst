@@ -324,8 +324,11 @@ The cases below are those in which two requests meet on one resource.
        a port waits for a slice on a VC, each other port takes at most three
        of the slice's grants made in cycles in which the port requests that
        VC, so it waits at most twenty-one of them, and at most seven while no
-       port is held at the slice (for example eight ports on different VCs
-       with credits to spare). A port requests from the sixth cycle after a
+       port is held at the slice and no credit runs out (for example eight
+       ports on different VCs with credits to spare). The port that took the
+       slice's last credit of a VC requests it after the other ports, so
+       scarce credits of one VC alternate between the ports that share it.
+       A port requests from the sixth cycle after a
        credit of its VC was on ``slc_credit_valid[s]``, so a port whose flits
        for the slice are all of one VC is never passed over without end
        while the slice returns credits of that VC. The wait moves to another

@@ -310,18 +310,30 @@ and their pointers spread their choices apart under load; a
 least-recently-served order in each slice kept the slices' choices alike and
 cost a quarter of the throughput with every VC in use (section 13.1).
 
+Each slice also records, for each VC, the input that took its last credit,
+that is, a grant that found the counter at one. That input's round-robin
+requests on the VC go after every other request until it is refused on the
+VC or another grant of the VC is made. Scarce credits of one VC therefore
+alternate between the inputs that share it, whatever other VCs they send;
+without the record, an input that also sent another VC took a third of the
+shared VC, since each of its grants on the other VC left the pointer on its
+neighbour. Plentiful credits never bring a counter to zero on a grant, so
+uniform traffic is granted as before.
+
 While an input waits on a VC, each other input takes at most three of the
-slice's grants made in cycles in which the waiting input requests that VC. The
-pointer never passes a requesting input, so another input can take a grant from
-the pointer ahead of it once, and the pointer cannot reach or pass the waiting
-input again without holding it. Until then another input can be held twice,
+slice's grants made in cycles in which the waiting input requests that VC. A
+waiting input is never the last taker of the VC it waits on, since the refusal
+that started its wait cleared the record, so the pointer never passes it while
+it requests. Another input can therefore take a grant from the pointer ahead
+of it once, and the pointer cannot reach or pass the waiting input again
+without holding it. Until then another input can be held twice,
 once from before the wait and once when the pointer reaches it, and each of
 its held grants ends its own wait and puts it behind the waiting input in the
 order. Once the waiting input is held, every grant made while it requests is
 a held grant, and only inputs still ahead of it in the order take one. A
 waiting input is therefore passed by at most twenty-one grants made while it
-requests the VC it waits on, and by at most seven where no input is held, as
-in iSLIP. The reference model checks in every cycle that no input passes a
+requests the VC it waits on, and by at most seven where no input is held and no
+credit runs out, as in iSLIP. The reference model checks in every cycle that no input passes a
 waiting input more than three times (section 13.1).
 
 A credit on ``slc_credit_valid[s]`` in cycle 0 passes six registers before a
@@ -835,7 +847,7 @@ after 500 of warm-up with seed 1 and a window of 10 entries, are given below.
      - at least 0.60 (0.59 at 12 VCs)
    * - ``uniform_all``, every VC
      - ``uniform_all_flits_per_port``
-     - 0.868 (0.885 at 12 VCs)
+     - 0.868 (0.897 at 12 VCs)
      - at least 0.84
    * - ``uniform_all``, every VC
      - ``grant_wait_max``, grants taken while a waiting input requests
@@ -932,9 +944,13 @@ sign-off limits read. Its runs are listed below.
    * - ``starvation``
      - inputs 1 to 4 flood one slice while input 0 sends one flit to it, then
        ports sharing one VC at a slice that returns a credit every 2 to 6
-       cycles, each port must take an even part of that VC's flits, and a
-       port that sends a second VC beside the shared one must still take a
-       third of the shared VC
+       cycles, each port must take an even part of that VC's flits. A port
+       that sends a second VC beside the shared one must take 40% of the
+       shared VC at a steady pace and 30% with random delays, and 45% at
+       every slice and port placement. Three ports on one VC with a fourth on
+       the next VC at every slice must take a quarter each, five ports with a
+       sixth on another VC a twentieth each and drain, and a VC that the
+       slice stalls must leave another VC of the port 90% of its rate
    * - ``reset_cross``
      - a ring reset while the full commit after a core reset is pending, a
        core reset during a partial commit, and core resets from a commit's

@@ -3065,72 +3065,217 @@ module cobia_xbar_tb;
       quiesce(3000);
     endtask
 
-    // Port p sends two VCs to slice p + shift and one VC to slice p + shift
-    // + step. Even ports send VCs a and b, then c, and odd ports c and d,
-    // then a, so with an odd step each slice has a port with two VCs and one
-    // that shares the first of them, and no port sends one VC to two
-    // slices. Every slice frees one entry each pace cycles and passes its
-    // last credit of a VC between the ports that share it, so each port
-    // needs 35 percent of the shared VC.
-    static task mixed_every_slice(input int shift, input int step, input int pace);
+    // The slices of one parity at once: port s + shift sends VCs vc and vc
+    // + 1 to slice s, and port s + shift + step VC vc alone, so with an odd
+    // step every port sends to one slice. Every slice frees one entry each
+    // pace cycles and passes its last credit of a VC between the ports that
+    // share it, so each port needs 45 percent of the shared VC.
+    static task mixed_every_slice(input int parity, input int shift, input int step,
+                                  input int vc, input int pace);
       int first    [SLICES];
       int second   [SLICES];
-      int shared   [SLICES];
       int baseline [SLICES][3];
       int count    [SLICES][3];
       int total;
       int fewest;
       int most;
 
-      for (int p = 0; p < PORTS; p++) begin
-        first[(p + shift) % SLICES]         = p;
-        second[(p + shift + step) % SLICES] = p;
-        shared[(p + shift) % SLICES]        = pair_vc(p, 0);
-        stream(p, 0, 1, 0, 16'((1 << pair_vc(p, 0)) | (1 << pair_vc(p, 1))),
-               8'(1 << ((p + shift) % SLICES)), -1);
-        stream(p, 1, 1, 0, 16'(1 << pair_vc(p + 1, 0)), 8'(1 << ((p + shift + step) % SLICES)), -1);
-      end
-      for (int s = 0; s < SLICES; s++)
+      for (int s = parity; s < SLICES; s += 2) begin
+        first[s]  = (s + shift) % PORTS;
+        second[s] = (s + shift + step) % PORTS;
+        stream(first[s], 0, 1, 0, 16'((1 << vc) | (1 << ((vc + 1) % VCS))), 8'(1 << s), -1);
+        stream(second[s], 0, 1, 0, 16'(1 << vc), 8'(1 << s), -1);
         slice_pace[s] = pace;
+      end
       cycles(200);
-      for (int s = 0; s < SLICES; s++) begin
-        baseline[s][0] = slice_port_vc_rx[s][first[s]][shared[s]];
-        baseline[s][1] = slice_port_vc_rx[s][second[s]][shared[s]];
-        baseline[s][2] = slice_rx[s][pair_vc(first[s], 1)];
+      for (int s = parity; s < SLICES; s += 2) begin
+        baseline[s][0] = slice_port_vc_rx[s][first[s]][vc];
+        baseline[s][1] = slice_port_vc_rx[s][second[s]][vc];
+        baseline[s][2] = slice_port_vc_rx[s][first[s]][(vc + 1) % VCS];
       end
       cycles(800);
 
       fewest = -1;
       most   = 0;
-      for (int s = 0; s < SLICES; s++) begin
-        count[s][0] = slice_port_vc_rx[s][first[s]][shared[s]] - baseline[s][0];
-        count[s][1] = slice_port_vc_rx[s][second[s]][shared[s]] - baseline[s][1];
-        count[s][2] = slice_rx[s][pair_vc(first[s], 1)] - baseline[s][2];
+      for (int s = parity; s < SLICES; s += 2) begin
+        count[s][0] = slice_port_vc_rx[s][first[s]][vc] - baseline[s][0];
+        count[s][1] = slice_port_vc_rx[s][second[s]][vc] - baseline[s][1];
+        count[s][2] = slice_port_vc_rx[s][first[s]][(vc + 1) % VCS] - baseline[s][2];
         total       = count[s][0] + count[s][1];
-        if (total == 0 || 100 * count[s][0] < 35 * total || 100 * count[s][1] < 35 * total)
+        if (total == 0 || 100 * count[s][0] < 45 * total || 100 * count[s][1] < 45 * total)
           fail($sformatf("slice %0d took %0d flits of VC %0d from port %0d and %0d from port %0d",
-                         s, count[s][0], shared[s], first[s], count[s][1], second[s]));
+                         s, count[s][0], vc, first[s], count[s][1], second[s]));
         if (count[s][2] == 0)
-          fail($sformatf("port %0d sent no flit of VC %0d to slice %0d", first[s],
-                         pair_vc(first[s], 1), s));
+          fail($sformatf("port %0d sent no flit of VC %0d to slice %0d", first[s], (vc + 1) % VCS, s));
         for (int k = 0; k < 2; k++) begin
           if (fewest < 0 || count[s][k] < fewest)
             fewest = count[s][k];
           if (count[s][k] > most)
             most = count[s][k];
         end
-      end
-      $display("starvation: every slice, shift %0d step %0d, %0d to %0d flits of the shared VC from each port",
-               shift, step, fewest, most);
-
-      for (int s = 0; s < SLICES; s++)
         slice_pace[s] = 0;
+      end
+      $display("starvation: slices of parity %0d, shift %0d step %0d, %0d to %0d flits of VC %0d from each port",
+               parity, shift, step, fewest, most, vc);
       quiesce(3000);
     endtask
 
-    static function int pair_vc(input int p, input int k);
-      pair_vc = vc_of(1 + p % 2, k);
-    endfunction
+    // Slices quarter and quarter + 4 at once: three ports share one VC at
+    // each, spaced two apart, and a fourth port sends the next VC there,
+    // which moves the pointer past the waiting ports. Each of the three must
+    // send a quarter of the shared VC, against an even third.
+    static task three_every_slice(input int quarter, input int shift, input int vc, input int pace,
+                                  input int delay);
+      int slices [2];
+      int ports  [2][4];
+      int baseline [2][3];
+      int count    [2][3];
+      int total;
+      int fewest;
+      int most;
+      int delay_min;
+      int delay_max;
+      int other_base [2];
+
+      slices = '{quarter, quarter + 4};
+      for (int g = 0; g < 2; g++) begin
+        for (int k = 0; k < 4; k++)
+          ports[g][k] = (quarter + shift + g + 2 * k) % PORTS;
+        for (int k = 0; k < 3; k++)
+          stream(ports[g][k], 0, 1, 0, 16'(1 << vc), 8'(1 << slices[g]), -1);
+        stream(ports[g][3], 0, 1, 0, 16'(1 << ((vc + 1) % VCS)), 8'(1 << slices[g]), -1);
+        slice_pace[slices[g]] = pace;
+      end
+      delay_min = slice_delay_min;
+      delay_max = slice_delay_max;
+      if (delay > 0) begin
+        slice_delay_min = 0;
+        slice_delay_max = delay;
+      end
+      cycles(200);
+      for (int g = 0; g < 2; g++) begin
+        for (int k = 0; k < 3; k++)
+          baseline[g][k] = slice_port_vc_rx[slices[g]][ports[g][k]][vc];
+        other_base[g] = slice_port_vc_rx[slices[g]][ports[g][3]][(vc + 1) % VCS];
+      end
+      cycles(900);
+
+      fewest = -1;
+      most   = 0;
+      for (int g = 0; g < 2; g++) begin
+        total = 0;
+        for (int k = 0; k < 3; k++) begin
+          count[g][k] = slice_port_vc_rx[slices[g]][ports[g][k]][vc] - baseline[g][k];
+          total += count[g][k];
+        end
+        if (slice_port_vc_rx[slices[g]][ports[g][3]][(vc + 1) % VCS] == other_base[g])
+          fail($sformatf("port %0d sent no flit of VC %0d to slice %0d", ports[g][3], (vc + 1) % VCS,
+                         slices[g]));
+        for (int k = 0; k < 3; k++) begin
+          if (total == 0 || 4 * count[g][k] < total)
+            fail($sformatf("port %0d sent %0d of the %0d flits of VC %0d to slice %0d among three ports",
+                           ports[g][k], count[g][k], total, vc, slices[g]));
+          if (fewest < 0 || count[g][k] < fewest)
+            fewest = count[g][k];
+          if (count[g][k] > most)
+            most = count[g][k];
+        end
+        slice_pace[slices[g]] = 0;
+      end
+      $display("starvation: slices %0d and %0d, shift %0d, %0d to %0d flits of VC %0d from each of three ports",
+               slices[0], slices[1], shift, fewest, most, vc);
+      slice_delay_min = delay_min;
+      slice_delay_max = delay_max;
+      quiesce(3000);
+    endtask
+
+    // Every slice at once stalls VC vc of port s + shift, which also sends
+    // the next VC there. The stalled VC has no credit once its first flits
+    // fill the slice, so the port must not request it and the other VC
+    // keeps most of the port's rate.
+    static task stalled_beside(input int shift);
+      int ports    [SLICES];
+      int vcs      [SLICES];
+      int baseline [SLICES];
+      int count;
+      int fewest;
+
+      for (int s = 0; s < SLICES; s++) begin
+        ports[s] = (s + shift) % PORTS;
+        vcs[s]   = (s + shift) % VCS;
+        slice_stall[s][vcs[s]] = 1'b1;
+        stream(ports[s], 0, 1, 0, 16'(1 << vcs[s]), 8'(1 << s), -1);
+        stream(ports[s], 1, 1, 0, 16'(1 << ((vcs[s] + 1) % VCS)), 8'(1 << s), -1);
+      end
+      cycles(300);
+      for (int s = 0; s < SLICES; s++)
+        baseline[s] = slice_port_vc_rx[s][ports[s]][(vcs[s] + 1) % VCS];
+      cycles(500);
+
+      fewest = -1;
+      for (int s = 0; s < SLICES; s++) begin
+        count = slice_port_vc_rx[s][ports[s]][(vcs[s] + 1) % VCS] - baseline[s];
+        if (count < 450)
+          fail($sformatf("port %0d sent %0d flits of VC %0d to slice %0d in 500 cycles beside stalled VC %0d",
+                         ports[s], count, (vcs[s] + 1) % VCS, s, vcs[s]));
+        if (fewest < 0 || count < fewest)
+          fewest = count;
+      end
+      $display("starvation: stalled VC beside another, shift %0d, fewest %0d flits in 500 cycles", shift, fewest);
+
+      stop_streams();
+      for (int s = 0; s < SLICES; s++)
+        release_stall(s, vcs[s]);
+      quiesce(3000);
+    endtask
+
+    // Five ports share VC vc at slice s, one of them also sending other_vc,
+    // and a sixth port sends other_vc, so several waiting ports are held at
+    // once and the least recently served goes first. Each port must send a
+    // twentieth of the shared VC, against an even fifth, and the run must
+    // drain.
+    static task crowd_share(input int s, input int first, input int vc, input int other_vc,
+                            input int pace);
+      int ports    [6];
+      int baseline [6];
+      int count    [6];
+      int total;
+      int fewest;
+
+      ports = '{first % PORTS, (first + 1) % PORTS, (first + 3) % PORTS, (first + 7) % PORTS,
+                (first + 2) % PORTS, (first + 6) % PORTS};
+      for (int k = 0; k < 4; k++)
+        stream(ports[k], 0, 1, 0, 16'(1 << vc), 8'(1 << s), -1);
+      stream(ports[4], 0, 1, 0, 16'((1 << vc) | (1 << other_vc)), 8'(1 << s), -1);
+      stream(ports[5], 0, 1, 0, 16'(1 << other_vc), 8'(1 << s), -1);
+      slice_pace[s] = pace;
+      cycles(200);
+      for (int k = 0; k < 5; k++)
+        baseline[k] = slice_port_vc_rx[s][ports[k]][vc];
+      baseline[5] = slice_port_vc_rx[s][ports[5]][other_vc];
+      cycles(900);
+
+      total  = 0;
+      fewest = -1;
+      for (int k = 0; k < 5; k++) begin
+        count[k] = slice_port_vc_rx[s][ports[k]][vc] - baseline[k];
+        total += count[k];
+      end
+      count[5] = slice_port_vc_rx[s][ports[5]][other_vc] - baseline[5];
+      for (int k = 0; k < 5; k++) begin
+        if (total == 0 || 20 * count[k] < total)
+          fail($sformatf("port %0d sent %0d of the %0d flits of VC %0d to slice %0d among five ports",
+                         ports[k], count[k], total, vc, s));
+        if (fewest < 0 || count[k] < fewest)
+          fewest = count[k];
+      end
+      if (count[5] == 0)
+        fail($sformatf("port %0d sent no flit of VC %0d to slice %0d", ports[5], other_vc, s));
+      $display("starvation: slice %0d, five ports on VC %0d, %0d of %0d flits at least from each",
+               s, vc, fewest, total);
+      slice_pace[s] = 0;
+      quiesce(3000);
+    endtask
 
     static task run_starvation();
       int slice;
@@ -3172,7 +3317,15 @@ module cobia_xbar_tb;
       mixed_share(4, vc_of(1, 0), vc_of(1, 1), 3, 40);
       mixed_share(7, vc_of(3, CLASSES - 1), vc_of(0, 0), 3, 40);
       for (int shift = 0; shift < SLICES; shift++)
-        mixed_every_slice(shift, 1 + 2 * (shift % 4), 4);
+        for (int parity = 0; parity < 2; parity++)
+          mixed_every_slice(parity, shift, 1 + 2 * (shift % 4), (shift + parity) % VCS, 4);
+      for (int shift = 0; shift < 4; shift++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          three_every_slice(quarter, shift, (shift + quarter) % VCS, 3, 0);
+      for (int s = 0; s < SLICES; s++)
+        crowd_share(s, s + 1, s % VCS, (s + 5) % VCS, 3);
+      for (int shift = 0; shift < SLICES; shift++)
+        stalled_beside(shift);
 
       // Two VCs of one port share a slice with a third VC of the next port.
       // The slice serves each port every other cycle, so the port's request
@@ -3475,7 +3628,7 @@ module cobia_xbar_tb;
 
   initial begin
     int limit;
-    limit = 60000;
+    limit = 150000;
     void'($value$plusargs("watchdog=%d", limit));
     #1;
     repeat (limit) @(posedge clk);
