@@ -454,6 +454,24 @@ standard-cell area without macros.
      - 0
      - 1,774 markers (stopped)
      - 
+   * - 022
+     - ``xbar_ingress``
+     - built again from its floorplan on the die plan of the larger switch (RTL 42fa7d2, bench efcef95): trim stage with 67 clock edits and 405 nets routed again, 131 Vt swaps; SIGNOFF PASS
+     - +8.4
+     - 0
+     - +1.5 (slow), +5.7 (fast)
+     - 0
+     - pass
+     - 6,614.9
+   * - 022
+     - ``xbar_switch``
+     - synthesized (48,127 cells) and placed from RTL 42fa7d2; tree stage's setup repair still running at the end of the run
+     - -2.7 (placement estimate)
+     - -19.6
+     - 
+     - 
+     - not routed
+     - 6,070 (synthesis)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -471,8 +489,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``016_switch_second_repair_and_top_rebuild.rst``,
 ``017_rebuild_and_top_clock_layers.rst``, ``018_rtl_repairs.rst``,
 ``019_rtl_freeze_and_partitions.rst``,
-``020_allocator_and_partitions.rst`` and
-``021_trim_stage_and_switch_route.rst``, with sign-off excerpts in
+``020_allocator_and_partitions.rst``,
+``021_trim_stage_and_switch_route.rst`` and
+``022_waits_per_vc_and_rebuild.rst``, with sign-off excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -492,4 +511,5 @@ Run 016 replaced all four again. Run 017 added
 (the global route of the top's tree-stage trial t80), and
 ``xbar_switch_017_final.png`` (the switch's final database of run 017). Run 020 added ``xbar_ingress_020_final.png``
 (the ingress's final database of run 020's second build). Run 021 added ``xbar_ingress_021_final.png`` (the ingress's final
-database after the trim stage).
+database after the trim stage), and run 022 ``xbar_ingress_022_final.png``
+(the ingress built again on its new outline).
