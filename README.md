@@ -44,8 +44,9 @@ Layout from this RTL (run 022):
   `ingress_clock_spread`). Its own scripts pass on its placed and final
   databases (`runs/excerpts/022_own_checks.txt`).
 - The switch was synthesized, floorplanned and placed from this RTL; its
-  tree stage's setup repair was still running when this run ended, so it
-  has no routed database and no sign-off on this RTL. Its figures below
+  tree stage's setup repair printed no progress line in over three hours
+  and was stopped when this run ended, so it has no tree database, no
+  route and no sign-off on this RTL. Its figures below
   are of run 016, on the RTL before run 019's freeze, where it read
   SIGNOFF OPEN, open only on the slew limit; run 017 built it again and it
   missed setup by 12.2 ps with 2 routing markers.
