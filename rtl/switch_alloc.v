@@ -1,13 +1,12 @@
 // ============================================================================
 // switch_alloc.v : single-iteration separable allocator
 //
-// Each slice grants round-robin from a pointer, as in iSLIP, except that an
-// input the pointer passed while it waited for the slice on a VC is granted
-// first on that VC (switch_grant_arbiter.v), and each input accepts one of
-// its grants round-robin. Requests are masked by credit, so an input whose
-// VC has no credit at a slice drops its request until a credit returns; the
-// held inputs keep such an input from being passed without end. The input
-// that took a slice's last credit of a VC goes after the others on it.
+// Each slice grants round-robin from a pointer, as in iSLIP, and each input
+// accepts one of its grants round-robin. Requests are masked by credit, so
+// an input whose VC has no credit at a slice drops its request until a
+// credit returns. A slice's last credit of a VC goes to the input served
+// least recently on that VC among those that request it
+// (switch_grant_arbiter.v).
 // ============================================================================
 
 `include "xbar_config.vh"
@@ -44,11 +43,7 @@ module switch_alloc (
   wire [63:0]       request;
   wire [63:0]       nack;
   wire [63:0]       slice_request;
-  wire [63:0]       slice_on_wait;
-  wire [63:0]       slice_fresh;
-  wire [64*VCS-1:0] taken_last;
   wire [64*VCW-1:0] slice_head_vc;
-  wire [64*VCW-1:0] slice_wait_vc;
   wire [63:0]       grant;
   wire [63:0]       offer;
   wire [63:0]       accept;
@@ -72,12 +67,6 @@ module switch_alloc (
         localparam Q = 8*i + s;
 
         wire [VCS-1:0] slice_avail;
-        wire [VCW-1:0] wait_vc;
-        wire           stored_wait;
-        wire           arrival_wait;
-        wire [VCS-1:0] last_taken;
-        wire           stored_fresh;
-        wire           arrival_fresh;
 
         for (v = 0; v < VCS; v = v + 1) begin : g_vc
           assign stored_onehot[Q*VCS+v]  = (stored_vc[Q*VCW +: VCW] == v);
@@ -91,22 +80,6 @@ module switch_alloc (
         assign request[Q] = (stored_valid[Q] & stored_credit[Q]) | (arrival_valid[Q] & arrival_credit[Q]);
         assign nack[Q]    = (stored_valid[Q] & ~stored_credit[Q]) | (arrival_valid[Q] & ~arrival_credit[Q]);
 
-        // Request on the VC the input waits on at the slice
-        assign wait_vc      = slice_wait_vc[(8*s+i)*VCW +: VCW];
-        assign stored_wait  = (stored_vc[Q*VCW +: VCW] == wait_vc);
-        assign arrival_wait = (arrival_vc[Q*VCW +: VCW] == wait_vc);
-
-        assign slice_on_wait[8*s+i] = (stored_valid[Q] & stored_credit[Q] & stored_wait) |
-                                      (arrival_valid[Q] & arrival_credit[Q] & arrival_wait);
-
-        // Request on a VC whose last credit at the slice the input did not take
-        assign last_taken    = taken_last[(8*s+i)*VCS +: VCS];
-        assign stored_fresh  = ~|(stored_onehot[Q*VCS +: VCS] & last_taken);
-        assign arrival_fresh = ~|(arrival_onehot[Q*VCS +: VCS] & last_taken);
-
-        assign slice_fresh[8*s+i] = (stored_valid[Q] & stored_credit[Q] & stored_fresh) |
-                                    (arrival_valid[Q] & arrival_credit[Q] & arrival_fresh);
-
         assign head_vc[Q*VCW +: VCW]     = stored_valid[Q] ? stored_vc[Q*VCW +: VCW] : arrival_vc[Q*VCW +: VCW];
         assign head_onehot[Q*VCS +: VCS] = stored_valid[Q] ? stored_onehot[Q*VCS +: VCS] : arrival_onehot[Q*VCS +: VCS];
 
@@ -119,20 +92,17 @@ module switch_alloc (
   endgenerate
 
   // Grant and accept arbiters
-  // A slice's pointer and held inputs move only on an accepted grant.
+  // A slice's pointer and order move only on an accepted grant.
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_grant
       switch_grant_arbiter u_grant (
         .clk             (clk),
         .rst_n           (rst_n),
         .request         (slice_request[8*s +: 8]),
-        .request_on_wait (slice_on_wait[8*s +: 8]),
-        .request_fresh   (slice_fresh[8*s +: 8]),
         .request_vc      (slice_head_vc[8*s*VCW +: 8*VCW]),
-        .credit_avail    (credit_avail[s*VCS +: VCS]),
+        .credit_one      (credit_one[s*VCS +: VCS]),
         .served          (slice_accept[8*s +: 8]),
-        .grant           (grant[8*s +: 8]),
-        .wait_vc         (slice_wait_vc[8*s*VCW +: 8*VCW])
+        .grant           (grant[8*s +: 8])
       );
     end
 
@@ -150,41 +120,16 @@ module switch_alloc (
   assign pop = accept | nack;
 
   // Credit taken at each slice and VC
-  // The input that takes a slice's last credit of a VC requests it after the
-  // other inputs until it is refused on it, so scarce credits of one VC
-  // alternate between the inputs that share it.
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_take
       for (v = 0; v < VCS; v = v + 1) begin : g_vc
         wire [7:0] accepted_vc;
-        wire [7:0] refused_vc;
-        wire [2:0] taker;
-        reg  [2:0] taker_q;
-        reg        taker_valid_q;
 
         for (i = 0; i < 8; i = i + 1) begin : g_input
           assign accepted_vc[i] = accept[8*i+s] & head_onehot[(8*i+s)*VCS+v];
-          assign refused_vc[i]  = request[8*i+s] & ~accept[8*i+s] & head_onehot[(8*i+s)*VCS+v];
-
-          assign taken_last[(8*s+i)*VCS+v] = taker_valid_q & (taker_q == i);
         end
 
         assign take[s*VCS+v] = |accepted_vc;
-        assign taker         = {|accepted_vc[7:4], |(accepted_vc & 8'hCC), |(accepted_vc & 8'hAA)};
-
-        always @(posedge clk) begin
-          if (!rst_n)
-            taker_valid_q <= 1'b0;
-          else if (take[s*VCS+v])
-            taker_valid_q <= credit_one[s*VCS+v];
-          else if (refused_vc[taker_q])
-            taker_valid_q <= 1'b0;
-        end
-
-        always @(posedge clk) begin
-          if (take[s*VCS+v])
-            taker_q <= taker;
-        end
       end
     end
   endgenerate

@@ -15,7 +15,7 @@ module switch_credit (
   input  wire [8*`XBAR_VCS_PER_PORT-1:0]                 take,
   output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 credit_avail_q,
   output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 port_avail_q,
-  output wire [8*`XBAR_VCS_PER_PORT-1:0]                 credit_one,
+  output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 credit_one_q,
   output wire [7:0]                                      credit_drop
 );
 
@@ -85,6 +85,8 @@ module switch_credit (
         wire [CB-1:0] kept_count;
         wire          kept_capped;
         wire          kept_nonzero;
+        wire          kept_one;
+        wire          kept_two;
         wire          taken_nonzero;
 
         assign count    = base_q[(s*VCS+v)*CB +: CB] - {{(CB-1){1'b0}}, less_q[s*VCS+v]};
@@ -98,13 +100,14 @@ module switch_credit (
         assign near_limit   = (count == limit_less[v*CB +: CB]);
         assign count_one    = (count == {{(CB-1){1'b0}}, 1'b1});
 
-        assign credit_one[s*VCS+v] = count_one;
         assign count_up     = count + 1'b1;
         assign count_up_two = count + {{(CB-2){1'b0}}, 2'd2};
 
         // Without a taken credit
         assign kept_count   = (add_none | at_limit) ? count : ((add_one | near_limit) ? count_up : count_up_two);
         assign kept_nonzero = (|count) | (~add_none & ~at_limit);
+        assign kept_one     = (kept_count == {{(CB-1){1'b0}}, 1'b1});
+        assign kept_two     = (kept_count == {{(CB-2){1'b0}}, 2'd2});
         assign over_one[v]  = (add_one & at_limit) | (add_two & near_limit);
         assign over_two[v]  = add_two & at_limit;
 
@@ -129,6 +132,16 @@ module switch_credit (
             credit_avail_q[s*VCS+v] <= rst_n & kept_nonzero;
             port_avail_q[s*VCS+v]   <= rst_n & kept_nonzero;
           end
+        end
+
+        // Exactly one credit left in the next cycle, for the allocator's
+        // last-credit rule. A take lowers the kept count by one, except
+        // where it was capped.
+        always @(posedge clk) begin
+          if (take[s*VCS+v] & ~kept_capped)
+            credit_one_q[s*VCS+v] <= rst_n & kept_two;
+          else
+            credit_one_q[s*VCS+v] <= rst_n & kept_one;
         end
       end
 

@@ -131,7 +131,7 @@ module xbar_switch (
     .take             (take),
     .credit_avail_q   (credit_avail),
     .port_avail_q     (out_credit_avail),
-    .credit_one       (credit_one),
+    .credit_one_q     (credit_one),
     .credit_drop      (credit_drop)
   );
 

@@ -261,6 +261,8 @@ module cobia_xbar_tb;
   int          slice_delay_min;
   int          slice_delay_max;
   int          slice_pace      [SLICES];
+  bit          slice_turns     [SLICES];
+  int          slice_turn      [SLICES];
   int          slice_last_free [SLICES];
   logic [FLIT-1:0] last_flit   [SLICES];
   bit          last_ready      [SLICES];
@@ -881,10 +883,24 @@ module cobia_xbar_tb;
         slice_owed[s][v]++;
       end
 
+    // A slice that frees by turns takes the VCs of its received flits in
+    // turn, one VC after another, in place of the order of receipt.
     while (free_due[s].size() != 0 && free_due[s][0] <= cycle) begin
-      slice_owed[s][free_vc[s][0]]++;
+      int pick;
+      pick = 0;
+      if (slice_turns[s])
+        for (int n = 0; n < VCS; n++) begin
+          int found [$];
+          found = free_vc[s].find_first_index(x) with (x == (slice_turn[s] + n) % VCS);
+          if (found.size() != 0) begin
+            pick          = found[0];
+            slice_turn[s] = (free_vc[s][pick] + 1) % VCS;
+            break;
+          end
+        end
+      slice_owed[s][free_vc[s][pick]]++;
       void'(free_due[s].pop_front());
-      void'(free_vc[s].pop_front());
+      free_vc[s].delete(pick);
     end
 
     // one credit a cycle, freed entries first
@@ -3277,6 +3293,79 @@ module cobia_xbar_tb;
       quiesce(3000);
     endtask
 
+    // Slices first and first + 4 at once, with three ports each, sending to
+    // it VCs a and c, b and a, and c, a and b. Each slice frees one entry
+    // each pace cycles, delay cycles after its flit at the least, taking
+    // the VCs of its received flits in turn, so that the credits of the
+    // three VCs come in turn. Every port must send at
+    // least 70 percent of an even share of each VC that it sends.
+    static task three_vc_share(input int first, input int shift, input int a, input int b,
+                               input int c, input int pace, input int delay);
+      int            slices   [2];
+      int            ports    [2][3];
+      logic [15:0]   sets     [3];
+      int            baseline [2][3][3];
+      int            count    [2][3][3];
+      int            vcs      [3];
+      int            total;
+      int            sharing;
+      int            fewest;
+      int            delay_min;
+      int            delay_max;
+
+      slices = '{first, first + 4};
+      vcs    = '{a, b, c};
+      sets   = '{16'((1 << a) | (1 << c)), 16'((1 << b) | (1 << a)), 16'((1 << c) | (1 << a) | (1 << b))};
+      for (int g = 0; g < 2; g++) begin
+        for (int k = 0; k < 3; k++) begin
+          ports[g][k] = (shift + 3 * g + k) % PORTS;
+          stream(ports[g][k], 0, 1, 0, sets[k], 8'(1 << slices[g]), -1);
+        end
+        slice_pace[slices[g]]  = pace;
+        slice_turns[slices[g]] = 1'b1;
+      end
+      delay_min       = slice_delay_min;
+      delay_max       = slice_delay_max;
+      slice_delay_min = delay;
+      slice_delay_max = delay;
+      cycles(300);
+      for (int g = 0; g < 2; g++)
+        for (int k = 0; k < 3; k++)
+          for (int n = 0; n < 3; n++)
+            baseline[g][k][n] = slice_port_vc_rx[slices[g]][ports[g][k]][vcs[n]];
+      cycles(1500);
+
+      fewest = -1;
+      for (int g = 0; g < 2; g++) begin
+        for (int n = 0; n < 3; n++) begin
+          total   = 0;
+          sharing = 0;
+          for (int k = 0; k < 3; k++) begin
+            count[g][k][n] = slice_port_vc_rx[slices[g]][ports[g][k]][vcs[n]] - baseline[g][k][n];
+            total += count[g][k][n];
+            if (sets[k][vcs[n]])
+              sharing++;
+          end
+          for (int k = 0; k < 3; k++) begin
+            if (!sets[k][vcs[n]])
+              continue;
+            if (total == 0 || 10 * sharing * count[g][k][n] < 7 * total)
+              fail($sformatf("port %0d sent %0d of the %0d flits of VC %0d to slice %0d among %0d ports",
+                             ports[g][k], count[g][k][n], total, vcs[n], slices[g], sharing));
+            if (fewest < 0 || count[g][k][n] < fewest)
+              fewest = count[g][k][n];
+          end
+        end
+        slice_pace[slices[g]]  = 0;
+        slice_turns[slices[g]] = 1'b0;
+      end
+      $display("starvation: slices %0d and %0d, VCs %0d, %0d and %0d, at least %0d flits of each VC from each port",
+               slices[0], slices[1], a, b, c, fewest);
+      slice_delay_min = delay_min;
+      slice_delay_max = delay_max;
+      quiesce(3000);
+    endtask
+
     static task run_starvation();
       int slice;
       slice = 3;
@@ -3326,6 +3415,11 @@ module cobia_xbar_tb;
         crowd_share(s, s + 1, s % VCS, (s + 5) % VCS, 3);
       for (int shift = 0; shift < SLICES; shift++)
         stalled_beside(shift);
+
+      // A port with three VCs for one slice beside ports with two of them
+      for (int first = 0; first < 4; first++)
+        three_vc_share(first, 2 * first, vc_of(0, 1), vc_of(1, 1), vc_of(2, 1), 7, 0);
+      three_vc_share(1, 1, vc_of(0, 0), vc_of(3, 0), vc_of(2, CLASSES - 1), 7, 11);
 
       // Two VCs of one port share a slice with a third VC of the next port.
       // The slice serves each port every other cycle, so the port's request
