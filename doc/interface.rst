@@ -319,21 +319,21 @@ The cases below are those in which two requests meet on one resource.
      - Outcome
    * - two ports send to one slice in one cycle
      - both are delivered, one per cycle, in an order that is free. Each
-       slice grants round-robin, and first a port that the round-robin passed
-       while the port waited for it on a VC, when it requests that VC. While
-       a port waits for a slice on a VC, each other port takes at most three
-       of the slice's grants made in cycles in which the port requests that
-       VC, so it waits at most twenty-one of them, and at most seven while no
-       port is held at the slice and no credit runs out (for example eight
-       ports on different VCs with credits to spare). The port that took the
-       slice's last credit of a VC requests it after the other ports, so
-       scarce credits of one VC alternate between the ports that share it.
-       A port requests from the sixth cycle after a
-       credit of its VC was on ``slc_credit_valid[s]``, so a port whose flits
-       for the slice are all of one VC is never passed over without end
-       while the slice returns credits of that VC. The wait moves to another
-       VC when the port is refused there while the slice has no credit of
-       the first, and its count starts again.
+       slice grants round-robin, except that while it holds one credit of a
+       VC, only the port served least recently on that VC among those that
+       request it may take it. Scarce credits of one VC therefore go round
+       the ports that share it, whatever other VCs they send. For every port
+       and every VC for which it has flits for a slice, with P ports
+       requesting the slice: in cycles in which the port requests that VC,
+       each other port takes the slice's last credit of it at most once
+       before the port is served on it (P - 1 in all, at most seven); while no port served less recently on
+       that VC requests it, the port takes one of the slice's next P grants;
+       and while no credit of the slice is down to its last (for example
+       eight ports on different VCs with credits to spare), it waits for at
+       most seven grants. A port requests from the sixth cycle after a
+       credit of its VC was on ``slc_credit_valid[s]``, so it is never passed
+       over without end on any such VC while the slice returns credits of
+       that VC.
    * - two VCs of one port have flits for one slice
      - the port requests them round-robin, so the order between the VCs is
        free. Order within each VC is kept.

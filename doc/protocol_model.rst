@@ -166,10 +166,10 @@ the specification are modelled: one refill, one head move and one mask drop
 per port and cycle, the limit of requests in flight, and a new flit that goes
 straight into a window with room.
 
-The model grants from a round-robin pointer alone and leaves out the held
-inputs of the switch (Cobia-XBAR specification, section 5.2), so its bounded
-wait below is that of the pointer. The held inputs and their bound are checked
-by the cycle-level reference model instead.
+The model grants from a round-robin pointer alone and leaves out the switch's
+rule for a VC's last credit (Cobia-XBAR specification, section 5.2), so its
+bounded wait below is that of the pointer. The last-credit rule and its bounds
+are checked by the cycle-level reference model instead.
 
 The sizes are listed below.
 

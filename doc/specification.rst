@@ -284,57 +284,49 @@ withdrawn for losing an arbitration.
 
 The allocator runs one grant and accept iteration per cycle. A queue head
 requests its slice if the slice counter of its VC is not zero. Each slice
-grants round-robin from its grant pointer, except that held inputs that
-request on the VC they wait on are granted first, the one served least
-recently first. Each input accepts one granting slice, round-robin from its
-accept pointer. Pointers and held inputs change only on an accepted grant: a
-grant taken from the pointer moves it one beyond the input, a grant taken by a
-held input leaves it in place, and the accept pointer moves one beyond the
-slice chosen. An accepted grant pops the queue, takes one slice credit and is
-registered at edge 5, together with every returned request.
+grants round-robin from its grant pointer among the requests that may be
+granted, and each input accepts one granting slice, round-robin from its
+accept pointer. Pointers change only on an accepted grant: the grant pointer
+moves one beyond the input, and the accept pointer one beyond the slice. An
+accepted grant pops the queue, takes one slice credit and is registered at
+edge 5, together with every returned request.
 
-An input waits for a slice on a VC from a cycle in which it requests the slice
-on that VC without taking its grant, until it takes a grant on that VC.
-Requests are masked by credit, so a waiting input whose VC has no credit at the
-slice requests nothing on it until a credit returns. A pointer alone could
-pass it every time: between two credits of one VC, a grant of another VC moves
-the pointer past it, and the next credit goes to the input of that VC that
-follows the pointer. The pointer therefore holds each waiting input that it
-passes. A grant taken from the pointer on another VC moves the pointer past
-the waiting input as well, so it also holds the input, and leaves its wait in
-place. A held input keeps its place in the least-recently-served order until
-its wait ends, and then goes to the back. If a waiting input is refused on
-another VC while the slice has no credit of the VC it waits on, its wait
-moves to the refused VC. With no input held, the slices grant as iSLIP does,
-and their pointers spread their choices apart under load; a
-least-recently-served order in each slice kept the slices' choices alike and
-cost a quarter of the throughput with every VC in use (section 13.1).
+Each slice keeps, for each VC, the order in which the inputs were last served
+on it: an input served on a VC goes behind every other input in that VC's
+order. While the slice's counter of a VC is at one, only the input served
+least recently on that VC among those that request it may be granted on it;
+the other requests on the VC stay queued. Every other request may be
+granted. Scarce credits of one VC therefore go round the inputs that share
+it, whatever other VCs they send. Requests are masked by credit, so without
+the order a pointer alone could pass an input every time: between two credits
+of one VC, a grant of another VC moves the pointer past it, and the next
+credit goes to the input of that VC that follows the pointer. With credits to
+spare, no counter is at one and the slices grant as iSLIP does, and their
+pointers spread their choices apart under load; a least-recently-served order
+across all VCs in each slice kept the slices' choices alike and cost a
+quarter of the throughput with every VC in use (section 13.1).
 
-Each slice also records, for each VC, the input that took its last credit,
-that is, a grant that found the counter at one. That input's round-robin
-requests on the VC go after every other request until it is refused on the
-VC or another grant of the VC is made. Scarce credits of one VC therefore
-alternate between the inputs that share it, whatever other VCs they send;
-without the record, an input that also sent another VC took a third of the
-shared VC, since each of its grants on the other VC left the pointer on its
-neighbour. Plentiful credits never bring a counter to zero on a grant, so
-uniform traffic is granted as before.
+The bound follows from two facts. First, the least-recently-served requester
+of a VC may be granted in every cycle, and its request stays queued until it
+is served or the VC's counter reaches zero, which only its own grant can
+bring about. The pointer therefore never passes it, and it takes one of the
+slice's next eight grants. Second, an input served on a VC goes behind every
+other input in that VC's order until they are served on it. So, for every
+input and every VC on which it requests a slice:
 
-While an input waits on a VC, each other input takes at most three of the
-slice's grants made in cycles in which the waiting input requests that VC. A
-waiting input is never the last taker of the VC it waits on, since the refusal
-that started its wait cleared the record, so the pointer never passes it while
-it requests. Another input can therefore take a grant from the pointer ahead
-of it once, and the pointer cannot reach or pass the waiting input again
-without holding it. Until then another input can be held twice,
-once from before the wait and once when the pointer reaches it, and each of
-its held grants ends its own wait and puts it behind the waiting input in the
-order. Once the waiting input is held, every grant made while it requests is
-a held grant, and only inputs still ahead of it in the order take one. A
-waiting input is therefore passed by at most twenty-one grants made while it
-requests the VC it waits on, and by at most seven where no input is held and no
-credit runs out, as in iSLIP. The reference model checks in every cycle that no input passes a
-waiting input more than three times (section 13.1).
+* in cycles in which the input requests the VC, each other input takes the
+  slice's last credit of it at most once before the input is served on it,
+  seven in all with eight ports;
+* while no input served less recently on that VC requests it, the input
+  takes one of the slice's next eight grants, whatever the credits;
+* with no counter of the slice at one, it takes one of the slice's next eight
+  grants, that is, it waits for at most seven, as in iSLIP.
+
+An input served less recently on the VC that requests it is itself served
+within eight grants, and then goes behind the input, so an input that keeps
+requesting a VC while the slice returns credits of it is never passed over
+without end. The reference model checks the first two bounds in every cycle
+(section 13.1).
 
 A credit on ``slc_credit_valid[s]`` in cycle 0 passes six registers before a
 new request for it reaches the allocator: the top's slice credit register,
@@ -343,12 +335,8 @@ register, the ingress copy of that vector, the ingress request register and
 the queue's arrival register. Heads already queued at the switch request in
 cycle 3. A port requests in cycle 6 if it holds an unrequested flit of the VC
 for the slice, has fewer than four requests in flight to the slice and has no
-other VC eligible there. An input whose flits for a slice are all of one VC
-therefore requests it from the sixth cycle after each credit arrives, and is
-not starved while the slice returns credits of its VC. An input with flits of
-several VCs for one slice requests them round-robin, and the bound above holds
-for each wait. A wait that moves to another VC before it is served starts its
-count again on the new VC, and no bound is derived across such moves.
+other VC eligible there. An input with flits of several VCs for one slice
+requests them round-robin, and the bounds above hold for each of its VCs.
 
 5.3 Slice credit counters
 -------------------------
@@ -825,10 +813,13 @@ points of the M9 straps under a 16 um pad. Each SRAM macro is taken at
 12-edge pipeline, cluster models that send whenever they hold a credit, and
 slice models that return each credit one cycle after delivery. It checks
 order, loss, duplicates, credit conservation on both sides, the counter cap,
-the requests in flight and the switch queues in every cycle, and that no
-switch input takes a slice's grant more than three times while another input
-waits for that slice and requests the VC it waits on (section 5.2). Its figures, over 2,000 cycles
-after 500 of warm-up with seed 1 and a window of 10 entries, are given below.
+the requests in flight and the switch queues in every cycle, and the two
+bounds of section 5.2: no switch input takes a slice's last credit of a VC
+twice while another input requests that VC and has not been served on it, and
+an input that requests a VC with no input served less recently on it
+requesting it takes one of the slice's next eight grants. Its figures, over
+2,000 cycles after 500 of warm-up with seed 1 and a window of 10 entries, are
+given below.
 
 .. list-table:: Reference model figures
    :header-rows: 1
@@ -847,12 +838,18 @@ after 500 of warm-up with seed 1 and a window of 10 entries, are given below.
      - at least 0.60 (0.59 at 12 VCs)
    * - ``uniform_all``, every VC
      - ``uniform_all_flits_per_port``
-     - 0.868 (0.897 at 12 VCs)
+     - 0.867 (0.896 at 12 VCs)
      - at least 0.84
    * - ``uniform_all``, every VC
-     - ``grant_wait_max``, grants taken while a waiting input requests
-     - 8 (8 at 12 VCs)
-     - at most 21
+     - ``grant_front_max``, grants taken by others while the input is the
+       least-recently-served requester of its VC
+     - 7 (7 at 12 VCs)
+     - at most 7
+   * - ``uniform_all``, every VC
+     - ``grant_wait_max``, grants taken by others while an input keeps
+       requesting
+     - 15 (21 at 12 VCs)
+     - 
    * - ``isolation``
      - ``isolation_change_pct``
      - 0.000
@@ -950,7 +947,11 @@ sign-off limits read. Its runs are listed below.
        every slice and port placement. Three ports on one VC with a fourth on
        the next VC at every slice must take a quarter each, five ports with a
        sixth on another VC a twentieth each and drain, and a VC that the
-       slice stalls must leave another VC of the port 90% of its rate
+       slice stalls must leave another VC of the port 90% of its rate.
+       Three ports sending VCs a and c, b and a, and c, a and b to one slice,
+       which frees an entry every 7 cycles and returns the VCs of its
+       received flits in turn, must each send 70% of an even share of every
+       VC they send, at every slice
    * - ``reset_cross``
      - a ring reset while the full commit after a core reset is pending, a
        core reset during a partial commit, and core resets from a commit's

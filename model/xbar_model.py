@@ -519,27 +519,25 @@ class Switch:
         self.config = config
         self.queue = [[deque() for _ in range(SLICES)] for _ in range(PORTS)]
         self.counter = [[0] * vcs for _ in range(SLICES)]
-        # Each slice grants round-robin from its pointer, except that held
-        # inputs that request on the VC they wait on go first, the one served
-        # least recently first. An input waits on a VC from a request that
-        # was not served until it is served on that VC, and moves its wait
-        # to another refused VC while the slice has no credit of the first.
-        # A waiting input that the pointer passes, or that takes a
-        # round-robin grant on another VC, is held. It keeps its place in the
-        # order until its wait ends. The withdraw mode models the earlier
-        # design of review finding SR-1, whose slices returned every request
-        # that was not accepted.
-        self.grant_order = [list(range(PORTS)) for _ in range(SLICES)]
+        # Each slice grants round-robin from its pointer, which moves one
+        # beyond each accepted grant. It keeps for each VC the order in which
+        # the inputs were last served on it, and while it holds exactly one
+        # credit of a VC, only the input served least recently on that VC
+        # among those that request it may take it. The withdraw mode models
+        # the earlier design of review finding SR-1, whose slices returned
+        # every request that was not accepted.
         self.grant_pointer = [0] * SLICES
-        self.waiting = [[False] * PORTS for _ in range(SLICES)]
-        self.wait_vc = [[0] * PORTS for _ in range(SLICES)]
-        self.held = [[False] * PORTS for _ in range(SLICES)]
-        self.last_taker = [[None] * vcs for _ in range(SLICES)]
-        # Grants taken by each other input while a waiting input requested
-        # on the VC it waits on, for the bound of the interface (three each,
-        # twenty-one in all).
-        self.passed_by = [[[0] * PORTS for _ in range(PORTS)] for _ in range(SLICES)]
+        self.vc_order = [[list(range(PORTS)) for _ in range(vcs)] for _ in range(SLICES)]
+        # Bounds of the interface: each other input takes the last credit of
+        # a VC ahead of an input that requests it at most once until that
+        # input is served on the VC, and an input that requests a VC with no
+        # requester served less recently on it takes one of the slice's next
+        # eight grants.
+        self.last_takers = [[[set() for _ in range(vcs)] for _ in range(PORTS)] for _ in range(SLICES)]
+        self.front_passed = [[0] * PORTS for _ in range(SLICES)]
+        self.wait_grants = [[0] * PORTS for _ in range(SLICES)]
         self.wait_grants_max = 0
+        self.front_passed_max = 0
         self.accept_pointer = [0] * PORTS
         self.steer = [[None] * (STEER_DELAY + 1) for _ in range(SLICES)]
         self.credit_drop = [0] * SLICES
@@ -631,30 +629,32 @@ class Switch:
                 else:
                     nacks[i][s] = queue.popleft()
                     self.nacks += 1
-        on_wait = [[requesting[i][s] and self.waiting[s][i] and head[i][s] == self.wait_vc[s][i]
-                    for s in range(SLICES)] for i in range(PORTS)]
+
+        # the least-recently-served requester of each VC at each slice
+        front = [[None] * config.vcs for _ in range(SLICES)]
+        for s in range(SLICES):
+            for v in range(config.vcs):
+                for i in self.vc_order[s][v]:
+                    if requesting[i][s] and head[i][s] == v:
+                        front[s][v] = i
+                        break
 
         # grant per slice
         granted = [[] for _ in range(PORTS)]
-        by_held = [False] * SLICES
         for s in range(SLICES):
-            held = [i for i in self.grant_order[s] if on_wait[i][s] and self.held[s][i]]
-            if held and not config.withdraw:
-                granted[held[0]].append(s)
-                by_held[s] = True
-                continue
-            # An input that took the slice's last credit of a VC goes after
-            # the other requests on it until it is refused.
-            fresh = [requesting[i][s] and self.last_taker[s][head[i][s]] != i for i in range(PORTS)]
-            eligible = fresh if any(fresh) else [requesting[i][s] for i in range(PORTS)]
+            eligible = [requesting[i][s] and (self.counter[s][head[i][s]] != 1 or config.withdraw
+                                              or front[s][head[i][s]] == i)
+                        for i in range(PORTS)]
             for k in range(PORTS):
                 i = (self.grant_pointer[s] + k) % PORTS
                 if eligible[i]:
                     granted[i].append(s)
                     break
         requested = [row[:] for row in requesting]
+        last = [[self.counter[s][v] == 1 for v in range(config.vcs)] for s in range(SLICES)]
 
         # accept per input
+        served = [None] * SLICES
         for i in range(PORTS):
             if not granted[i]:
                 continue
@@ -663,47 +663,47 @@ class Switch:
             v = self.queue[i][s].popleft()
             self.counter[s][v] -= 1
             check(self.counter[s][v] >= 0, f"slice {s} VC {v} counter below zero")
-            ended = not self.waiting[s][i] or v == self.wait_vc[s][i]
-            if not by_held[s]:
-                k = self.grant_pointer[s]
-                while k != i:
-                    if requested[k][s] or self.waiting[s][k]:
-                        self.held[s][k] = True
-                    k = (k + 1) % PORTS
-                self.grant_pointer[s] = (i + 1) % PORTS
-            if ended:
-                self.waiting[s][i] = False
-                self.held[s][i] = False
-                self.passed_by[s][i] = [0] * PORTS
-                self.grant_order[s].remove(i)
-                self.grant_order[s].append(i)
-            else:
-                self.held[s][i] = True
-            self.last_taker[s][v] = i if self.counter[s][v] == 0 else None
+            self.grant_pointer[s] = (i + 1) % PORTS
+            self.vc_order[s][v].remove(i)
+            self.vc_order[s][v].append(i)
             self.accept_pointer[i] = (s + 1) % SLICES
             grants[i] = (s, v)
             steered[s] = (i, v)
+            served[s] = (i, v)
             requesting[i][s] = False
             self.grants += 1
 
+        # bounds, counted over the inputs that requested in this cycle
         for s in range(SLICES):
-            served = steered[s][0] if steered[s] is not None else None
             for k in range(PORTS):
-                if not requested[k][s] or k == served:
+                if not requested[k][s]:
+                    self.front_passed[s][k] = 0
                     continue
-                if served is not None and on_wait[k][s] and not config.withdraw:
-                    count = self.passed_by[s][k][served] + 1
-                    self.passed_by[s][k][served] = count
-                    check(count <= 3, f"input {served} took slice {s} from waiting input {k} {count} times")
-                    total = sum(self.passed_by[s][k])
-                    self.wait_grants_max = max(self.wait_grants_max, total)
-                if self.last_taker[s][head[k][s]] == k:
-                    self.last_taker[s][head[k][s]] = None
-                if not self.waiting[s][k]:
-                    self.waiting[s][k] = True
-                    self.wait_vc[s][k] = head[k][s]
-                elif not on_wait[k][s] and not avail[s][self.wait_vc[s][k]]:
-                    self.wait_vc[s][k] = head[k][s]
+                v = head[k][s]
+                if served[s] is not None and served[s][0] == k:
+                    self.last_takers[s][k][v].clear()
+                    self.front_passed[s][k] = 0
+                    self.wait_grants[s][k] = 0
+                    continue
+                if served[s] is None:
+                    continue
+                taker, taken_vc = served[s]
+                count = self.wait_grants[s][k] + 1
+                self.wait_grants[s][k] = count
+                self.wait_grants_max = max(self.wait_grants_max, count)
+                if taken_vc == v and last[s][v] and not config.withdraw:
+                    check(taker not in self.last_takers[s][k][v],
+                          f"input {taker} took the last credit of VC {v} at slice {s} "
+                          f"twice while input {k} requested it")
+                    self.last_takers[s][k][v].add(taker)
+                if front[s][v] == k and not config.withdraw:
+                    passed = self.front_passed[s][k] + 1
+                    self.front_passed[s][k] = passed
+                    self.front_passed_max = max(self.front_passed_max, passed)
+                    check(passed <= 7, f"input {taker} took slice {s} from input {k}, "
+                          f"{passed} grants while it was the first requester of VC {v}")
+                else:
+                    self.front_passed[s][k] = 0
 
         # Withdraw mode keeps no request across cycles, so every request that
         # was not accepted goes back to its port.
@@ -940,6 +940,7 @@ def uniform_all(args):
     return {
         "uniform_all_flits_per_port": delivered / (PORTS * args.cycles),
         "grant_wait_max": model.switch.wait_grants_max,
+        "grant_front_max": model.switch.front_passed_max,
     }
 
 

@@ -19,10 +19,10 @@
 // credit runs out, which only that requester's grant can do. The pointer
 // therefore never passes it, and it takes one of the slice's next eight
 // grants. An input served on the VC goes behind every other input in that
-// VC's order. So while an input requests a VC, each other input takes the
-// VC's last credit ahead of it at most once, and once no input served less
-// recently on the VC requests it, the input takes one of the slice's next
-// eight grants. With no credit down to its last, every request may be
+// VC's order. So in cycles in which an input requests a VC, each other input
+// takes the VC's last credit at most once before the input is served on it,
+// and while no input served less recently on the VC requests it, the input
+// takes one of the slice's next eight grants. With no credit down to its last, every request may be
 // granted and stays queued, so a requesting input waits for at most seven
 // grants, as in iSLIP.
 //

@@ -31,7 +31,8 @@ def test_uniform_one_vc():
 def test_uniform_every_vc():
     figures = model.run_scenario("uniform_all", **SHORT)
     assert figures["uniform_all_flits_per_port"] >= 0.84
-    assert figures["grant_wait_max"] <= 21
+    # the model stops on a breach; the figure shows the bound was reached
+    assert figures["grant_front_max"] <= 7
 
 
 def test_isolation():
@@ -137,12 +138,25 @@ def test_extra_cluster_credit_is_caught():
 
 def test_grant_pass_count_is_caught():
     # A slice whose pointer never moves grants by fixed priority, so input 0
-    # takes the slice again and again while input 3 waits.
+    # takes the slice again and again while input 3 is the first requester
+    # of the VC.
     crossbar = model.Crossbar()
     for p in (0, 3):
         crossbar.clusters[p].streams = [model.Stream(0, [5])]
-    with pytest.raises(model.ModelError, match="took slice 5 from waiting input 3"):
+    with pytest.raises(model.ModelError, match="took slice 5 from input 3"):
         for _ in range(400):
             crossbar.switch.grant_pointer[5] = 0
-            crossbar.switch.held[5] = [False] * model.PORTS
             crossbar.step()
+
+
+def test_last_credit_count_is_caught():
+    # A slice whose order of VC 0 never moves gives both of its last credits
+    # of VC 0 to input 0 while input 3 requests it too.
+    switch = model.Switch(model.Config())
+    switch.queue[3][5].append(0)
+    with pytest.raises(model.ModelError, match="took the last credit of VC 0 at slice 5 twice"):
+        for _ in range(2):
+            switch.vc_order[5][0] = list(range(model.PORTS))
+            switch.counter[5][0] = 1
+            switch.queue[0][5].append(0)
+            switch.allocate()
