@@ -43,6 +43,7 @@ module switch_alloc (
   wire [63:0]       request;
   wire [63:0]       nack;
   wire [63:0]       slice_request;
+  wire [63:0]       slice_head_valid;
   wire [64*VCW-1:0] slice_head_vc;
   wire [63:0]       grant;
   wire [63:0]       offer;
@@ -84,6 +85,7 @@ module switch_alloc (
         assign head_onehot[Q*VCS +: VCS] = stored_valid[Q] ? stored_onehot[Q*VCS +: VCS] : arrival_onehot[Q*VCS +: VCS];
 
         assign slice_request[8*s+i]                = request[Q];
+        assign slice_head_valid[8*s+i]             = stored_valid[Q] | arrival_valid[Q];
         assign slice_head_vc[(8*s+i)*VCW +: VCW]   = head_vc[Q*VCW +: VCW];
         assign offer[Q]             = grant[8*s+i];
         assign slice_accept[8*s+i]  = accept[Q];
@@ -99,6 +101,7 @@ module switch_alloc (
         .clk             (clk),
         .rst_n           (rst_n),
         .request         (slice_request[8*s +: 8]),
+        .head_valid      (slice_head_valid[8*s +: 8]),
         .request_vc      (slice_head_vc[8*s*VCW +: 8*VCW]),
         .credit_one      (credit_one[s*VCS +: VCS]),
         .served          (slice_accept[8*s +: 8]),

@@ -36,6 +36,7 @@ module switch_grant_arbiter (
   input  wire                          clk,
   input  wire                          rst_n,
   input  wire [7:0]                    request,
+  input  wire [7:0]                    head_valid,
   input  wire [8*`XBAR_VCW-1:0]        request_vc,
   input  wire [`XBAR_VCS_PER_PORT-1:0] credit_one,
   input  wire [7:0]                    served,
@@ -78,8 +79,11 @@ module switch_grant_arbiter (
       wire [7:0]  served_on_vc;
       wire [63:0] ahead;
 
+      // A head of a VC at one credit requests, since that credit is
+      // available, so the queue heads stand for the requests here and keep
+      // the choice off the credit-available path.
       for (i = 0; i < 8; i = i + 1) begin : g_on
-        assign on_vc[i]        = request[i] & (request_vc[i*VCW +: VCW] == v);
+        assign on_vc[i]        = head_valid[i] & (request_vc[i*VCW +: VCW] == v);
         assign served_on_vc[i] = served_q[i] & (served_vc_q == v);
       end
 

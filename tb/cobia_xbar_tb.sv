@@ -262,6 +262,8 @@ module cobia_xbar_tb;
   int          slice_delay_max;
   int          slice_pace      [SLICES];
   bit          slice_turns     [SLICES];
+  bit          slice_logging   [SLICES];
+  int          slice_log       [SLICES][$];
   int          slice_turn      [SLICES];
   int          slice_last_free [SLICES];
   logic [FLIT-1:0] last_flit   [SLICES];
@@ -601,6 +603,8 @@ module cobia_xbar_tb;
     delivered_inst[inst]++;
     slice_rx[s][vc_of(inst, cls)]++;
     slice_port_vc_rx[s][entry.port][vc_of(inst, cls)]++;
+    if (slice_logging[s])
+      slice_log[s].push_back(entry.port);
 
     // flits of other ports between two of this port's, while it had one queued
     slice_port_rx[s][entry.port]++;
@@ -3366,6 +3370,89 @@ module cobia_xbar_tb;
       quiesce(3000);
     endtask
 
+    // Every port sends VC vc to slice s alone, and the slice frees one entry
+    // every pace cycles, so each credit of the VC reaches an empty counter
+    // and every port requests it. Each such credit is the slice's last, and
+    // goes to the port served least recently on the VC. The ports start one
+    // by one in a scrambled order, each once the credits are scarce, so
+    // that order differs from the grant pointer's. Once every port has
+    // been served, each eight deliveries in a row must come from eight
+    // different ports, and each credit must bring one flit.
+    static task rotation(input int s, input int vc, input int pace);
+      int seen;
+      int first;
+      int port;
+
+      slice_pace[s] = pace;
+      for (int k = 0; k < PORTS; k++) begin
+        port = (3 * k + s + vc) % PORTS;
+        stream(port, 0, 1, 0, 16'(1 << vc), 8'(1 << s), -1);
+        cycles((k == 0) ? 4 * pace : 3 * pace);
+      end
+      cycles(2 * pace * PORTS);
+      slice_log[s].delete();
+      slice_logging[s] = 1'b1;
+      cycles(pace * 4 * PORTS);
+      slice_logging[s] = 1'b0;
+
+      // one flit for each credit: a credit left unused for a pace period
+      // shows as a missing flit
+      if (slice_log[s].size() < 4 * PORTS - 1)
+        fail($sformatf("slice %0d took %0d flits of VC %0d in %0d cycles at pace %0d, against %0d credits",
+                       s, slice_log[s].size(), vc, pace * 4 * PORTS, pace, 4 * PORTS));
+      first = -1;
+      for (int n = 0; n + PORTS <= slice_log[s].size() && first < 0; n++) begin
+        seen = 0;
+        for (int k = 0; k < PORTS; k++)
+          seen |= 1 << slice_log[s][n + k];
+        if (seen != (1 << PORTS) - 1)
+          first = n;
+      end
+      if (first >= 0) begin
+        string ports;
+        ports = "";
+        for (int k = 0; k < PORTS; k++)
+          ports = {ports, $sformatf(" %0d", slice_log[s][first + k])};
+        fail($sformatf("slice %0d VC %0d: deliveries %0d to %0d came from ports%s, not eight different ones",
+                       s, vc, first, first + PORTS - 1, ports));
+      end
+      slice_pace[s] = 0;
+      quiesce(3000);
+    endtask
+
+    // Every port sends VC vc to slice s alone at full rate, with the slice
+    // freeing its entries at once. The slice grants round-robin, and each
+    // port keeps requests queued, so each must send at least 80% of an even
+    // eighth of the slice's flits.
+    static task hot_share(input int s, input int vc);
+      int baseline [PORTS];
+      int count;
+      int total;
+      int fewest;
+
+      for (int p = 0; p < PORTS; p++)
+        stream(p, 0, 1, 0, 16'(1 << vc), 8'(1 << s), -1);
+      cycles(200);
+      for (int p = 0; p < PORTS; p++)
+        baseline[p] = slice_port_rx[s][p];
+      cycles(400);
+      total = 0;
+      for (int p = 0; p < PORTS; p++)
+        total += slice_port_rx[s][p] - baseline[p];
+      fewest = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        count = slice_port_rx[s][p] - baseline[p];
+        if (total == 0 || 10 * PORTS * count < 8 * total)
+          fail($sformatf("port %0d sent %0d of the %0d flits of VC %0d to slice %0d among eight ports",
+                         p, count, total, vc, s));
+        if (fewest < 0 || count < fewest)
+          fewest = count;
+      end
+      $display("starvation: slice %0d, eight ports on VC %0d at full rate, %0d of %0d flits at least from each",
+               s, vc, fewest, total);
+      quiesce(3000);
+    endtask
+
     static task run_starvation();
       int slice;
       slice = 3;
@@ -3415,6 +3502,17 @@ module cobia_xbar_tb;
         crowd_share(s, s + 1, s % VCS, (s + 5) % VCS, 3);
       for (int shift = 0; shift < SLICES; shift++)
         stalled_beside(shift);
+
+      // Every port on one VC at one slice with credits to spare
+      for (int s = 0; s < SLICES; s++)
+        hot_share(s, (s + 3) % VCS);
+
+      // Every port on one VC at one slice with one credit at a time, for
+      // every slice and VC
+      for (int vc = 0; vc < VCS; vc++)
+        for (int s = 0; s < SLICES; s++)
+          rotation(s, vc, 9);
+      $display("starvation: every slice and VC, eight ports in turn on each last credit");
 
       // A port with three VCs for one slice beside ports with two of them
       for (int first = 0; first < 4; first++)
@@ -3722,7 +3820,7 @@ module cobia_xbar_tb;
 
   initial begin
     int limit;
-    limit = 150000;
+    limit = 400000;
     void'($value$plusargs("watchdog=%d", limit));
     #1;
     repeat (limit) @(posedge clk);
