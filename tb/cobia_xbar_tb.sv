@@ -264,6 +264,7 @@ module cobia_xbar_tb;
   bit          slice_turns     [SLICES];
   bit          slice_logging   [SLICES];
   int          slice_log       [SLICES][$];
+  int          slice_log_cycle [SLICES][$];
   int          slice_turn      [SLICES];
   int          slice_last_free [SLICES];
   logic [FLIT-1:0] last_flit   [SLICES];
@@ -603,8 +604,10 @@ module cobia_xbar_tb;
     delivered_inst[inst]++;
     slice_rx[s][vc_of(inst, cls)]++;
     slice_port_vc_rx[s][entry.port][vc_of(inst, cls)]++;
-    if (slice_logging[s])
+    if (slice_logging[s]) begin
       slice_log[s].push_back(entry.port);
+      slice_log_cycle[s].push_back(cycle);
+    end
 
     // flits of other ports between two of this port's, while it had one queued
     slice_port_rx[s][entry.port]++;
@@ -3377,7 +3380,7 @@ module cobia_xbar_tb;
     // by one in a scrambled order, each once the credits are scarce, so
     // that order differs from the grant pointer's. Once every port has
     // been served, each eight deliveries in a row must come from eight
-    // different ports, and each credit must bring one flit.
+    // different ports, and each credit must bring a flit within the pace.
     static task rotation(input int s, input int vc, input int pace);
       int seen;
       int first;
@@ -3391,15 +3394,20 @@ module cobia_xbar_tb;
       end
       cycles(2 * pace * PORTS);
       slice_log[s].delete();
+      slice_log_cycle[s].delete();
       slice_logging[s] = 1'b1;
       cycles(pace * 4 * PORTS);
       slice_logging[s] = 1'b0;
 
-      // one flit for each credit: a credit left unused for a pace period
-      // shows as a missing flit
+      // one flit for each credit, each taken as soon as it can be: a credit
+      // left unused shows as a gap longer than the pace
       if (slice_log[s].size() < 4 * PORTS - 1)
         fail($sformatf("slice %0d took %0d flits of VC %0d in %0d cycles at pace %0d, against %0d credits",
                        s, slice_log[s].size(), vc, pace * 4 * PORTS, pace, 4 * PORTS));
+      for (int n = 1; n < slice_log_cycle[s].size(); n++)
+        if (slice_log_cycle[s][n] - slice_log_cycle[s][n - 1] > pace + 2)
+          fail($sformatf("slice %0d VC %0d: %0d cycles between deliveries %0d and %0d at pace %0d",
+                         s, vc, slice_log_cycle[s][n] - slice_log_cycle[s][n - 1], n - 1, n, pace));
       first = -1;
       for (int n = 0; n + PORTS <= slice_log[s].size() && first < 0; n++) begin
         seen = 0;
