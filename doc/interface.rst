@@ -320,8 +320,8 @@ The cases below are those in which two requests meet on one resource.
    * - two ports send to one slice in one cycle
      - both are delivered, one per cycle, in an order that is free. Each
        slice grants round-robin, except that while it holds one credit of a
-       VC, only the port served least recently on that VC among those that
-       request it may take it. Scarce credits of one VC therefore go round
+       VC, that credit goes to the port served least recently on that VC
+       among those that request it. Scarce credits of one VC therefore go round
        the ports that share it, whatever other VCs they send. For every port
        and every VC for which it has flits for a slice, with P ports
        requesting the slice: in cycles in which the port requests that VC,

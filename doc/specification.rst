@@ -284,20 +284,24 @@ withdrawn for losing an arbitration.
 
 The allocator runs one grant and accept iteration per cycle. A queue head
 requests its slice if the slice counter of its VC is not zero. Each slice
-grants round-robin from its grant pointer among the requests that may be
-granted, and each input accepts one granting slice, round-robin from its
-accept pointer. Pointers change only on an accepted grant: the grant pointer
-moves one beyond the input, and the accept pointer one beyond the slice. An
-accepted grant pops the queue, takes one slice credit and is registered at
-edge 5, together with every returned request.
+picks one request round-robin from its grant pointer and grants it, or
+passes the grant on as below, and each input accepts one granting slice,
+round-robin from its accept pointer. Pointers change only on an accepted
+grant: the grant pointer moves one beyond the input picked, and the accept
+pointer one beyond the slice. An accepted grant pops the queue, takes one
+slice credit and is registered at edge 5, together with every returned
+request.
 
 Each slice keeps, for each VC, the order in which the inputs were last served
 on it: an input served on a VC goes behind every other input in that VC's
-order. While the slice's counter of a VC is at one, only the input served
-least recently on that VC among those that request it may be granted on it;
-the other requests on the VC stay queued. Every other request may be
-granted. Scarce credits of one VC therefore go round the inputs that share
-it, whatever other VCs they send. Requests are masked by credit, so without
+order. While the slice's counter of a VC is at one, a pick on that VC is
+granted to the input served least recently on that VC among those that
+request it, in place of the input picked; the other requests on the VC stay
+queued. Scarce credits of one VC therefore go round the inputs that share
+it, whatever other VCs they send. The least-recently-served requester is
+worked out from the queue heads beside the round-robin pick, which only
+selects it, so that it stays off the path from the credit-available
+registers. Requests are masked by credit, so without
 the order a pointer alone could pass an input every time: between two credits
 of one VC, a grant of another VC moves the pointer past it, and the next
 credit goes to the input of that VC that follows the pointer. With credits to
@@ -306,11 +310,12 @@ pointers spread their choices apart under load; a least-recently-served order
 across all VCs in each slice kept the slices' choices alike and cost a
 quarter of the throughput with every VC in use (section 13.1).
 
-The bound follows from two facts. First, the least-recently-served requester
-of a VC may be granted in every cycle, and its request stays queued until it
-is served or the VC's counter reaches zero, which only its own grant can
-bring about. The pointer therefore never passes it, and it takes one of the
-slice's next eight grants. Second, an input served on a VC goes behind every
+The bound follows from two facts. First, the pick is the first request from
+the pointer, so the pointer never passes a requesting input, and the
+least-recently-served requester of a VC keeps its request queued until it is
+served or the VC's counter reaches zero, which only its own grant can bring
+about. A pick that reaches it grants it, so it takes one of the slice's next
+eight grants. Second, an input served on a VC goes behind every
 other input in that VC's order until they are served on it. So, for every
 input and every VC on which it requests a slice:
 
@@ -838,7 +843,7 @@ given below.
      - at least 0.60 (0.59 at 12 VCs)
    * - ``uniform_all``, every VC
      - ``uniform_all_flits_per_port``
-     - 0.867 (0.896 at 12 VCs)
+     - 0.862 (0.888 at 12 VCs)
      - at least 0.84
    * - ``uniform_all``, every VC
      - ``grant_front_max``, grants taken by others while the input is the
@@ -848,7 +853,7 @@ given below.
    * - ``uniform_all``, every VC
      - ``grant_wait_max``, grants taken by others while an input keeps
        requesting
-     - 15 (21 at 12 VCs)
+     - 15 (15 at 12 VCs)
      - 
    * - ``isolation``
      - ``isolation_change_pct``

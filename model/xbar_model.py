@@ -519,11 +519,12 @@ class Switch:
         self.config = config
         self.queue = [[deque() for _ in range(SLICES)] for _ in range(PORTS)]
         self.counter = [[0] * vcs for _ in range(SLICES)]
-        # Each slice grants round-robin from its pointer, which moves one
-        # beyond each accepted grant. It keeps for each VC the order in which
-        # the inputs were last served on it, and while it holds exactly one
-        # credit of a VC, only the input served least recently on that VC
-        # among those that request it may take it. The withdraw mode models
+        # Each slice picks round-robin from its pointer, which moves one
+        # beyond the input picked for each accepted grant. It keeps for each
+        # VC the order in which the inputs were last served on it, and while
+        # it holds exactly one credit of a VC, a pick on that VC is granted
+        # to the input served least recently on it among those that request
+        # it. The withdraw mode models
         # the earlier design of review finding SR-1, whose slices returned
         # every request that was not accepted.
         self.grant_pointer = [0] * SLICES
@@ -639,15 +640,18 @@ class Switch:
                         front[s][v] = i
                         break
 
-        # grant per slice
+        # grant per slice: a round-robin pick, passed on to the VC's
+        # least-recently-served requester when the VC is at its last credit
         granted = [[] for _ in range(PORTS)]
+        picked = [None] * SLICES
         for s in range(SLICES):
-            eligible = [requesting[i][s] and (self.counter[s][head[i][s]] != 1 or config.withdraw
-                                              or front[s][head[i][s]] == i)
-                        for i in range(PORTS)]
             for k in range(PORTS):
                 i = (self.grant_pointer[s] + k) % PORTS
-                if eligible[i]:
+                if requesting[i][s]:
+                    picked[s] = i
+                    v = head[i][s]
+                    if self.counter[s][v] == 1 and not config.withdraw:
+                        i = front[s][v]
                     granted[i].append(s)
                     break
         requested = [row[:] for row in requesting]
@@ -663,7 +667,7 @@ class Switch:
             v = self.queue[i][s].popleft()
             self.counter[s][v] -= 1
             check(self.counter[s][v] >= 0, f"slice {s} VC {v} counter below zero")
-            self.grant_pointer[s] = (i + 1) % PORTS
+            self.grant_pointer[s] = (picked[s] + 1) % PORTS
             self.vc_order[s][v].remove(i)
             self.vc_order[s][v].append(i)
             self.accept_pointer[i] = (s + 1) % SLICES

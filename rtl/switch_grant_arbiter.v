@@ -2,33 +2,35 @@
 // switch_grant_arbiter.v : grant arbiter of one slice
 // ============================================================================
 //
-// The slice grants round-robin from a pointer that moves to one beyond the
-// input whose grant was taken, as in iSLIP, so the slices' choices spread
-// under load. Requests are masked by credit, so an input whose VC has no
-// credit at the slice drops its request until a credit returns.
+// The slice picks round-robin among its requests from a pointer that moves
+// to one beyond the input picked for a grant that was taken, as in iSLIP, so
+// the slices' choices spread under load. Requests are masked by credit, so
+// an input whose VC has no credit at the slice drops its request until a
+// credit returns.
 //
 // The slice keeps, for each VC, the order in which the inputs were last
-// served on it. While the slice holds exactly one credit of a VC, only the
-// input served least recently on that VC among those that request it may
-// take it; the other requests on the VC stay queued but are not granted.
-// Scarce credits of one VC therefore go round the inputs that share it,
-// whatever other VCs they send.
+// served on it. While the slice holds exactly one credit of a VC, a pick on
+// that VC is granted to the input served least recently on the VC among
+// those that request it, in place of the input picked. Scarce credits of one
+// VC therefore go round the inputs that share it, whatever other VCs they
+// send.
 //
-// Bound: the least-recently-served requester of a VC may take a grant in
-// every cycle, and a request stays queued until it is served or the VC's
-// credit runs out, which only that requester's grant can do. The pointer
-// therefore never passes it, and it takes one of the slice's next eight
-// grants. An input served on the VC goes behind every other input in that
-// VC's order. So in cycles in which an input requests a VC, each other input
-// takes the VC's last credit at most once before the input is served on it,
-// and while no input served less recently on the VC requests it, the input
-// takes one of the slice's next eight grants. With no credit down to its last, every request may be
-// granted and stays queued, so a requesting input waits for at most seven
-// grants, as in iSLIP.
+// Bound: the pick is the first request from the pointer, so the pointer
+// never passes a requesting input. The least-recently-served requester of a
+// VC keeps its request queued until it is served or the VC's credit runs
+// out, which only its own grant can do, and a pick that reaches it grants
+// it, so it takes one of the slice's next eight grants. An input served on
+// the VC goes behind every other input in that VC's order. So in cycles in
+// which an input requests a VC, each other input takes the VC's last credit
+// at most once before the input is served on it, and while no input served
+// less recently on the VC requests it, the input takes one of the slice's
+// next eight grants. With no credit down to its last, every pick is granted
+// and every request stays queued, so a requesting input waits for at most
+// seven grants, as in iSLIP.
 //
-// The served input and its VC are registered, and the pointer and the order
-// are moved at the start of the next cycle, off the end of the allocation
-// path.
+// The pick, the served input and its VC are registered, and the pointer and
+// the order are moved at the start of the next cycle, off the end of the
+// allocation path.
 
 `include "xbar_config.vh"
 
@@ -52,12 +54,12 @@ module switch_grant_arbiter (
   reg  [VCS*PAIRS-1:0] older_q;
   reg  [7:0]           pointer_q;
   reg  [7:0]           served_q;
+  reg  [7:0]           pick_q;
   reg  [VCW-1:0]       served_vc_q;
 
   wire [VCS*PAIRS-1:0] older;
   wire [VCS*8-1:0]     last_first;
-  wire [7:0]           last_refused;
-  wire [7:0]           eligible;
+  wire [7:0]           pick;
   wire [7:0]           pointer;
   wire                 moved;
 
@@ -65,9 +67,11 @@ module switch_grant_arbiter (
     pair_index = i*7 - (i*(i-1))/2 + (j - i - 1);
   endfunction
 
-  // An accepted grant moves the pointer one beyond the served input.
+  // An accepted grant moves the pointer one beyond the input picked
+  // round-robin, which is the served input unless the grant was passed on
+  // to a VC's least-recently-served requester.
   assign moved   = |served_q;
-  assign pointer = moved ? {served_q[6:0], served_q[7]} : pointer_q;
+  assign pointer = moved ? {pick_q[6:0], pick_q[7]} : pointer_q;
 
   // Order and last-credit choice for each VC
   genvar v;
@@ -107,27 +111,54 @@ module switch_grant_arbiter (
     end
   endgenerate
 
-  // A request on a VC down to its last credit is granted only to the input
-  // served least recently on it.
+  // The slice picks round-robin among all requests. If the pick's VC is
+  // down to its last credit and another requester of that VC was served less
+  // recently on it, the grant goes to that VC's least-recently-served
+  // requester instead. Each input's target is worked out from the queue
+  // heads beside the round-robin, so the pick only selects a row.
+  wire [63:0] target;
+
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_eligible
-      wire [VCS-1:0] refused_on;
+    for (i = 0; i < 8; i = i + 1) begin : g_target
+      wire [VCS-1:0] on_own;
+      wire [7:0]     front_of_own;
+      wire           keep;
+      integer        m;
+      reg   [7:0]    front_or;
 
       for (v = 0; v < VCS; v = v + 1) begin : g_vc
-        assign refused_on[v] = credit_one[v] & (request_vc[i*VCW +: VCW] == v) & ~last_first[8*v+i];
+        assign on_own[v] = (request_vc[i*VCW +: VCW] == v);
       end
 
-      assign last_refused[i] = |refused_on;
+      always @(*) begin
+        front_or = 8'd0;
+        for (m = 0; m < VCS; m = m + 1)
+          front_or = front_or | ({8{on_own[m]}} & last_first[8*m +: 8]);
+      end
+
+      assign front_of_own = front_or;
+      assign keep         = ~|(on_own & credit_one) | front_of_own[i];
+      assign target[8*i +: 8] = keep ? (8'd1 << i) : front_of_own;
     end
   endgenerate
 
-  assign eligible = request & ~last_refused;
-
   switch_rr_arbiter u_round_robin (
-    .request (eligible),
+    .request (request),
     .pointer (pointer),
-    .grant   (grant)
+    .grant   (pick)
   );
+
+  generate
+    for (j = 0; j < 8; j = j + 1) begin : g_grant
+      wire [7:0] column;
+
+      for (i = 0; i < 8; i = i + 1) begin : g_row
+        assign column[i] = pick[i] & target[8*i+j];
+      end
+
+      assign grant[j] = |column;
+    end
+  endgenerate
 
   // Served input and its VC
   reg [VCW-1:0] served_vc;
@@ -151,6 +182,7 @@ module switch_grant_arbiter (
 
   always @(posedge clk) begin
     served_q    <= {8{rst_n}} & served;
+    pick_q      <= pick;
     served_vc_q <= served_vc;
   end
 
