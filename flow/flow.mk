@@ -152,6 +152,9 @@ cts_script_xbar_ingress := cts.tcl
 cts_script_xbar_switch  := cts.tcl
 cts_script_cobia_xbar   := cts_top.tcl
 
+# The switch brings its own setup repair after the tree (cts.tcl sources it).
+cts_inputs_xbar_switch  := $(FLOW_SCRIPTS)/cts_repair_xbar_switch.tcl
+
 # The top balances each partition pin to that partition's routed latency.
 cts_inputs_cobia_xbar   := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/reports/6_final_clock.txt)
 

@@ -332,6 +332,125 @@ if {abs($insertion - $insertion_budget) > $budget_tolerance} {
 }
 
 # ------------------------------------------------------------------------------
+# Leaf sizes
+# ------------------------------------------------------------------------------
+
+# The leaves of one tree differ by up to 26 ps on the ingress's gated flit
+# clocks, whose sixteen leaves all come out as BUFx16f (run 023, placement
+# estimate). Each leaf that drives registers takes the size, from BUFx16f
+# down to BUFx4, that brings its registers' mean nearest the mean of all
+# registers: all leaves try each size together, one timing update a size.
+# BUFx4 is the smallest, to keep the leaves' slew well inside the limit.
+# The register file clock buffers are sized again in the same way against
+# the same mean, since the steps above moved it. Sizes tried together leave
+# each buffer's load on its parent unlike the final mix, so the buffers
+# still furthest off then try each size alone, up to 24 of them.
+set leaf_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                BUFx4_ASAP7_75t_L}
+proc register_leaves {} {
+  set groups [dict create]
+  foreach entry [clock_arrivals clk slow] {
+    set pin [sta::find_pin [lindex $entry 0]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [string match clkbuf_sram_* [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend groups [[$driver getInst] getName] $pin
+  }
+  return $groups
+}
+proc group_means {groups} {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  dict for {buffer pins} $groups {
+    set times {}
+    foreach pin $pins {
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $arrival clk slow]} {
+        lappend times [expr {1e12 * [dict get $arrival clk slow]}]
+      }
+    }
+    if {[llength $times]} {
+      dict set found $buffer [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $found
+}
+proc size_to_mean {groups sizes target} {
+  set block [ord::get_db_block]
+  set best [dict create]
+  foreach size $sizes {
+    dict for {buffer pins} $groups {
+      [$block findInst $buffer] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    dict for {buffer arrival} [group_means $groups] {
+      set error [expr {abs($arrival - $target)}]
+      if {![dict exists $best $buffer] || $error < [lindex [dict get $best $buffer] 1]} {
+        dict set best $buffer [list $size $error]
+      }
+    }
+  }
+  dict for {buffer entry} $best {
+    [$block findInst $buffer] swapMaster [[ord::get_db] findMaster [lindex $entry 0]]
+  }
+  estimate_parasitics -placement
+  return [dict size $best]
+}
+set size_groups [register_leaves]
+set sram_groups [dict create]
+foreach buffer $sram_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      dict lappend sram_groups [$buffer getName] \
+        [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set size_target [lindex [insertion_summary [clock_arrivals clk slow]] 0]
+set leaves [size_to_mean $size_groups $leaf_sizes $size_target]
+set srams [size_to_mean $sram_groups $sram_sizes $size_target]
+
+set off {}
+dict for {buffer arrival} [group_means [dict merge $size_groups $sram_groups]] {
+  lappend off [list $buffer [expr {abs($arrival - $size_target)}]]
+}
+set refined 0
+foreach entry [lrange [lsort -real -decreasing -index 1 $off] 0 23] {
+  lassign $entry buffer error
+  if {$error <= 3.0} {
+    break
+  }
+  set sizes [expr {[dict exists $sram_groups $buffer] ? $sram_sizes : $leaf_sizes}]
+  set group [dict create $buffer [expr {[dict exists $sram_groups $buffer] ?
+    [dict get $sram_groups $buffer] : [dict get $size_groups $buffer]}]]
+  set inst [$block findInst $buffer]
+  set best_size [[$inst getMaster] getName]
+  set best_error $error
+  foreach size $sizes {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    set trial [expr {abs([dict get [group_means $group] $buffer] - $size_target)}]
+    if {$trial < $best_error} {
+      set best_size $size
+      set best_error $trial
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_size]
+  incr refined
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [insertion_summary [clock_arrivals clk slow]] mean least greatest
+utl::report "leaf sizes: $leaves leaves and $srams register file buffers sized, $refined sized\
+  alone; clk mean [format %.1f $mean], least [format %.1f $least], greatest\
+  [format %.1f $greatest] ps"
+
+# ------------------------------------------------------------------------------
 # Early leaves
 # ------------------------------------------------------------------------------
 
@@ -427,7 +546,14 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# A level can bring its own setup repair (cts_repair_LEVEL.tcl, a stage
+# input of that level only).
+set repair_hook $::env(FLOW_SCRIPTS)/cts_repair_$flow_level.tcl
+if {[file exists $repair_hook]} {
+  source $repair_hook
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 # Every switch input is a port register, and each needs two or three hold
 # buffers at the fast corner, which is more than the default share allows.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
