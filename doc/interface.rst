@@ -319,16 +319,17 @@ The cases below are those in which two requests meet on one resource.
      - Outcome
    * - two ports send to one slice in one cycle
      - both are delivered, one per cycle, in an order that is free. Each
-       slice grants round-robin, except that while it holds one credit of a
-       VC, that credit goes to the port served least recently on that VC
-       among those that request it. Scarce credits of one VC therefore go round
+       slice grants round-robin, except that while it holds one or two
+       credits of a VC, they go to the port served least recently on that
+       VC among those that request it. Scarce credits of one VC therefore go round
        the ports that share it, whatever other VCs they send. For every port
        and every VC for which it has flits for a slice, with P ports
        requesting the slice: in cycles in which the port requests that VC,
-       each other port takes the slice's last credit of it at most once
-       before the port is served on it (P - 1 in all, at most seven); while no port served less recently on
+       each other port takes one of the slice's last two credits of it at
+       most once before the port is served on it (P - 1 in all, at most
+       seven); while no port served less recently on
        that VC requests it, the port takes one of the slice's next P grants;
-       and while no credit of the slice is down to its last (for example
+       and while no counter of the slice is at one or two (for example
        eight ports on different VCs with credits to spare), it waits for at
        most seven grants. A port requests from the sixth cycle after a
        credit of its VC was on ``slc_credit_valid[s]``, so it is never passed

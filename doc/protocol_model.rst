@@ -167,9 +167,9 @@ per port and cycle, the limit of requests in flight, and a new flit that goes
 straight into a window with room.
 
 The model grants from a round-robin pointer alone and leaves out the switch's
-rule for a VC's last credit (Cobia-XBAR specification, section 5.2), so its
-bounded wait below is that of the pointer. The last-credit rule and its bounds
-are checked by the cycle-level reference model instead.
+rule for a VC's last two credits (Cobia-XBAR specification, section 5.2), so
+its bounded wait below is that of the pointer. That rule and its bounds are
+checked by the cycle-level reference model instead.
 
 The sizes are listed below.
 

@@ -284,54 +284,71 @@ withdrawn for losing an arbitration.
 
 The allocator runs one grant and accept iteration per cycle. A queue head
 requests its slice if the slice counter of its VC is not zero. Each slice
-picks one request round-robin from its grant pointer and grants it, or
-passes the grant on as below, and each input accepts one granting slice,
-round-robin from its accept pointer. Pointers change only on an accepted
-grant: the grant pointer moves one beyond the input picked, and the accept
-pointer one beyond the slice. An accepted grant pops the queue, takes one
-slice credit and is registered at edge 5, together with every returned
-request.
+grants round-robin from its grant pointer among the requests that may be
+granted, and each input accepts one granting slice, round-robin from its
+accept pointer. Pointers change only on an accepted grant: the grant pointer
+moves one beyond the input, and the accept pointer one beyond the slice. An
+accepted grant pops the queue, takes one slice credit and is registered at
+edge 5, together with every returned request.
 
 Each slice keeps, for each VC, the order in which the inputs were last served
 on it: an input served on a VC goes behind every other input in that VC's
-order. While the slice's counter of a VC is at one, a pick on that VC is
-granted to the input served least recently on that VC among those that
-request it, in place of the input picked; the other requests on the VC stay
-queued. Scarce credits of one VC therefore go round the inputs that share
-it, whatever other VCs they send. The least-recently-served requester is
-worked out from the queue heads beside the round-robin pick, which only
-selects it, so that it stays off the path from the credit-available
-registers. Requests are masked by credit, so without
-the order a pointer alone could pass an input every time: between two credits
-of one VC, a grant of another VC moves the pointer past it, and the next
-credit goes to the input of that VC that follows the pointer. With credits to
-spare, no counter is at one and the slices grant as iSLIP does, and their
-pointers spread their choices apart under load; a least-recently-served order
-across all VCs in each slice kept the slices' choices alike and cost a
-quarter of the throughput with every VC in use (section 13.1).
+order. While the slice's counter of a VC is at one or two, only the input
+served least recently on that VC among those that request it may be granted
+on it; the other requests on the VC stay queued. Scarce credits of one VC
+therefore go round the inputs that share it, whatever other VCs they send.
+The rule covers the last two credits rather than the last one, since with
+the last one alone a round-robin grant at two credits can fall to the same
+input at each credit of a steady pace: an input that shared the VC and sent
+a second VC then took 38 of 102 flits of the shared VC in a trial of run
+023. Requests are masked by
+credit, so without the order a pointer alone could pass an input every time:
+between two credits of one VC, a grant of another VC moves the pointer past
+it, and the next credit goes to the input of that VC that follows the
+pointer. With credits to spare, no counter is at one or two and the slices
+grant as iSLIP does, and their pointers spread their choices apart under
+load; a least-recently-served order across all VCs in each slice kept the
+slices' choices alike and cost a quarter of the throughput with every VC in
+use (section 13.1).
 
-The bound follows from two facts. First, the pick is the first request from
-the pointer, so the pointer never passes a requesting input, and the
-least-recently-served requester of a VC keeps its request queued until it is
-served or the VC's counter reaches zero, which only its own grant can bring
-about. A pick that reaches it grants it, so it takes one of the slice's next
-eight grants. Second, an input served on a VC goes behind every
-other input in that VC's order until they are served on it. So, for every
-input and every VC on which it requests a slice:
+The choice is worked out from the queue heads in the cycle before it is
+used and registered, so that it stays off the allocation path, which runs
+from the credit-available registers through the grant and accept arbiters
+back to the counters. A head of a VC at one or two credits always requests,
+that credit being available. The choice for a cycle is the input served
+least recently among those with a head of the VC in the cycle before. It
+holds if the inputs with a head of the VC are those of the cycle before and
+no input was served on the VC then, and a choice that holds is the
+least-recently-served requester of the VC. Where a VC at one or two credits
+has a head and its choice does not hold, the slice grants nothing in that
+cycle. While nothing is granted, counters only rise and the heads of a VC
+that holds credit are only added, so such a wait ends; it lasts one cycle
+where the requests for a credit arrive together.
 
-* in cycles in which the input requests the VC, each other input takes the
-  slice's last credit of it at most once before the input is served on it,
-  seven in all with eight ports;
+The bound follows from two facts. First, the least-recently-served requester
+of a VC may be granted in every cycle in which the slice grants, and its
+request stays queued until it is served or the VC's counter reaches zero,
+which only its own grant can bring about. The pointer therefore never passes
+it, and it takes one of the slice's next eight grants. Second, an input
+served on a VC goes behind every other input in that VC's order until they
+are served on it. So, for every input and every VC on which it requests a
+slice:
+
+* in cycles in which the input requests the VC, each other input takes one
+  of the slice's last two credits of it at most once before the input is
+  served on it, seven in all with eight ports;
 * while no input served less recently on that VC requests it, the input
   takes one of the slice's next eight grants, whatever the credits;
-* with no counter of the slice at one, it takes one of the slice's next eight
-  grants, that is, it waits for at most seven, as in iSLIP.
+* with no counter of the slice at one or two, the slice never waits, and
+  the input takes one of the slice's next eight grants, that is, it waits
+  for at most seven, as in iSLIP.
 
 An input served less recently on the VC that requests it is itself served
 within eight grants, and then goes behind the input, so an input that keeps
 requesting a VC while the slice returns credits of it is never passed over
-without end. The reference model checks the first two bounds in every cycle
-(section 13.1).
+without end. The reference model applies the rule without the wait of the
+registered choice and checks the first two bounds in every cycle (section
+13.1).
 
 A credit on ``slc_credit_valid[s]`` in cycle 0 passes six registers before a
 new request for it reaches the allocator: the top's slice credit register,
@@ -819,8 +836,9 @@ points of the M9 straps under a 16 um pad. Each SRAM macro is taken at
 slice models that return each credit one cycle after delivery. It checks
 order, loss, duplicates, credit conservation on both sides, the counter cap,
 the requests in flight and the switch queues in every cycle, and the two
-bounds of section 5.2: no switch input takes a slice's last credit of a VC
-twice while another input requests that VC and has not been served on it, and
+bounds of section 5.2: no switch input takes one of a slice's last two
+credits of a VC twice while another input requests that VC and has not been
+served on it, and
 an input that requests a VC with no input served less recently on it
 requesting it takes one of the slice's next eight grants. Its figures, over
 2,000 cycles after 500 of warm-up with seed 1 and a window of 10 entries, are
@@ -843,7 +861,7 @@ given below.
      - at least 0.60 (0.59 at 12 VCs)
    * - ``uniform_all``, every VC
      - ``uniform_all_flits_per_port``
-     - 0.862 (0.888 at 12 VCs)
+     - 0.868 (0.895 at 12 VCs)
      - at least 0.84
    * - ``uniform_all``, every VC
      - ``grant_front_max``, grants taken by others while the input is the
@@ -853,7 +871,7 @@ given below.
    * - ``uniform_all``, every VC
      - ``grant_wait_max``, grants taken by others while an input keeps
        requesting
-     - 15 (15 at 12 VCs)
+     - 20 (20 at 12 VCs)
      - 
    * - ``isolation``
      - ``isolation_change_pct``

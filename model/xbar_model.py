@@ -519,19 +519,21 @@ class Switch:
         self.config = config
         self.queue = [[deque() for _ in range(SLICES)] for _ in range(PORTS)]
         self.counter = [[0] * vcs for _ in range(SLICES)]
-        # Each slice picks round-robin from its pointer, which moves one
-        # beyond the input picked for each accepted grant. It keeps for each
-        # VC the order in which the inputs were last served on it, and while
-        # it holds exactly one credit of a VC, a pick on that VC is granted
-        # to the input served least recently on it among those that request
-        # it. The withdraw mode models
+        # Each slice grants round-robin from its pointer, which moves one
+        # beyond each accepted grant. It keeps for each VC the order in which
+        # the inputs were last served on it, and while it holds one or two
+        # credits of a VC, only the input served least recently on that VC
+        # among those that request it may take one. The switch works that
+        # input out in the cycle before and grants nothing in a cycle in
+        # which the choice does not hold; the model leaves that wait out.
+        # The withdraw mode models
         # the earlier design of review finding SR-1, whose slices returned
         # every request that was not accepted.
         self.grant_pointer = [0] * SLICES
         self.vc_order = [[list(range(PORTS)) for _ in range(vcs)] for _ in range(SLICES)]
-        # Bounds of the interface: each other input takes the last credit of
-        # a VC ahead of an input that requests it at most once until that
-        # input is served on the VC, and an input that requests a VC with no
+        # Bounds of the interface: each other input takes one of the last two
+        # credits of a VC ahead of an input that requests it at most once
+        # until that input is served on the VC, and an input that requests a VC with no
         # requester served less recently on it takes one of the slice's next
         # eight grants.
         self.last_takers = [[[set() for _ in range(vcs)] for _ in range(PORTS)] for _ in range(SLICES)]
@@ -640,22 +642,22 @@ class Switch:
                         front[s][v] = i
                         break
 
-        # grant per slice: a round-robin pick, passed on to the VC's
-        # least-recently-served requester when the VC is at its last credit
+        # grant per slice: round-robin among the requests that may be
+        # granted; on a VC with one or two credits left only the VC's
+        # least-recently-served requester may be
         granted = [[] for _ in range(PORTS)]
-        picked = [None] * SLICES
         for s in range(SLICES):
             for k in range(PORTS):
                 i = (self.grant_pointer[s] + k) % PORTS
-                if requesting[i][s]:
-                    picked[s] = i
-                    v = head[i][s]
-                    if self.counter[s][v] == 1 and not config.withdraw:
-                        i = front[s][v]
-                    granted[i].append(s)
-                    break
+                if not requesting[i][s]:
+                    continue
+                v = head[i][s]
+                if self.counter[s][v] in (1, 2) and not config.withdraw and front[s][v] != i:
+                    continue
+                granted[i].append(s)
+                break
         requested = [row[:] for row in requesting]
-        last = [[self.counter[s][v] == 1 for v in range(config.vcs)] for s in range(SLICES)]
+        last = [[self.counter[s][v] in (1, 2) for v in range(config.vcs)] for s in range(SLICES)]
 
         # accept per input
         served = [None] * SLICES
@@ -667,7 +669,7 @@ class Switch:
             v = self.queue[i][s].popleft()
             self.counter[s][v] -= 1
             check(self.counter[s][v] >= 0, f"slice {s} VC {v} counter below zero")
-            self.grant_pointer[s] = (picked[s] + 1) % PORTS
+            self.grant_pointer[s] = (i + 1) % PORTS
             self.vc_order[s][v].remove(i)
             self.vc_order[s][v].append(i)
             self.accept_pointer[i] = (s + 1) % SLICES
@@ -697,7 +699,7 @@ class Switch:
                 self.wait_grants_max = max(self.wait_grants_max, count)
                 if taken_vc == v and last[s][v] and not config.withdraw:
                     check(taker not in self.last_takers[s][k][v],
-                          f"input {taker} took the last credit of VC {v} at slice {s} "
+                          f"input {taker} took one of the last two credits of VC {v} at slice {s} "
                           f"twice while input {k} requested it")
                     self.last_takers[s][k][v].add(taker)
                 if front[s][v] == k and not config.withdraw:

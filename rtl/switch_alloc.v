@@ -4,7 +4,7 @@
 // Each slice grants round-robin from a pointer, as in iSLIP, and each input
 // accepts one of its grants round-robin. Requests are masked by credit, so
 // an input whose VC has no credit at a slice drops its request until a
-// credit returns. A slice's last credit of a VC goes to the input served
+// credit returns. A slice's last two credits of a VC go to the input served
 // least recently on that VC among those that request it
 // (switch_grant_arbiter.v).
 // ============================================================================
@@ -19,7 +19,7 @@ module switch_alloc (
   input  wire [63:0]                     arrival_valid,
   input  wire [64*`XBAR_VCW-1:0]         arrival_vc,
   input  wire [8*`XBAR_VCS_PER_PORT-1:0] credit_avail,
-  input  wire [8*`XBAR_VCS_PER_PORT-1:0] credit_one,
+  input  wire [8*`XBAR_VCS_PER_PORT-1:0] credit_few,
   output wire [63:0]                     pop,
   output wire [8*`XBAR_VCS_PER_PORT-1:0] take,
   output reg  [7:0]                      grant_valid_q,
@@ -103,7 +103,7 @@ module switch_alloc (
         .request         (slice_request[8*s +: 8]),
         .head_valid      (slice_head_valid[8*s +: 8]),
         .request_vc      (slice_head_vc[8*s*VCW +: 8*VCW]),
-        .credit_one      (credit_one[s*VCS +: VCS]),
+        .credit_few      (credit_few[s*VCS +: VCS]),
         .served          (slice_accept[8*s +: 8]),
         .grant           (grant[8*s +: 8])
       );

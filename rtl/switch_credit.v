@@ -15,7 +15,7 @@ module switch_credit (
   input  wire [8*`XBAR_VCS_PER_PORT-1:0]                 take,
   output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 credit_avail_q,
   output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 port_avail_q,
-  output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 credit_one_q,
+  output reg  [8*`XBAR_VCS_PER_PORT-1:0]                 credit_few_q,
   output wire [7:0]                                      credit_drop
 );
 
@@ -85,8 +85,8 @@ module switch_credit (
         wire [CB-1:0] kept_count;
         wire          kept_capped;
         wire          kept_nonzero;
-        wire          kept_one;
-        wire          kept_two;
+        wire          kept_few;
+        wire          kept_few_taken;
         wire          taken_nonzero;
 
         assign count    = base_q[(s*VCS+v)*CB +: CB] - {{(CB-1){1'b0}}, less_q[s*VCS+v]};
@@ -106,8 +106,8 @@ module switch_credit (
         // Without a taken credit
         assign kept_count   = (add_none | at_limit) ? count : ((add_one | near_limit) ? count_up : count_up_two);
         assign kept_nonzero = (|count) | (~add_none & ~at_limit);
-        assign kept_one     = (kept_count == {{(CB-1){1'b0}}, 1'b1});
-        assign kept_two     = (kept_count == {{(CB-2){1'b0}}, 2'd2});
+        assign kept_few     = (kept_count == {{(CB-1){1'b0}}, 1'b1}) | (kept_count == {{(CB-2){1'b0}}, 2'd2});
+        assign kept_few_taken     = (kept_count == {{(CB-2){1'b0}}, 2'd2}) | (kept_count == {{(CB-2){1'b0}}, 2'd3});
         assign over_one[v]  = (add_one & at_limit) | (add_two & near_limit);
         assign over_two[v]  = add_two & at_limit;
 
@@ -134,14 +134,14 @@ module switch_credit (
           end
         end
 
-        // Exactly one credit left in the next cycle, for the allocator's
-        // last-credit rule. A take lowers the kept count by one, except
-        // where it was capped.
+        // One or two credits left in the next cycle, for the allocator's
+        // rule on a VC's last credits. A take lowers the kept count by one,
+        // except where it was capped.
         always @(posedge clk) begin
           if (take[s*VCS+v] & ~kept_capped)
-            credit_one_q[s*VCS+v] <= rst_n & kept_two;
+            credit_few_q[s*VCS+v] <= rst_n & kept_few_taken;
           else
-            credit_one_q[s*VCS+v] <= rst_n & kept_one;
+            credit_few_q[s*VCS+v] <= rst_n & kept_few;
         end
       end
 

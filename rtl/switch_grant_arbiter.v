@@ -2,35 +2,46 @@
 // switch_grant_arbiter.v : grant arbiter of one slice
 // ============================================================================
 //
-// The slice picks round-robin among its requests from a pointer that moves
-// to one beyond the input picked for a grant that was taken, as in iSLIP, so
-// the slices' choices spread under load. Requests are masked by credit, so
-// an input whose VC has no credit at the slice drops its request until a
-// credit returns.
+// The slice grants round-robin from a pointer that moves to one beyond the
+// input whose grant was taken, as in iSLIP, so the slices' choices spread
+// under load. Requests are masked by credit, so an input whose VC has no
+// credit at the slice drops its request until a credit returns.
 //
 // The slice keeps, for each VC, the order in which the inputs were last
-// served on it. While the slice holds exactly one credit of a VC, a pick on
-// that VC is granted to the input served least recently on the VC among
-// those that request it, in place of the input picked. Scarce credits of one
+// served on it. While the slice holds one or two credits of a VC, only the
+// input served least recently on that VC among those that request it may
+// take one; the other requests on the VC stay queued. Scarce credits of one
 // VC therefore go round the inputs that share it, whatever other VCs they
-// send.
+// send. Two credits rather than one keep the turns even where a pace of
+// credits would let a round-robin grant at two credits fall to the same
+// input each time.
 //
-// Bound: the pick is the first request from the pointer, so the pointer
-// never passes a requesting input. The least-recently-served requester of a
-// VC keeps its request queued until it is served or the VC's credit runs
-// out, which only its own grant can do, and a pick that reaches it grants
-// it, so it takes one of the slice's next eight grants. An input served on
-// the VC goes behind every other input in that VC's order. So in cycles in
-// which an input requests a VC, each other input takes the VC's last credit
-// at most once before the input is served on it, and while no input served
-// less recently on the VC requests it, the input takes one of the slice's
-// next eight grants. With no credit down to its last, every pick is granted
-// and every request stays queued, so a requesting input waits for at most
-// seven grants, as in iSLIP.
+// The least-recently-served input with a head of each VC is worked out from
+// the queue heads and registered, so that the choice stays off the
+// allocation path. The registered choice holds in the next cycle if the
+// inputs with a head of that VC are the same and no input was served on it.
+// Where a VC holds one or two credits, has a head, and its choice does not
+// hold, the slice grants nothing in that cycle, and the choice holds in the
+// next one unless the heads change again. While nothing is granted,
+// counters only rise and heads of a VC that holds credit are only added, so
+// the wait ends.
 //
-// The pick, the served input and its VC are registered, and the pointer and
-// the order are moved at the start of the next cycle, off the end of the
-// allocation path.
+// Bound: a choice that holds is the least-recently-served requester of its
+// VC. That requester may take a grant in every cycle in which the slice
+// grants, and its request stays queued until it is served or the VC's
+// credit runs out, which only its own grant can do. The pointer therefore
+// never passes it, and it takes one of the slice's next eight grants. An
+// input served on the VC goes behind every other input in that VC's order.
+// So in cycles in which an input requests a VC, each other input takes one
+// of the VC's last two credits at most once before the input is served on
+// it, and while no input served less recently on the VC requests it, the
+// input takes one of the slice's next eight grants. With no counter at one
+// or two, the slice never waits, every request may be granted and stays
+// queued, so a requesting input waits for at most seven grants, as in iSLIP.
+//
+// The served input and its VC are registered, and the pointer and the order
+// are moved at the start of the next cycle, off the end of the allocation
+// path.
 
 `include "xbar_config.vh"
 
@@ -40,7 +51,7 @@ module switch_grant_arbiter (
   input  wire [7:0]                    request,
   input  wire [7:0]                    head_valid,
   input  wire [8*`XBAR_VCW-1:0]        request_vc,
-  input  wire [`XBAR_VCS_PER_PORT-1:0] credit_one,
+  input  wire [`XBAR_VCS_PER_PORT-1:0] credit_few,
   input  wire [7:0]                    served,
   output wire [7:0]                    grant
 );
@@ -54,12 +65,17 @@ module switch_grant_arbiter (
   reg  [VCS*PAIRS-1:0] older_q;
   reg  [7:0]           pointer_q;
   reg  [7:0]           served_q;
-  reg  [7:0]           pick_q;
   reg  [VCW-1:0]       served_vc_q;
+  reg  [VCS*8-1:0]     first_q;
+  reg  [VCS*8-1:0]     heads_q;
 
   wire [VCS*PAIRS-1:0] older;
-  wire [VCS*8-1:0]     last_first;
-  wire [7:0]           pick;
+  wire [VCS*8-1:0]     first;
+  wire [VCS*8-1:0]     heads;
+  wire [VCS-1:0]       wait_vc;
+  wire [7:0]           last_refused;
+  wire [7:0]           eligible;
+  wire [7:0]           round_robin;
   wire [7:0]           pointer;
   wire                 moved;
 
@@ -67,11 +83,9 @@ module switch_grant_arbiter (
     pair_index = i*7 - (i*(i-1))/2 + (j - i - 1);
   endfunction
 
-  // An accepted grant moves the pointer one beyond the input picked
-  // round-robin, which is the served input unless the grant was passed on
-  // to a VC's least-recently-served requester.
+  // An accepted grant moves the pointer one beyond the served input.
   assign moved   = |served_q;
-  assign pointer = moved ? {pick_q[6:0], pick_q[7]} : pointer_q;
+  assign pointer = moved ? {served_q[6:0], served_q[7]} : pointer_q;
 
   // Order and last-credit choice for each VC
   genvar v;
@@ -83,9 +97,8 @@ module switch_grant_arbiter (
       wire [7:0]  served_on_vc;
       wire [63:0] ahead;
 
-      // A head of a VC at one credit requests, since that credit is
-      // available, so the queue heads stand for the requests here and keep
-      // the choice off the credit-available path.
+      // A head of a VC at one or two credits requests, since that credit is
+      // available, so the queue heads stand for the requests here.
       for (i = 0; i < 8; i = i + 1) begin : g_on
         assign on_vc[i]        = head_valid[i] & (request_vc[i*VCW +: VCW] == v);
         assign served_on_vc[i] = served_q[i] & (served_vc_q == v);
@@ -106,59 +119,41 @@ module switch_grant_arbiter (
           end
         end
 
-        assign last_first[8*v+i] = on_vc[i] & &(ahead[8*i +: 8] | ~on_vc);
+        assign first[8*v+i] = on_vc[i] & &(ahead[8*i +: 8] | ~on_vc);
       end
+
+      assign heads[8*v +: 8] = on_vc;
+
+      // The registered choice holds if the heads of the VC are those of the
+      // cycle before and nobody was served on it then.
+      assign wait_vc[v] = credit_few[v] & (|on_vc) &
+                          ((on_vc != heads_q[8*v +: 8]) | (|served_on_vc));
     end
   endgenerate
 
-  // The slice picks round-robin among all requests. If the pick's VC is
-  // down to its last credit and another requester of that VC was served less
-  // recently on it, the grant goes to that VC's least-recently-served
-  // requester instead. Each input's target is worked out from the queue
-  // heads beside the round-robin, so the pick only selects a row.
-  wire [63:0] target;
-
+  // A request on a VC down to one or two credits is granted only to the
+  // input chosen for it in the cycle before.
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_target
-      wire [VCS-1:0] on_own;
-      wire [7:0]     front_of_own;
-      wire           keep;
-      integer        m;
-      reg   [7:0]    front_or;
+    for (i = 0; i < 8; i = i + 1) begin : g_eligible
+      wire [VCS-1:0] refused_on;
 
       for (v = 0; v < VCS; v = v + 1) begin : g_vc
-        assign on_own[v] = (request_vc[i*VCW +: VCW] == v);
+        assign refused_on[v] = credit_few[v] & (request_vc[i*VCW +: VCW] == v) & ~first_q[8*v+i];
       end
 
-      always @(*) begin
-        front_or = 8'd0;
-        for (m = 0; m < VCS; m = m + 1)
-          front_or = front_or | ({8{on_own[m]}} & last_first[8*m +: 8]);
-      end
-
-      assign front_of_own = front_or;
-      assign keep         = ~|(on_own & credit_one) | front_of_own[i];
-      assign target[8*i +: 8] = keep ? (8'd1 << i) : front_of_own;
+      assign last_refused[i] = |refused_on;
     end
   endgenerate
+
+  assign eligible = request & ~last_refused;
 
   switch_rr_arbiter u_round_robin (
-    .request (request),
+    .request (eligible),
     .pointer (pointer),
-    .grant   (pick)
+    .grant   (round_robin)
   );
 
-  generate
-    for (j = 0; j < 8; j = j + 1) begin : g_grant
-      wire [7:0] column;
-
-      for (i = 0; i < 8; i = i + 1) begin : g_row
-        assign column[i] = pick[i] & target[8*i+j];
-      end
-
-      assign grant[j] = |column;
-    end
-  endgenerate
+  assign grant = (|wait_vc) ? 8'd0 : round_robin;
 
   // Served input and its VC
   reg [VCW-1:0] served_vc;
@@ -182,8 +177,9 @@ module switch_grant_arbiter (
 
   always @(posedge clk) begin
     served_q    <= {8{rst_n}} & served;
-    pick_q      <= pick;
     served_vc_q <= served_vc;
+    first_q     <= {(VCS*8){rst_n}} & first;
+    heads_q     <= {(VCS*8){rst_n}} & heads;
   end
 
 endmodule

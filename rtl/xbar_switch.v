@@ -98,7 +98,7 @@ module xbar_switch (
   endgenerate
 
   wire [8*VCS-1:0] credit_avail;
-  wire [8*VCS-1:0] credit_one;
+  wire [8*VCS-1:0] credit_few;
 
   // Allocator
   switch_alloc u_alloc (
@@ -109,7 +109,7 @@ module xbar_switch (
     .arrival_valid (arrival_valid),
     .arrival_vc    (arrival_vc),
     .credit_avail  (credit_avail),
-    .credit_one    (credit_one),
+    .credit_few    (credit_few),
     .pop           (pop),
     .take          (take),
     .grant_valid_q (out_grant_valid),
@@ -131,7 +131,7 @@ module xbar_switch (
     .take             (take),
     .credit_avail_q   (credit_avail),
     .port_avail_q     (out_credit_avail),
-    .credit_one_q     (credit_one),
+    .credit_few_q     (credit_few),
     .credit_drop      (credit_drop)
   );
 

@@ -150,11 +150,11 @@ def test_grant_pass_count_is_caught():
 
 
 def test_last_credit_count_is_caught():
-    # A slice whose order of VC 0 never moves gives both of its last credits
+    # A slice whose order of VC 0 never moves gives two of its last credits
     # of VC 0 to input 0 while input 3 requests it too.
     switch = model.Switch(model.Config())
     switch.queue[3][5].append(0)
-    with pytest.raises(model.ModelError, match="took the last credit of VC 0 at slice 5 twice"):
+    with pytest.raises(model.ModelError, match="took one of the last two credits of VC 0 at slice 5 twice"):
         for _ in range(2):
             switch.vc_order[5][0] = list(range(model.PORTS))
             switch.counter[5][0] = 1
