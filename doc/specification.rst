@@ -974,7 +974,11 @@ sign-off limits read. Its runs are listed below.
        Three ports sending VCs a and c, b and a, and c, a and b to one slice,
        which frees an entry every 7 cycles and returns the VCs of its
        received flits in turn, must each send 70% of an even share of every
-       VC they send, at every slice
+       VC they send, at every slice. Eight ports on one VC at one slice must
+       each send 80% of an even eighth with credits to spare, and, for every
+       slice and VC, with one credit at a time, each eight deliveries in a
+       row must come from eight ports, each within the pace and two cycles
+       of the one before
    * - ``reset_cross``
      - a ring reset while the full commit after a core reset is pending, a
        core reset during a partial commit, and core resets from a commit's
@@ -998,34 +1002,34 @@ the traces are listed in section 6 of that document.
 
 The sign-off tool draws 30 mutants over all modules and 20 more in control
 logic at each level, and the testbench must catch 85% and 70% of them. The
-last runs caught the numbers below.
+runs on the RTL of run 023 caught the numbers below.
 
-.. list-table:: Mutants caught
+.. list-table:: Mutants caught, run 023
    :header-rows: 1
 
    * - Level
      - All modules
      - Control logic
    * - ``cobia_xbar``
-     - 28 of 30
-     - 18 of 20
+     - 27 of 30
+     - 19 of 20
    * - ``xbar_ingress``
      - 26 of 30
-     - 20 of 20
+     - 18 of 20
    * - ``xbar_switch``
-     - 26 of 30
-     - 17 of 20
+     - 27 of 30
+     - 16 of 20
 
-The survivors that remain change nothing that the ports show within the
-specification. At the top, a cap compare matters only when a slice credit
-and a restored credit reach a counter one below its cap in one cycle, and a
-reset value of the credit-available register differs only while the ports
-are held in reset. In the ingress, the mutated slice-mask index falls outside
-its vector and the simulator folds it back onto the same byte, the flit
-register's clock gate is not visible at the top's ports, the snapshot
-mutants need a snapshot taken in a window of a few cycles that the
-specification leaves free, and a window slot that matches every grant
-matters only when a grant finds no entry, which the drop rule prevents.
+Each survivor is listed with what it changes in the run record. Two change
+behaviour that the specification fixes and that no run reaches: an order
+bit of one VC at one slice held at zero in the switch, which can give that
+VC's last credits to an input other than the least recently served one,
+and a near-limit compare of one counter held at zero, which matters only
+when a slice credit and a restored credit reach that counter one below its
+cap in one cycle. A pointer bit inverted in one term of one slice's
+round-robin mask reorders the grant within the bounds of section 5.2. The
+top's survivor that writes one ingress port's destination table on every
+cycle has not been analysed.
 
 13.6 Own checks
 ---------------

@@ -472,6 +472,24 @@ standard-cell area without macros.
      - 
      - not routed
      - 6,070 (synthesis)
+   * - 023
+     - ``xbar_ingress``
+     - built again from its floorplan on the die plan of RTL a3de7b8 with the leaf sizes of commit 0796583; routed and through its ECO stage; trim stage stopped on DRT-1231 in its detailed route
+     - +5.6 (ECO stage report)
+     - 0
+     - 
+     - 0
+     - not run
+     - 6,658.8 (ECO stage)
+   * - 023
+     - ``xbar_switch``
+     - synthesized (53,510 cells) and placed from RTL a3de7b8; on 983e3e7 placed at -118.3 and its tree stage stopped in its setup repair at -152.7
+     - -29.4 (placement estimate)
+     - -899.2
+     - 
+     - 
+     - not routed
+     - 6,965.8 (synthesis)
 
 The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``003_placement_after_fixes.rst``, ``004_clock_trees_and_routing.rst``,
@@ -490,8 +508,9 @@ The records are ``001_trial_synthesis.rst``, ``002_first_placement.rst``,
 ``017_rebuild_and_top_clock_layers.rst``, ``018_rtl_repairs.rst``,
 ``019_rtl_freeze_and_partitions.rst``,
 ``020_allocator_and_partitions.rst``,
-``021_trim_stage_and_switch_route.rst`` and
-``022_waits_per_vc_and_rebuild.rst``, with sign-off excerpts in
+``021_trim_stage_and_switch_route.rst``,
+``022_waits_per_vc_and_rebuild.rst`` and ``023_last_credit_order.rst``,
+with sign-off and build excerpts in
 ``excerpts/``. Pictures of the placed levels of
 run 003, of the routed ingress of runs 004, 005 and 006 (the file holds the latest), of the switch of run 005
 and of the top of run 005 are in ``images/``, with the routed switch and top
@@ -512,4 +531,6 @@ Run 016 replaced all four again. Run 017 added
 ``xbar_switch_017_final.png`` (the switch's final database of run 017). Run 020 added ``xbar_ingress_020_final.png``
 (the ingress's final database of run 020's second build). Run 021 added ``xbar_ingress_021_final.png`` (the ingress's final
 database after the trim stage), and run 022 ``xbar_ingress_022_final.png``
-(the ingress built again on its new outline).
+(the ingress built again on its new outline). Run 023 added
+``xbar_ingress_023_eco.png`` (the ingress's ECO-stage database) and
+``xbar_switch_023_place.png`` (the switch placed from RTL a3de7b8).

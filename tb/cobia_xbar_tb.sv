@@ -3253,10 +3253,10 @@ module cobia_xbar_tb;
     endtask
 
     // Five ports share VC vc at slice s, one of them also sending other_vc,
-    // and a sixth port sends other_vc, so several waiting ports are held at
-    // once and the least recently served goes first. Each port must send a
-    // twentieth of the shared VC, against an even fifth, and the run must
-    // drain.
+    // and a sixth port sends other_vc, so several ports wait for VC vc at
+    // once and its last credits go to the least recently served first.
+    // Each port must send a twentieth of the shared VC, against an even
+    // fifth, and the run must drain.
     static task crowd_share(input int s, input int first, input int vc, input int other_vc,
                             input int pace);
       int ports    [6];
