@@ -252,13 +252,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A detailed route after edits stopped on a pin without an access point
+# (DRT-1231) of a cell beside the edits, on a net that no edit touched (run
+# 023). The nets of every cell within 2 um of a new, resized or moved cell
+# therefore lose their wires as well, clock nets apart.
+set near 2000
+set bin_size 5000
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
+      dict lappend bins "$bx,$by" $inst
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_state $name] && [dict get $before_state $name] eq [cell_state $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $near}]
+  set y0 [expr {[$box yMin] - $near}]
+  set x1 [expr {[$box xMax] + $near}]
+  set y1 [expr {[$box yMax] + $near}]
+  for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+              && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+
 global_route -end_incremental
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::report "trim: $changed cells new, resized or moved, their [dict size $touched] nets routed again"
+utl::report "trim: $changed cells new, resized or moved, their nets and $neighbours nets of cells\
+  beside them, [dict size $touched] in all, routed again"
 detailed_route -output_drc $flow_build/reports/5_3_trim_drc.rpt \
   -droute_end_iter $end_iter -verbose 1
 if {![design_is_routed]} {
