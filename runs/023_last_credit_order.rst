@@ -241,7 +241,7 @@ the rest current).
      - 2,895 s
      - setup +5.6 ps in the stage's report; 48,484 cells, 6,658.8 um2,
        53.7% of the core; SLVT 19.3%
-   * - trim
+   * - trim, first try
      - stopped
      - on the extracted routes clk 245.9 to 278.4 ps (32.5 ps); 22 of 58
        clock edits kept (246.1 to 279.1 ps on the resizer's estimate);
@@ -250,17 +250,42 @@ the rest current).
        the detailed route stopped on DRT-1231, pin SI of
        ``g_port[1].u_port.g_vc[7].u_window.slice_q[22]`` without an access
        point
+   * - trim, commit 860771b
+     - 1,788 s
+     - the same edits; the nets of the 6,964 cells within 2 um of them
+       routed again as well (7,364 nets); 10,055 violations after the first
+       pass, 0 after the sixth
+   * - swap, finish, GDS
+     - 77, 98, 11 s
+     - clk 258.9 ps mean, 250.0 to 279.9 ps (29.9 ps) at SS; setup +4.4
+       ps, hold +14.4 ps (slow) and +5.6 ps (fast) in the final report;
+       48,530 cells, 53.7% of the core, SLVT 19.6%
 
 The tree stage's leaf sizes held on the placement estimate only: the global
 route's repair and the routes themselves spread the clock again, to more
 than run 022's 29.2 ps before its trim stage. The trim stage's own leaf
 resizing took most of its edits back (each made its registers further from
-the mean on the extracted wires). A detailed route after an ECO can stop on
-a pin without an access point on a net that the ECO did not touch; the trim
-stage does not yet destroy that net's wires and route again. This build
-therefore has no final database, views or sign-off; excerpts in
-``excerpts/023_xbar_ingress_build.txt``, picture
-``images/xbar_ingress_023_eco.png``.
+the mean on the extracted wires).
+
+``signoff run -j 10 --record signoff/xbar_ingress.toml`` reads SIGNOFF FAIL,
+25 passed, failed on clocks and routing
+(``excerpts/023_xbar_ingress_signoff.txt``):
+
+* clocks: one register clock pin over the slew limit at TT, 60.047 ps
+  against 60 ps (``g_port[0].u_port.u_buffer.flit_q[111]``, the latest pin,
+  on a gated flit clock leaf);
+* routing: one M4 spacing (and end-of-line keep-out) marker between VDD and
+  net ``_02746_`` at (20.523, 52.635) um, left by the trim stage's wider
+  reroute.
+
+Every other check passes: setup +5.9 ps at SS (``sw_grant_vc[3]`` to
+``g_port[1].u_port.grant_vc_q[0]``), outputs +28.0 ps; hold +12.5 ps at SS
+and +5.6 ps at FF; port skew 20.9 ps against 50 ps; IR 0.23% (VDD) and
+0.23% (VSS); 58.8 mW on the workload; mutants 26 of 30 and 18 of 20. The
+own scripts pass on the placed and final databases: floorplan check 11 of
+11 and 12 of 12, scan shift through all five chains, design checks 3 of 3
+(SLVT 19.6%, hold buffers 2.7% of the cell area)
+(``excerpts/023_own_checks.txt``). Picture: ``images/xbar_ingress_023_final.png``.
 
 6 Switch
 ========
@@ -283,22 +308,27 @@ um). It was floorplanned on a 150.336 x 116.100 um outline and placed at
 seven and eight threads: 57,866 cells, 47.9% of the core, setup -29.4 ps
 (TNS -899.2 ps) from ``g_queue[20].u_queue.vc_q[2]`` through the allocator
 to ``u_credit.credit_avail_q[42]``, where the placement repair started at
--399.6 ps on 1,526 endpoints. Its tree stage was started at four threads
-when this record was written; its result is not part of this run.
+-399.6 ps on 1,526 endpoints. Its tree stage, at four threads, brought the
+clock to 266.2 to 292.2 ps (26.0 ps; insertion 277.2 ps against the 250 ps
+budget) and reached its setup repair at -173.2 ps (TNS -28,657.6 ps) on 335
+endpoints, the worst at the enable pin of the crossbar's clock gate for
+slice 2 (``u_crossbar.g_output[2].u_gate.u_icg/ENA``); the repair printed no
+progress line in about 25 minutes, and was stopped.
 
 7 Open
 ======
 
 * The switch on a3de7b8 misses setup by 29.4 ps after placement (run 022's
-  allocator: -2.7 ps). Its tree, routes, ECO, sign-off and views are still
-  to run, and its tree stage's setup repair, which has printed no progress
-  for long periods on two allocators, is to be traced on the tree
-  database that this RTL gives.
-* The ingress of this run stopped in its trim stage (DRT-1231); the trim
-  stage needs the retry that destroys the named pin's nets and routes
-  again. Its clock spread on the extracted routes, 32.5 ps before the trim
-  stage, is worse than run 022's 27.4 ps, so the leaf sizes of 0796583 do
-  not bring the routed spread down, and the issue's 21.1 ps is not reached.
+  allocator: -2.7 ps) and by 173.2 ps after its tree, at the enable of one
+  of the crossbar's clock gates (not traced). Its
+  routes, ECO, sign-off and views are still to run, and its tree stage's
+  setup repair, which has printed no progress for long periods on three
+  allocators, is to be traced.
+* The ingress of this RTL fails sign-off on one clock pin's slew (60.047
+  ps against 60 ps) and one M4 spacing marker, both to be mended by ECO on
+  its routed database. Its clock spread, 29.9 ps, is worse than run 022's
+  27.4 ps: the leaf sizes of 0796583 do not hold through global route and
+  routing, and the 21.1 ps asked for is not reached.
 * The top, flat timing with the ``ring_clk`` skew across the boundaries,
   the floorplan check on the flow's own top and every top-level own script
   have not run on this RTL.

@@ -474,13 +474,13 @@ standard-cell area without macros.
      - 6,070 (synthesis)
    * - 023
      - ``xbar_ingress``
-     - built again from its floorplan on the die plan of RTL a3de7b8 with the leaf sizes of commit 0796583; routed and through its ECO stage; trim stage stopped on DRT-1231 in its detailed route
-     - +5.6 (ECO stage report)
+     - built again from its floorplan on the die plan of RTL a3de7b8 with the leaf sizes of commit 0796583 and the trim stage of 860771b; SIGNOFF FAIL on one clock pin's slew (60.047 ps) and one M4 spacing marker; clk spread 29.9 ps
+     - +5.9
      - 0
-     - 
+     - +12.5 (slow), +5.6 (fast)
      - 0
-     - not run
-     - 6,658.8 (ECO stage)
+     - 1 marker (routing check)
+     - 6,602.7
    * - 023
      - ``xbar_switch``
      - synthesized (53,510 cells) and placed from RTL a3de7b8; on 983e3e7 placed at -118.3 and its tree stage stopped in its setup repair at -152.7
@@ -532,5 +532,5 @@ Run 016 replaced all four again. Run 017 added
 (the ingress's final database of run 020's second build). Run 021 added ``xbar_ingress_021_final.png`` (the ingress's final
 database after the trim stage), and run 022 ``xbar_ingress_022_final.png``
 (the ingress built again on its new outline). Run 023 added
-``xbar_ingress_023_eco.png`` (the ingress's ECO-stage database) and
+``xbar_ingress_023_final.png`` (the ingress's final database) and
 ``xbar_switch_023_place.png`` (the switch placed from RTL a3de7b8).

@@ -23,19 +23,19 @@ xbar_ingress,bench_permutation_flits_per_port,1
 xbar_ingress,bench_uniform_all_vcs_flits_per_port,0.8656
 xbar_ingress,bench_uniform_flits_per_port,0.6227
 xbar_ingress,bench_workload_flits_per_port,0.8715
-xbar_ingress,cell_area_um2,6614.92
-xbar_ingress,core_area_um2,15545.5
-xbar_ingress,die_area_um2,16103.3
+xbar_ingress,cell_area_um2,6602.67
+xbar_ingress,core_area_um2,15545.3
+xbar_ingress,die_area_um2,16101
 xbar_ingress,excepted_endpoints,1752
 xbar_ingress,exceptions,9
-xbar_ingress,hold_slack_ns,0.001475
+xbar_ingress,hold_slack_ns,0.00558
 xbar_ingress,max_delays_ns,1
 xbar_ingress,period_ns,1
-xbar_ingress,power_mw,59.0588
-xbar_ingress,setup_slack_ns,0.008371
+xbar_ingress,power_mw,58.8151
+xbar_ingress,setup_slack_ns,0.005911
 xbar_ingress,synth_cells,43795
 xbar_ingress,timed_endpoints,27148
-xbar_ingress,wire_length_um,353283
+xbar_ingress,wire_length_um,350600
 xbar_switch,bench_empty_vc_latency_cycles,12
 xbar_switch,bench_isolation_change_pct,0.05
 xbar_switch,bench_permutation_flits_per_port,1
